@@ -412,9 +412,12 @@ loads ahead of it are released. Up to 128 sent vector loads can wait for their
 tokens. While 128 wait, the next vector load, and everything behind it, waits
 in the output stage.
 
-While the number of stores taken exceeds by 2^14 the tag of the oldest vector
-load not yet released, further stores wait. Software can therefore never see
-the 16-bit store counts wrap.
+Stores are bounded against the oldest tag that the block still holds: that of
+the oldest vector load waiting for its token, else that of the vector
+instruction in the output stage, else that of the head of the vector queue.
+While the number of stores taken is 2^14 or more ahead of that tag, further
+stores wait. A vector load's tag therefore never falls more than 2^14 behind the
+committed count, and the 16-bit compare that releases it is exact.
 
 Local memory
 ------------
@@ -640,9 +643,10 @@ while ``core_rst_n`` is low, and ``hclk`` likewise while ``hresetn`` is low.
 Core-domain reset
 ~~~~~~~~~~~~~~~~~
 
-The core domain is in reset from the third ``core_clk`` rising edge after
-``core_rst_n`` falls (at the latest) until the second rising edge after it
-rises. While it is in reset, ``bundle_ready``, ``vec_valid``, ``vec_release``
+The core domain is in reset from the third ``core_clk`` rising edge at which
+``core_rst_n`` is sampled low until the second rising edge at which it is
+sampled high. A change of ``core_rst_n`` close to a clock edge can be sampled
+one edge later. While it is in reset, ``bundle_ready``, ``vec_valid``, ``vec_release``
 and ``lmem_req_valid`` are low, ``lmem_rsp_valid``, ``lmem_ack`` and
 ``vec_credit`` are ignored, and AHB transfers complete with ERROR. Every
 buffered store and the queued vector instructions are discarded.

@@ -1,0 +1,682 @@
+Schwerin-SCP plan
+=================
+
+Schwerin-SCP is the warp-uniform scalar coprocessor of one vector core. The
+die carries 64 vector cores, each with one coprocessor. Bundles of one scalar
+and one vector instruction arrive on the west edge. The scalar instruction runs
+on an in-order RV32IM pipeline that keeps a register file and a set of loop and
+address generators for every warp context, and the vector instruction leaves
+on the east edge with up to two 32-bit scalar operands. Scalar loads go through
+an 8 KB two-way write-through cache that refills from the core's local SRAM on
+the south edge, and scalar stores drain through an eight-entry store buffer. An
+ordering unit returns a release token for each vector load once the scalar
+stores ahead of it are committed. Configuration, debug and counters sit behind
+an AHB-Lite slave on the north edge.
+
+The block is one flat level, ``scp``, in ASAP7 with OpenROAD-flow-scripts. It
+runs at 900 MHz on ``core_clk`` and contains ten SRAM macros and about 50,000
+cells. The ports, the instruction set, the register map and the behaviour of
+each reset are given in the manual *Schwerin-SCP interface*. This document gives
+the microarchitecture, the floorplan and the clocking, and derives the sizes
+and margins behind them.
+
+Pipeline
+--------
+
+The pipeline has six stages. One bundle enters and one vector instruction
+leaves every cycle in steady state. When the queues are empty and a credit is
+held, a vector instruction leaves five cycles after its bundle's handshake
+cycle (IN, DE, EX, MEM, WB, then OUT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - held by
+   * - IN
+     - two-entry skid buffer at the west edge, with ``bundle_ready`` driven from a register
+     - ENABLE low, HALT, debug mode, the divider, and any hold of DE
+   * - DE
+     - decode, read of the bundle's context register file (two ports), hazard and scoreboard check
+     - a load or multiply result of the bundle ahead in the same context, a scoreboard hit
+   * - EX
+     - bypass, ALU and shifter, branch target, load and store address, multiplier stage 1, generator instructions, operand selection
+     - a scoreboard hit, a second miss, a divide
+   * - MEM
+     - cache tag and data read, tag compare, way select, word extract, store-buffer forwarding, multiplier stage 2, assembly of the vector entry
+     - memory rules 1 to 5, the store bound, a write to the same macro
+   * - WB
+     - register write, store-count tag, vector entry written to the queues or passed to the output register
+     - a full queue, a refill write to the same context, an operand from a missing load, a second displaced store-hit write
+   * - OUT
+     - output register at the east edge
+     - no credit, or a vector load while the address queue is full
+
+A hold in a stage also holds every stage behind it, so bundles never overtake
+one another, in one context or across contexts.
+
+Hazards and bypasses
+~~~~~~~~~~~~~~~~~~~~
+
+Results are bypassed into EX from EX, MEM and WB, so ALU instructions never
+stall. A load or multiply result is ready at the end of MEM. A bundle of the
+same context directly behind a load or multiply that reads its destination
+register is held one cycle in DE, and then takes the value from WB. The same
+one-cycle hold is applied to a bundle that only writes the load's destination
+register, because that bundle is already in EX when a miss of the load is
+known and would otherwise write its result before the refill.
+
+The multiplier is split across EX and MEM. The divider is iterative and holds
+the intake for 34 cycles.
+
+Miss scoreboard
+~~~~~~~~~~~~~~~
+
+A cache miss does not stop the pipeline. One miss can be outstanding, and its
+context and destination register are held in a one-entry scoreboard. The miss
+is known late in MEM, after the bundles behind it have passed DE, so the
+registered scoreboard is checked in EX as well as in DE. The rules are:
+
+* A bundle that reads or writes the pending register of the pending context is
+  held in EX, with the stages behind it, and takes the refilled value through
+  the bypass in the cycle in which the refill writes it.
+* The WB result of a missing load is never forwarded.
+* A second miss holds EX until the first refill is written.
+* A vector operand that selects the result of a missing load holds WB until
+  the refill.
+* The refill result takes its context's write port for one cycle. WB waits
+  that cycle if it writes the same context.
+
+Bundles of other contexts flow on, so more contexts hide more miss latency
+without changing the peak rate.
+
+Scalar memory path
+------------------
+
+The cache holds 8 KB in 128 sets of two ways with 32-byte lines. Of the 21-bit
+byte address, bits 20:12 are the tag, bits 11:5 the set and bits 4:0 the
+offset. A line is two 128-bit refill beats. Each way is built from two 256x64
+data macros, which hold the low and high 64-bit halves of a beat and are
+addressed by set and beat (7 + 1 bits, 256 rows), so four macros give
+4 x 256 x 64 bits = 8 KB. The 128x64 tag macro holds the two 9-bit tags of a
+set in one row. Valid and LRU bits are flops (256 + 128), so an invalidate
+takes one cycle.
+
+A hit reads the tag macro and both ways' data macros in MEM, compares the
+tags, selects the way, extracts the word and merges bytes from the store
+buffer, all in one cycle. Stores are write-through without write allocation.
+A store enters the store buffer in MEM. The data macros have one port and no
+write mask, so a store reads its half macro in MEM as a load does, and a store
+hit writes the merged 64-bit row in WB. The store buffer sends its oldest entry
+on the south port, and a store is committed when its acknowledge returns.
+Acknowledges return in request order. ``lmem_rsp`` has no ready, so refill
+beats and the tag write take priority over every other macro access.
+
+The following rules keep every valid line equal to local memory with the
+buffered stores to it applied:
+
+1. A load takes its bytes from the youngest store-buffer entry that covers
+   them all. A load that overlaps an entry only in part waits until that entry
+   is acknowledged.
+2. A load miss sends its refill request only when no store-buffer entry falls
+   in the missing line. The victim way's valid bit is cleared when the request
+   is sent, and the tag and valid bit are written after the last beat.
+3. While a refill is outstanding, a store to the refilling line waits until
+   the line is written.
+4. A write to a data macro (a refill beat or a store-hit row) holds any MEM
+   access to that macro for the cycle. A store-hit write that meets a refill
+   beat waits in a one-entry write register, which loads and stores in MEM also
+   read, and a second such hit holds WB. A load or store to the row that WB is
+   writing takes the merged row from WB.
+5. FENCE waits until the store buffer is empty. FENCE.I (cache invalidate)
+   waits for an outstanding refill, then clears every valid bit.
+
+Rule 2 is also what lets local memory serve reads and writes without ordering
+between them, since no refill ever reads a line that has a buffered store.
+
+Ordering unit
+~~~~~~~~~~~~~
+
+The ordering unit keeps two 16-bit counts, the stores entered into the store
+buffer (E) and the stores committed (C). A vector load is tagged in WB with E
+after its own bundle's store, and every entry of the vector queue carries the
+tag current at its WB. When a vector load leaves east it is written to the
+address queue with its tag, context and address. The tag of the address-queue
+head is kept in a register. The release token (``vec_release``) for the head
+is raised when C, including the acknowledge registered in this cycle, has
+reached the head's tag. Tokens are released in order, at most one a cycle.
+
+A vector load can wait for credits while the scalar side goes on storing, so
+the distance between counts is bounded in hardware. A store is held in MEM
+while E is 2^14 ahead of the oldest tag still held, which is the address-queue
+head, else the output register, else the vector-queue head. The compare is
+exact on 16 bits for the following reason. Let T be the tag of the head and
+d = C - T the true difference. C never exceeds E, and E - T is at most 2^14
+by the bound, so d <= 2^14. T never exceeds E, and E - C is at most 8 (the store
+buffer depth), so d >= -8. The modular difference (C - T) mod 2^16, read as a
+signed 16-bit number, equals d for every d in -2^15 to 2^15 - 1, so the token
+is raised exactly when bit 15 of C - T is clear. Without the bound, 2^15
+commits behind a waiting load make d read as negative and the token never
+comes. The bound of 2^14 rather than 2^15 leaves room for the cycles between
+the registered oldest tag and the store count, and it reduces the hold
+condition to bit 14 of E minus the oldest tag.
+
+The ``lmem_ack`` register, the count, the compare and the ``vec_release``
+register sit together at the south-east corner.
+
+Vector output
+-------------
+
+The vector instruction is passed east unchanged. Operand selection is made in
+EX from the bundle's own scalar instruction and the generators, so each
+context's register file needs exactly two read ports. An all-zero vector
+instruction is a no-op and is not queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - macros
+     - entry
+     - written
+     - read
+   * - vector instruction queue
+     - 2 x 64x64, side by side
+     - instruction (64 bits), control word: context (2), PC (30), store-count tag (16), vector-load flag (1)
+     - WB
+     - output stage
+   * - operand queue
+     - 1 x 64x64
+     - operands A and B (2 x 32 bits)
+     - WB
+     - output stage
+   * - address queue
+     - 2 x 64x64, by depth (128 entries)
+     - vector loads awaiting release: tag (16), context (2), address (21)
+     - output stage
+     - ordering unit
+
+The vector instruction and operand queues are one 64-entry FIFO in lockstep
+with a prefetched head. WB passes an entry straight to the output register
+when the queues are empty and a credit is held, which gives the five-cycle
+latency. A full queue holds WB. A full address queue holds vector loads at the
+output stage. The output stage sends while it holds a credit. Credits start at
+``CREDIT_INIT`` (8 after reset) and return one at a time on ``vec_credit``.
+
+Contexts, register files and generators
+---------------------------------------
+
+``NUM_CONTEXTS`` is 3 or 4. The bundle's 2-bit context field names at most
+four contexts, and five or six would need a changed bundle format agreed with
+the vector core. The value is set at the first synthesis from the cell count,
+to come nearest 50,000 cells. If four contexts give fewer cells than planned,
+the planned size is corrected and nothing is added to reach it.
+
+Each context has a register file of 31 x 32-bit registers in flops (``x0``
+reads 0) with two read ports and one write port, two loop generators and four
+address generators. Registers and generators are clock-gated registers, so
+writes need no feedback multiplexers. Every clock gate is enabled while its
+domain is in reset, and the shared write data is forced to 0, so the register
+files and generators reset without a reset gate on each flop.
+
+The state named in this plan gives the following flop counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - flops per context
+     - flops at four contexts
+   * - register file (31 x 32)
+     - 992
+     - 3,968
+   * - address generators, 4 x (base, stride, outer stride, current of 21 bits, link of 1)
+     - 340
+     - 1,360
+   * - loop generators, 2 x (index and bound of 16 bits)
+     - 64
+     - 256
+   * - fault record (valid, cause, PC)
+     - 35
+     - 140
+   * - cache valid and LRU bits
+     -
+     - 384
+   * - store buffer, 8 x (address 19, data 32, strobes 4)
+     -
+     - 440
+   * - counters, 8 x 48, and their 16-bit high copies
+     -
+     - 512
+   * - skid buffer, 2 x 128
+     -
+     - 256
+   * - store counts and head tag, credit count, ``CREDIT_INIT``, block fault record
+     -
+     - 101
+   * - total of the above
+     - 1,431
+     - 7,417
+
+Pipeline registers, the multiplier, the divider, the queue heads, the output
+register and the AHB crossing come on top. As scan flops (SDFHx1, 1.35 x
+0.27 um) the listed flops alone take about 2,700 um2, which is over 40% of
+the first estimate of 6,500 um2 of cells. The estimate is therefore likely to
+be exceeded, and the outline follows the synthesized area.
+
+Each read port selects one of 31 x ``NUM_CONTEXTS`` registers, or zero, on 32
+bits. That is 123 two-input multiplexer equivalents a bit at four contexts,
+3,936 a port and 7,872 for both ports. The depth is five levels for the 32:1
+selection within a context and two for the context select, seven in all at
+three or four contexts. Each register-number bit at the first level steers
+16 x 32 multiplexers in every context (2,048 at four contexts), so the select
+lines need buffer trees of their own. The flops and multiplexers together are
+about 12,000 cells of the 16,000 planned for the register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells planned at four contexts
+   * - register files and read multiplexers
+     - 16,000
+   * - loop and address generators
+     - 5,000
+   * - intake, decode, bypass, ALU, shifter
+     - 5,000
+   * - multiplier and divider
+     - 6,000
+   * - cache control, store buffer, local-memory interface
+     - 5,000
+   * - queues, output stage, ordering unit
+     - 4,000
+   * - AHB slave, crossing, registers, counters
+     - 4,000
+   * - total
+     - 45,000
+   * - cells at the first synthesis, four contexts
+     - not yet run (see runs/)
+   * - ``NUM_CONTEXTS`` chosen
+     - not yet set (see runs/)
+
+Each context adds about 5,000 cells (4,000 in the register file and its share
+of the multiplexers, 1,250 in the generators).
+
+Configuration and debug
+-----------------------
+
+The AHB-Lite slave runs on ``hclk``. Every register lives on ``core_clk`` and
+is reached through one four-phase request and acknowledge crossing that holds
+address and data stable, with wait states on ``ahb_hreadyout``. After an
+``hclk`` reset the slave raises a new request only once it has seen the
+synchronized acknowledge low. The address, data and direction holding
+registers have no reset. A short ``hresetn`` pulse can therefore neither
+complete a transfer with a stale acknowledge nor hand the core a half-reset
+address.
+
+Faults are imprecise outside debug mode. In debug mode the intake takes one
+bundle at a time and halts on a fault, so the fault is precise.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, hold and setup
+     - domain
+   * - ``core_clk``
+     - 1111 ps (900 MHz)
+     - 5 ps (10 ps for B0), 33 ps
+     - everything but the AHB slave
+   * - ``hclk``
+     - 2500 ps (400 MHz), asynchronous to ``core_clk``
+     - 5 ps (10 ps for B0), 33 ps
+     - AHB slave and its side of the crossing
+   * - both, in shift
+     - 10 ns (100 MHz)
+     - 5 ps (10 ps for B0), 33 ps
+     - scan shift and capture
+
+Timing is signed off at SS (0.63 V, 100 C) and FF, with derates of 5% early
+and late on cells and nets and 10% on the SRAM macros, whose views are typical
+only. The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` is held
+at 0. In ``shift``, ``scan_en`` is free and both clocks run at 10 ns, so shift
+and capture paths are both timed.
+
+Every register has a synchronous reset or none, because ASAP7's scan flops
+have no asynchronous reset. ``core_rst_n`` and ``hresetn`` each pass a
+two-stage synchronizer, and the path from each reset pin to its synchronizer
+is bounded by one ``core_clk`` period (1.111 ns).
+
+The reset window follows from the synchronizer. When ``core_rst_n`` falls, the
+first stage takes the low level at the next rising edge, the second stage at
+the edge after, and the registers take their reset values at the third. The
+core domain is therefore in reset within three ``core_clk`` periods of the
+fall. A fall inside the first stage's setup window can be taken one edge
+later, which is still about three periods after the fall but is the fourth
+edge, so a testbench drives ``core_rst_n`` away from the clock edge when it
+counts edges. When ``core_rst_n`` rises, the second stage releases the
+synchronized reset at the second edge, and the domain runs from the cycle
+after it. ``core_clk`` must run for at least three cycles while
+``core_rst_n`` is low so that the reset reaches every register. While the
+core domain is in reset, ``bundle_ready``, ``vec_valid``, ``vec_release`` and
+``lmem_req_valid`` are low, local-memory responses and credits are ignored,
+and AHB transfers to core registers complete with ERROR. An ``hclk`` reset
+leaves the core running.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH). The flops form 16 chains stitched in
+placement order, chains 0 to 14 balanced across the ``core_clk`` flops and
+chain 15 holding the ``hclk`` flops, so no chain crosses a clock domain and
+none needs a lockup latch. The first stage of a synchronizer never ends a
+chain. The SDFH cells have only a QN output, so every stage inverts, and a bit leaves
+a chain inverted when the chain length is odd. Clock gates are ICGx1 cells
+with their test enable on ``scan_en``, so gated registers shift.
+
+With the 7,417 listed ``core_clk`` flops alone, each of the 15 core chains
+holds at least 495 flops, and one load takes at least 4.95 us at 100 MHz. The
+chain lengths are fixed by the scan run and recorded in runs/.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - kit macro
+     - count
+     - size (um)
+     - area (um2)
+     - wrapper
+   * - cache data, ways 0 and 1, low and high halves
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+     - ``scp_sram_data``
+   * - cache tags
+     - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - 361
+     - ``scp_sram_tag``
+   * - vector instruction, operand and address queues
+     - fakeregfile_64x64
+     - 5
+     - 8.36 x 28.0
+     - 1,170
+     - ``scp_sram_queue``
+   * - total
+     -
+     - 10
+     -
+     - 4,341
+     -
+
+The kit ships only a stub for fakeram7_128x64 and a model with the wrong ports
+for fakeregfile_64x64, so the simulation models of both are written from their
+Liberty pins. The macros' Liberty is typical only, so every figure that rests
+on it is an estimate. Each macro input needs about 50 ps of hold at every
+corner. All macro pins lie on one edge, on M4.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide (west to east) as it is tall,
+sized at RTL freeze for 54% utilization, counted as standard cells and macros
+over the core. At the first estimate of 6,500 um2 of cells and 4,341 um2 of
+macros, the core is 10,841 / 0.54 = 20,075 um2, so its height is
+sqrt(20,075 / 1.6) = 112.0 um and its width 179.2 um. The core is therefore
+179 x 112 um (20,048 um2, 54.1%). The outline used before the design review
+was 115 um tall (184 x 115 um, 21,160 um2), which gives 51.2% for the same
+area. Macros take 21.7% of the 179 x 112 um core, so the rows see a cell
+density of 6,500 / 15,707 = 41.4%.
+
+The outline is fixed at RTL freeze from the synthesized cell area by the same
+arithmetic, and it joins the locked limits then. Scan replacement, the clock
+tree and repair add area after synthesis, so the placed utilization ends above
+54%.
+
+The floorplan follows the data flow from west to east, with the cache on the
+south edge. The coordinates below are for the 179 x 112 um core, with the
+origin at its south-west corner, and they scale with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+   * - cache data and tag macros
+     - a row flush with the south edge from x = 2 to about 115, mirrored in pairs so that their pin edges face shared channels of about 10 um, with cache control and the store buffer above them
+   * - local-memory ports
+     - south edge from x = 118 to the corner, refill data nearest the cache and ``lmem_ack`` at the corner
+   * - address-queue macros and ordering unit
+     - the pair side by side at x = 128 to 151 and y = 8 to 36, leaving a corridor for the local-memory pins below, and the ordering unit with the ``lmem_ack`` and ``vec_release`` registers between them and the south-east corner
+   * - vector instruction and operand queues
+     - a column of three at x = 160 to 168, from the north edge down to y = 21, pins facing west to the WB stage
+   * - output stage and east ports
+     - the 10 um strip between that column and the east edge, with ``vec_release`` at the south end
+   * - register files
+     - the centre, a 2 x 2 array around the decode, bypass and context-select logic, which is the main congestion risk
+   * - intake and decode
+     - west of the register files, at the bundle ports
+   * - execute units and WB
+     - east of the register files, west of the queue column
+   * - AHB slave, crossing, registers, counters, scan ports, clock and reset pins
+     - along the north edge, west of the queue column
+
+The south row checks as follows. Two mirrored pairs of data macros with a
+10 um channel each take 2 x (2 x 16.72 + 10) = 86.9 um, and the tag macro with
+its own channel takes 26.7 um, which ends the row near x = 115. The data
+macros reach y = 42. The queue column is 3 x 28 = 84 um of macros in the 91 um
+from y = 21 to the north edge, and 8.36 um wide, which leaves 10.6 um to the
+east edge at x = 179.
+
+The block has 334 input and 240 output pins. The west edge carries 130 of
+them, the east edge 133, the north edge 123 and the south edge 188, which
+gives the south pins a 61 um span and a pitch of about 0.32 um.
+
+Rows beside macros keep every cell within 30 um of a tap. Channels between
+macros carry soft blockages where they are narrow.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps,
+and M8 straps that are the block's supply pins. Macro grids reach the macros'
+M4 pins from M5. Signals route on M2 to M7, and over the macros on M5 to M7.
+In the IR analysis the grid is fed at the points where the vector core's M9
+straps would cross the M8 straps. The macros are taken at 1.4 mW for each
+256x64 macro and 0.7 mW for each other macro, 9.8 mW in all, which is 15.6 mA
+at 0.63 V. The limit of 3% per rail is 18.9 mV, and it is the block's own
+share, from its M8 pins down.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters on the north edge above the centre. The tree uses M5 and
+M6 wires with large buffers. Its targets are an insertion delay under 300 ps
+and a skew under 30 ps. Macro clock pins are hung on the register tree at taps
+that clock them 40 to 60 ps early. This lends hold at the macro inputs and
+setup to the cache hit path. With 50 ps of macro hold and 10 ps of hold
+uncertainty, the early clock leaves 0 to 20 ps of hold to be met at a macro
+input, measured from the launching flop's clock. Registers on port paths stay
+within 30 ps of the mean arrival. Every input is registered in flops before it
+reaches a macro pin, and no macro output drives a port, so the early macro
+clocks never sit on a port path. ``hclk`` has a small tree of its own along
+the north edge.
+
+Timing budgets
+--------------
+
+At SS the ``core_clk`` period leaves 1111 - 33 = 1078 ps after the setup
+uncertainty. The budgets below are shares of that cycle for the paths that
+the design puts at risk. The margin is what remains for clock-to-output and
+setup of the flops and for wire growth after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - contents
+     - budget
+     - margin
+   * - cache hit
+     - data macro clock to output (240 ps with the derate), tag compare, way select, extract, store-buffer forwarding
+     - 700 ps
+     - 378 ps, plus 40 to 60 ps from the early macro clock
+   * - load address
+     - bypass, 32-bit add, wire to the macros, 50 ps macro setup
+     - 600 ps
+     - 418 to 438 ps, after 40 to 60 ps lost to the early macro clock
+   * - register read
+     - 32:1 selection and context select, seven levels, with select buffering
+     - 500 ps
+     - 578 ps
+   * - WB to the output register
+     - queue bypass across the die to the east strip
+     - 600 ps
+     - 478 ps
+   * - ``lmem_ack`` register to ``vec_release`` register
+     - 16-bit count, 16-bit subtract, sign
+     - 400 ps
+     - 678 ps
+   * - ``vec_credit`` to the credit register
+     - input buffer, wire, count update after 500 ps outside
+     - 450 ps
+     - 128 ps
+
+The cache hit leaves 700 - 240 = 460 ps for the logic after the macro. The
+``vec_credit`` line is the tightest. Of the 1078 ps, 500 ps are spent outside
+the block, which leaves 578 ps inside, and 450 ps of that are budgeted, so
+128 ps cover the credit register's setup and its offset from the mean clock
+arrival.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. The time
+inside the block is the period less the setup uncertainty and the delay
+outside. Every minimum delay is 0 ps. Every port is driven or loaded as one
+BUFx4_ASAP7_75t_R and 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, interface
+     - clock
+     - outside, in
+     - inside, in
+     - outside, out
+     - inside, out
+   * - west, bundle intake
+     - ``core_clk``
+     - 500 ps
+     - 578 ps
+     - 500 ps
+     - 578 ps
+   * - east, vector output
+     - ``core_clk``
+     - 500 ps
+     - 578 ps
+     - 450 ps
+     - 628 ps
+   * - south, local memory
+     - ``core_clk``
+     - 560 ps
+     - 518 ps
+     - 560 ps
+     - 518 ps
+   * - north, AHB-Lite
+     - ``hclk``
+     - 1100 ps
+     - 1367 ps
+     - 1100 ps
+     - 1367 ps
+   * - north, scan ports in ``func``
+     - ``core_clk``
+     - 500 ps
+     - 578 ps
+     - 500 ps
+     - 578 ps
+   * - every port in ``shift``
+     - 10 ns
+     - 2000 ps
+     - 7967 ps
+     - 2000 ps
+     - 7967 ps
+
+The resets are asynchronous and carry no port budget. Their path to the
+synchronizer is bounded at 1.111 ns.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - A0
+     - B0
+   * - setup at SS with OCV
+     - WNS of 0 or better, 33 ps uncertainty
+     - WNS of 0 or better and no negative slack at 900 MHz, 33 ps uncertainty
+   * - hold at SS and FF
+     - met with 5 ps uncertainty
+     - met with 10 ps uncertainty
+   * - data-net max transition
+     - 150 ps
+     - 110 ps
+   * - hold buffers
+     - recorded
+     - under 8% of cell area
+   * - SLVT cells
+     - at most 28% of cells, LVT unrestricted
+     - at most 28% of cells, LVT unrestricted
+   * - static IR drop
+     - at most 3% per rail
+     - at most 3% per rail
+   * - sustained rate
+     - one bundle in and one vector instruction out per cycle
+     - unchanged
+   * - change from A0
+     -
+     - at most 3% of cells added and 2% moved, equivalent to the unchanged RTL
+
+LVT gives the flops and clock buffers. The measured figures are kept in runs/
+and in the README, each with the run that made it.
+
+Revisions
+---------
+
+Two revisions are delivered. A0 is built from the RTL and signed off at the
+base figures. B0 raises the hold uncertainty to 10 ps and tightens the
+data-net transition limit to 110 ps. It is an ECO on A0's routed database, in
+which the floorplan, macros, pins, clock tree and flops stay frozen. The ECO
+may add at most 3% of cells and move at most 2%, which is about 1,500 added
+and 1,000 moved cells at 50,000. Setup stays at 900 MHz with WNS of 0 or
+better, and the B0 netlist is proved equivalent to the unchanged RTL. The A0
+RTL and scripts stay as they are, so the Makefile rebuilds A0's database and
+the ECO runs as a script on it.
+
+The limits are split so that B0 can tighten them. signoff/scp.limits.toml
+holds what both revisions share, and signoff/scp_a0.limits.toml holds A0's
+clock uncertainties and transition limit. signoff/scp.toml signs off A0 and
+includes both. B0 has its own configuration, signoff/scp_b0.toml, which
+includes scp.limits.toml and a locked scp_b0.limits.toml (10 ps hold
+uncertainty, 110 ps transition), a [frozen] table and the B0 targets.
+
+Raising the hold uncertainty by 5 ps turns every A0 endpoint with under 5 ps
+of hold slack into a violation, and each needs a delay cell unless resizing
+covers it. A0's hold repair therefore keeps a flow margin over the SDC's
+uncertainty, and A0's run record counts the endpoints under 5 ps of hold
+slack and the data nets over 110 ps, which size the ECO against its allowance
+of about 1,500 cells. Most transitions are fixed by resizing, which adds no
+cells. A0 also leaves whitespace for the added cells.
