@@ -654,7 +654,10 @@ buffered store and the queued vector instructions are discarded.
 which drop their own transfers with it, so no acknowledge, beat or credit of
 before the reset arrives after it. An AHB transfer that is in progress when the
 core domain enters reset completes either with ERROR and is not performed, or
-with OKAY after the reset and is performed once. The first bundle, AHB access
+with OKAY after the reset and is performed once. A transfer that the core
+domain performed just before it entered reset can still complete with OKAY up
+to three ``hclk`` cycles after ``core_rst_n`` falls, and the reset then clears
+what it wrote. The first bundle, AHB access
 or local-memory response in the cycle after the reset ends is taken normally.
 
 AHB-domain reset

@@ -1,0 +1,164 @@
+module scp_store_buffer (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // store leaving the memory stage
+  input  logic         enter,
+  input  logic [20:2]  enter_addr,
+  input  logic [31:0]  enter_data,
+  input  logic [3:0]   enter_strb,
+
+  // load forwarding
+  input  logic [20:2]  lookup_addr,
+  input  logic [3:0]   lookup_mask,
+  output logic         lookup_overlap,
+  output logic         lookup_cover,
+  output logic [31:0]  lookup_data,
+
+  // refill line check
+  input  logic [20:5]  line_addr,
+  output logic         line_busy,
+
+  // oldest unsent entry to the request port
+  output logic         send_valid,
+  output logic [20:2]  send_addr,
+  output logic [31:0]  send_data,
+  output logic [3:0]   send_strb,
+  input  logic         send_taken,
+
+  input  logic         ack,
+
+  output logic         full,
+  output logic         empty,
+  output logic [15:0]  entered_count
+);
+
+  localparam int DEPTH = 8;
+
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_sent;
+  logic [20:2]      entry_addr [DEPTH];
+  logic [31:0]      entry_data [DEPTH];
+  logic [3:0]       entry_strb [DEPTH];
+
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [2:0] send_pointer;
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_sent <= '0;
+    end else begin
+      if (ack)
+        entry_valid[head] <= 1'b0;
+      if (send_taken)
+        entry_sent[send_pointer] <= 1'b1;
+      if (enter)
+        entry_valid[tail] <= 1'b1;
+      if (enter)
+        entry_sent[tail] <= 1'b0;
+    end
+  end
+
+  // entry contents
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [20:2] stored_addr;
+    logic [31:0] stored_data;
+    logic [3:0]  stored_strb;
+
+    scp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((enter & (tail == 3'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored_addr <= enter_addr;
+      stored_data <= enter_data;
+      stored_strb <= enter_strb;
+    end
+
+    assign entry_addr[i] = stored_addr;
+    assign entry_data[i] = stored_data;
+    assign entry_strb[i] = stored_strb;
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      send_pointer <= '0;
+      entered_count <= '0;
+    end else begin
+      if (ack)
+        head <= head + 3'd1;
+      if (enter)
+        tail <= tail + 3'd1;
+      if (send_taken)
+        send_pointer <= send_pointer + 3'd1;
+      if (enter)
+        entered_count <= entered_count + 16'd1;
+    end
+  end
+
+  assign full = &entry_valid;
+  assign empty = ~|entry_valid;
+
+  // sending
+  assign send_valid = entry_valid[send_pointer] & ~entry_sent[send_pointer];
+  assign send_addr = entry_addr[send_pointer];
+  assign send_data = entry_data[send_pointer];
+  assign send_strb = entry_strb[send_pointer];
+
+  // youngest overlapping entry
+  // Entry j is younger than entry i when it lies between i and the tail. The
+  // masks depend on the tail pointer alone, so they settle while the
+  // addresses are compared.
+  logic [DEPTH-1:0] overlap;
+  logic [DEPTH-1:0] younger [DEPTH];
+  logic [DEPTH-1:0] select;
+  logic [3:0]       select_strb;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      overlap[i] = entry_valid[i] & (entry_addr[i] == lookup_addr) & |(entry_strb[i] & lookup_mask);
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      for (int j = 0; j < DEPTH; j++)
+        younger[i][j] = 3'(j - i - 1) < 3'(tail - 3'(i) - 3'd1);
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      select[i] = overlap[i] & ~|(overlap & younger[i]);
+  end
+
+  always_comb begin
+    select_strb = '0;
+    lookup_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      select_strb = select_strb | ({4{select[i]}} & entry_strb[i]);
+      lookup_data = lookup_data | ({32{select[i]}} & entry_data[i]);
+    end
+  end
+
+  assign lookup_overlap = |overlap;
+  assign lookup_cover = lookup_overlap & ((select_strb & lookup_mask) == lookup_mask);
+
+  // refill line check
+  always_comb begin
+    line_busy = 1'b0;
+    for (int i = 0; i < DEPTH; i++)
+      line_busy = line_busy | (entry_valid[i] & (entry_addr[i][20:5] == line_addr));
+  end
+
+endmodule
