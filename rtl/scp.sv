@@ -1,5 +1,5 @@
 module scp #(
-  parameter int NUM_CONTEXTS = 4
+  parameter int NUM_CONTEXTS = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

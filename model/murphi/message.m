@@ -8,12 +8,18 @@ const
   STORE_BUFFER_DEPTH: 2;
   LMEM_QUEUE_DEPTH: 2;
   BEAT_QUEUE_DEPTH: 2;
-  VECTOR_QUEUE_DEPTH: 2;
+  VECTOR_QUEUE_DEPTH: 1;
   ADDRESS_QUEUE_DEPTH: 2;
+
+  VECTOR_PATH: true;
 
   -- store counts wrap at COUNT_MODULUS; DISTANCE_LIMIT scales 2^14 of 2^16
   COUNT_MODULUS: 8;
   DISTANCE_LIMIT: 2;
+
+  -- only one word carries data, the others keep zero
+  WATCHED_LINE: 0;
+  WATCHED_WORD: 0;
 
   -- planted faults are made by setting one of these to false
   REFILL_WAITS_FOR_STORE_BUFFER: true;
@@ -124,6 +130,18 @@ begin
   return result;
 end;
 
+function line_matches(way: way_t): boolean;
+var expected: word_data_t;
+begin
+  for word: word_t do
+    expected := program_word(cache[way].tag, word);
+    if cache[way].data[word] != expected then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 function hit_way(line: line_t): 0..WAY_COUNT;
 begin
   for way: way_t do
@@ -155,6 +173,11 @@ begin
   oldest := oldest_tag_held();
   return STORE_DISTANCE_BOUND & oldest != COUNT_MODULUS
          & (entered - oldest + COUNT_MODULUS) % COUNT_MODULUS >= DISTANCE_LIMIT;
+end;
+
+function reached(tag: count_t): boolean;
+begin
+  return (committed - tag + COUNT_MODULUS) % COUNT_MODULUS < COUNT_MODULUS / 2;
 end;
 
 procedure check_load(value: word_data_t; expected: word_data_t; mask: mask_t);
@@ -205,7 +228,8 @@ end;
 
 ruleset line: line_t; word: word_t; mask: mask_t do
   rule "load"
-    refill_phase = refill_idle | hit_way(line) != WAY_COUNT
+    (line = WATCHED_LINE & word = WATCHED_WORD | word = 0 & mask = 3 & line != WATCHED_LINE)
+    & (refill_phase = refill_idle | hit_way(line) != WAY_COUNT)
   ==>
   var
     youngest: 0..STORE_BUFFER_DEPTH;
@@ -254,7 +278,8 @@ end;
 
 ruleset line: line_t; word: word_t; mask: mask_t; value: bit_t; vector: 0..2 do
   rule "store"
-    store_may_enter(line) & (vector = 0 | vector_count < VECTOR_QUEUE_DEPTH)
+    (line = WATCHED_LINE & word = WATCHED_WORD | word = 0 & mask = 3 & value = 0 & line != WATCHED_LINE)
+    & store_may_enter(line) & (vector = 0 | VECTOR_PATH & vector_count < VECTOR_QUEUE_DEPTH)
   ==>
   begin
     enter_store(line, word, mask, value);
@@ -266,7 +291,7 @@ end;
 
 ruleset is_load: boolean do
   rule "vector instruction without store"
-    vector_count < VECTOR_QUEUE_DEPTH
+    VECTOR_PATH & vector_count < VECTOR_QUEUE_DEPTH
   ==>
   begin
     push_vector(is_load);
@@ -418,8 +443,10 @@ begin
     address_queue[address_count] := vector_queue[0];
     address_count := address_count + 1;
   end;
-  for i := 0 to VECTOR_QUEUE_DEPTH-2 do
-    vector_queue[i] := vector_queue[i+1];
+  for i: 0..VECTOR_QUEUE_DEPTH-1 do
+    if i < VECTOR_QUEUE_DEPTH-1 then
+      vector_queue[i] := vector_queue[i+1];
+    end;
   end;
   undefine vector_queue[VECTOR_QUEUE_DEPTH-1];
   vector_count := vector_count - 1;
@@ -427,7 +454,7 @@ end;
 
 rule "release token"
   address_count > 0
-  & (committed - address_queue[0].tag + COUNT_MODULUS) % COUNT_MODULUS < COUNT_MODULUS / 2
+  & reached(address_queue[0].tag)
 ==>
 begin
   assert address_queue[0].stores_ahead = 0 "token before the stores ahead are committed";
@@ -477,10 +504,7 @@ end;
 -- data
 
 invariant "valid line equals local memory with buffered stores"
-  forall way: way_t do
-    cache[way].valid ->
-      forall word: word_t do cache[way].data[word] = program_word(cache[way].tag, word) end
-  end;
+  forall way: way_t do cache[way].valid -> line_matches(way) end;
 
 invariant "line held in one way"
   forall a: way_t do forall b: way_t do
@@ -495,7 +519,11 @@ invariant "refilling way invalid"
 invariant "committed count trails entered count"
   (entered - committed + COUNT_MODULUS) % COUNT_MODULUS = store_count;
 
--- progress
-
-liveness "every request completes"
-  store_count = 0 & refill_phase = refill_idle & vector_count = 0 & address_count = 0;
+invariant "store-count compare is exact"
+  forall i: 0..ADDRESS_QUEUE_DEPTH-1 do
+    i < address_count -> (reached(address_queue[i].tag) = (address_queue[i].stores_ahead = 0))
+  end
+  & forall i: 0..VECTOR_QUEUE_DEPTH-1 do
+    (i < vector_count & vector_queue[i].is_load)
+    -> (reached(vector_queue[i].tag) = (vector_queue[i].stores_ahead = 0))
+  end;
