@@ -9,7 +9,8 @@ of each clock domain does. Where two requests can meet on one address or
 resource, the outcome is stated, or the order is stated to be free.
 
 The top module is ``scp``. Its one parameter is ``NUM_CONTEXTS`` (3 or 4,
-default 4), the number of warp contexts.
+default 3), the number of warp contexts. The block is built with three
+contexts, the number that the first synthesis set (see the plan).
 
 Ports
 -----

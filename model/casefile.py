@@ -15,6 +15,8 @@ comment. Directives start with @:
   @pc C ADDR           next PC of context C
   @latency             the next bundle's vector instruction must leave five cycles after its handshake
   @sync                wait until every earlier bundle has finished
+  @wait N              hold the sequence for N core cycles, without a sync
+  @ahb_expect ADDR VALUE MASK  read now, without a sync, and compare the MASK bits with VALUE
   @ahb_read ADDR [SIZE]        read after a sync; the model gives the value
   @ahb_write ADDR DATA [SIZE]  write after a sync
   @poke ADDR DATA      another agent writes a word of local memory, after a sync
@@ -63,6 +65,8 @@ def run_case(trace, path):
             mark = 0
         except (AssemblyError, CaseError, ValueError) as problem:
             raise CaseError(f"{where}: {problem}") from None
+        except (IndexError, KeyError, TypeError) as problem:
+            raise CaseError(f"{where}: {type(problem).__name__} {problem}") from None
 
 
 def directive(trace, text, mark):
@@ -106,6 +110,12 @@ def directive(trace, text, mark):
     elif name == "@sync":
         need(0)
         trace.sync()
+    elif name == "@wait":
+        need(1)
+        trace.wait(values[0])
+    elif name == "@ahb_expect":
+        need(3)
+        trace.ahb_expect(*values)
     elif name == "@ahb_read":
         need(1, 2)
         trace.ahb_read(values[0], *values[1:])

@@ -5,12 +5,14 @@
   model/generate.py --check   regenerate into a scratch folder and compare, byte for byte
 
 Case files tests/cases/fault_*.case go to the faults run, all others to the
-directed run.
+directed run. A case file that cannot be read or assembled stops the generation
+and no file is written.
 """
 
 import argparse
 import filecmp
 import random
+import shutil
 import sys
 import tempfile
 from pathlib import Path
@@ -258,7 +260,8 @@ def starve():
     for address in (REG_CREDITS, REG_STATUS, REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG):
         trace.ahb_read(address, sync=False)
 
-    # a second vector load joins after 5,000 stores; one credit frees the first, the rest the second
+    # a second vector load joins after 5,000 stores. the first credit frees the first load, but the
+    # instruction behind it has the same tag, so the bound moves only with the second credit
     total = 2 * STORE_DISTANCE + 6000
     for index in range(total):
         context = index % 2
@@ -267,6 +270,8 @@ def starve():
             trace.bundle(1, assemble("lw x7, 8(x1)"), (1 << 55) | (3 << 56) | 0x201)
             trace.bundle(0, assemble("addi x7, x7, 1"), (3 << 56) | 0x301)
         if index == STORE_DISTANCE + 200:
+            trace.credit_release(idle_cycles=200, count=1)
+        if index == STORE_DISTANCE + 300:
             trace.credit_release(idle_cycles=200, count=1)
         if index == STORE_DISTANCE + 5400:
             trace.credit_release(idle_cycles=200)
@@ -397,6 +402,19 @@ def core_reset():
         for _ in range(200):
             after.bundle()
         trace.read_state()
+
+    # a CONTROL write whose address phase comes 0 to 5 hclk cycles before the fall, twice at different
+    # phases of the two clocks. it is refused, performed before the reset, or performed after it
+    traffic = Traffic(trace, rng, {}, [])
+    trace.lmem(3)
+    for number in range(12):
+        for _ in range(20 + number):
+            traffic.bundle(kind=rng.choice(["alu", "gen", "mul"]))
+        trace.core_reset(remaining=4, low=12, clean=False, ahb_during=True, lead=number % 6)
+        trace.bundle(number % 3, assemble(f"addi x9, x0, {number}"), (1 << 56) | (3 << 60) | 0x80 + number)
+        trace.ahb_read(REG_CONTROL)
+        trace.ahb_write(REG_CONTROL, CONTROL_ENABLE)
+        trace.ahb_read(REG_CONTROL)
     closing(trace)
     return trace
 
@@ -446,6 +464,8 @@ def directed(cases):
     forwarding(trace, rng)
     clean_epoch(trace)
     stale_lines(trace, rng)
+    clean_epoch(trace)
+    beat_collisions(trace, rng)
     for path in cases:
         clean_epoch(trace)
         run_case(trace, path)
@@ -616,18 +636,55 @@ def stale_lines(trace, rng):
     trace.dump_registers()
 
 
+def beat_collisions(trace, rng):
+    """Store hits to both ways of one set, in both halves of the line, while the beats of a refill to another
+    set arrive, at each distance from the miss."""
+    contexts = trace.block.num_contexts
+    for case in range(16):
+        context = case % contexts
+        trace.lmem(4, 2 * (case // 8))
+        stored = 0xE8000 + 0x20 * (2 * case + 1)
+        refilled = 0xE8000 + 0x20 * (2 * case + 40)
+        for number, line in enumerate((stored, stored + 0x1000, refilled, refilled + 0x1000, refilled + 0x2000)):
+            set_register(trace, context, 10 + number, line)
+        for number in range(4):
+            set_register(trace, context, 15 + number, rng.getrandbits(32))
+        for number in range(4):
+            trace.bundle(context, assemble(f"lw x5, {4 * number}(x{10 + number})"))
+        trace.sync()
+        trace.bundle(context, assemble("lw x5, 8(x14)"))
+        for filler in range(case % 8):
+            trace.bundle(context, assemble(f"addi x6, x0, {filler}"))
+        for index, (base, offset) in enumerate(((10, 0), (11, 0), (10, 16), (11, 16), (10, 4), (11, 4),
+                                                (10, 20), (11, 20))):
+            trace.bundle(context, assemble(f"sw x{15 + index % 4}, {offset}(x{base})"))
+        trace.idle(20)
+        for base in (10, 11, 14):
+            for offset in (0, 4, 8, 16, 20, 28):
+                trace.bundle(context, assemble(f"lw x7, {offset}(x{base})"), (3 << 56) | 0x60 + case)
+
+
 # files
 
-def build_all(case_folder):
+def case_files(case_folder):
+    if not case_folder.is_dir():
+        raise CaseError(f"no case folder {case_folder}")
     cases = sorted(case_folder.glob("*.case"))
+    if not cases:
+        raise CaseError(f"no case files in {case_folder}")
+    return cases
+
+
+def build_all(case_folder):
+    cases = case_files(case_folder)
     fault_cases = [path for path in cases if path.name.startswith("fault_")]
     other_cases = [path for path in cases if not path.name.startswith("fault_")]
+    print(f"{len(fault_cases)} case files in the faults run, {len(other_cases)} in the directed run")
     return [workload(), random_mixed(1), random_mixed(2), storm(), release(), starve(), faults(fault_cases),
             core_reset(), ahb_reset(), directed(other_cases)]
 
 
 def write_all(folder, case_folder):
-    folder.mkdir(parents=True, exist_ok=True)
     names = []
     for trace in build_all(case_folder):
         names += trace.write(folder, COMMAND)
@@ -642,23 +699,30 @@ def main():
     options = parser.parse_args()
     folder = Path(options.dir)
     case_folder = Path(options.cases)
-    try:
+
+    # every trace is built before the folder is touched, so a failing case leaves the old files in place
+    with tempfile.TemporaryDirectory() as scratch:
+        try:
+            names = write_all(Path(scratch), case_folder)
+        except (CaseError, TraceError) as problem:
+            print(f"error: {problem}", file=sys.stderr)
+            print("no vector files written" if not options.check else "check failed", file=sys.stderr)
+            return 1
+
         if not options.check:
+            folder.mkdir(parents=True, exist_ok=True)
             for stale in folder.glob("*.hex"):
                 stale.unlink()
-            names = write_all(folder, case_folder)
+            for name in names:
+                shutil.copyfile(Path(scratch) / name, folder / name)
             print(f"wrote {len(names)} files to {folder}")
             return 0
-        with tempfile.TemporaryDirectory() as scratch:
-            names = write_all(Path(scratch), case_folder)
-            present = sorted(path.name for path in folder.glob("*.hex"))
-            problems = [f"missing {name}" for name in sorted(set(names) - set(present))]
-            problems += [f"not generated {name}" for name in sorted(set(present) - set(names))]
-            problems += [f"differs {name}" for name in sorted(set(names) & set(present))
-                         if not filecmp.cmp(Path(scratch) / name, folder / name, shallow=False)]
-    except (CaseError, TraceError) as problem:
-        print(f"error: {problem}", file=sys.stderr)
-        return 1
+
+        present = sorted(path.name for path in folder.glob("*.hex"))
+        problems = [f"missing {name}" for name in sorted(set(names) - set(present))]
+        problems += [f"not generated {name}" for name in sorted(set(present) - set(names))]
+        problems += [f"differs {name}" for name in sorted(set(names) & set(present))
+                     if not filecmp.cmp(Path(scratch) / name, folder / name, shallow=False)]
     for problem in problems:
         print(problem)
     print(f"{len(names)} vector files, {len(problems)} differ")

@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 from assembler import BRANCH, CUSTOM0, JAL, JALR, LOAD, LUI, AUIPC, MISC_MEM, OP, OP_IMM, STORE
 
 # the one place to change when the block is built with three contexts
-NUM_CONTEXTS = 4
+NUM_CONTEXTS = 3
 
 MASK32 = 0xFFFFFFFF
 MASK21 = (1 << 21) - 1

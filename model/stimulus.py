@@ -5,7 +5,7 @@ from scp_model import (Block, CONTROL_DEBUG, CONTROL_ENABLE, CONTROL_HALT, CONTR
                        REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG, REG_STATUS, REG_WINDOW, REG_FAULT_CAUSE)
 
 # record kinds, as tb/scp_tb.sv reads them
-HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOISE, GAPS, END = range(13)
+HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOISE, GAPS, END, WAIT = range(14)
 
 # flags of an AHB record
 AHB_WRITE, AHB_EXPECT_ERROR, AHB_STALL_COUNT, AHB_SUM_START, AHB_SUM_CHECK, AHB_CHAIN = 1, 2, 4, 8, 16, 32
@@ -111,6 +111,14 @@ class Trace:
     def gaps(self, percent):
         self.records.append((GAPS, percent, 0))
 
+    def wait(self, cycles):
+        """Hold the sequence for some core cycles while the bundles already given run."""
+        self.records.append((WAIT, cycles, 0))
+
+    def ahb_expect(self, address, value, mask):
+        """Read without a sync, for a state that the model does not keep, such as loads waiting for tokens."""
+        self.records.append((AHB, 0, address | (2 << 12) | ((value & MASK32) << 64) | ((mask & MASK32) << 96)))
+
     def poke(self, word_address, value):
         self.sync()
         self.records.append((POKE, 0, word_address | ((value & MASK32) << 32)))
@@ -143,8 +151,9 @@ class Trace:
         if error:
             return
         if address == REG_CREDIT_INIT:
-            if self.engine_held:
-                raise TraceError(f"{self.name}: CREDIT_INIT written while the engine holds credits")
+            # the bench accounts for sends inside the transfer only when none could use the old count
+            if self.sent < len(self.vectors) and self.credits:
+                raise TraceError(f"{self.name}: CREDIT_INIT written while instructions can use the old count")
             self.credits = data & 0xFF
         if address in (REG_COUNTER + 16, REG_COUNTER + 20, REG_COUNTER + 24, REG_COUNTER + 28,
                        REG_COUNTER + 32, REG_COUNTER + 36):
@@ -197,10 +206,10 @@ class Trace:
                     self.ahb_read(REG_WINDOW + 4 * (32 * number + index), sync=False)
         self.ahb_write(REG_CONTROL, (self.block.control & ~CONTROL_HALT) | 8, sync=False)
 
-    def core_reset(self, remaining=0, low=12, clean=True, ahb_during=False, spurious=False):
+    def core_reset(self, remaining=0, low=12, clean=True, ahb_during=False, spurious=False, lead=0):
         if clean:
             self.sync()
-        flags = int(clean) | (int(ahb_during) << 1) | (int(spurious) << 2)
+        flags = int(clean) | (int(ahb_during) << 1) | (int(spurious) << 2) | (lead << 8)
         vector_base, store_base, release_base = len(self.vectors), len(self.stores), len(self.releases)
         payload = remaining | (low << 16) | (release_base << 32) | (store_base << 64) | (vector_base << 96)
         self.records.append((CORE_RESET, flags, payload))
@@ -244,15 +253,16 @@ class Trace:
         if not control & CONTROL_ENABLE or control & CONTROL_HALT:
             return False
         if (word >> 96) & 0x7F == 0b0100011 and word & 3 < self.block.num_contexts:
-            oldest = self.oldest_unreleased()
+            oldest = self.oldest_held_tag()
             if oldest is not None and self.block.store_count - oldest >= STORE_DISTANCE:
                 return False
         return True
 
-    def oldest_unreleased(self):
-        index = self.released
-        if index < len(self.releases) and index >= self.epoch_start[2]:
-            return self.releases[index][0]
+    def oldest_held_tag(self):
+        # a sent vector load waits only for stores already taken, so its token always comes. only a
+        # vector instruction kept back by credits, load or not, can hold the store bound for good
+        if self.sent < len(self.vectors):
+            return self.vectors[self.sent][7]
         return None
 
     def run_pending(self):
@@ -327,6 +337,8 @@ class Trace:
     # files
 
     def write(self, folder, command):
+        if len(self.stores) >= 1 << 16:
+            raise TraceError(f"{self.name}: {len(self.stores)} stores do not fit the 16-bit tags of the vector file")
         header = len(self.records) + 1 | (len(self.vectors) << 32) | (len(self.stores) << 64) \
             | (len(self.releases) << 96)
         records = [(HEADER, 0x53430100 + self.block.num_contexts & 0xFFFFFF, header)] + self.records
@@ -334,8 +346,8 @@ class Trace:
         files = {
             f"{self.name}.stim.hex": [f"{kind:02x}{aux:06x}{payload:032x}" for kind, aux, payload in records],
             f"{self.name}.vec.hex": [
-                f"{vector:016x}{a:08x}{b:08x}{bundle:08x}{(load << 8) | context:08x}"
-                for vector, context, a, b, bundle, load, _, _ in self.vectors],
+                f"{vector:016x}{a:08x}{b:08x}{bundle:08x}{(tag << 16) | (load << 8) | context:08x}"
+                for vector, context, a, b, bundle, load, _, tag in self.vectors],
             f"{self.name}.store.hex": [f"{strobe:x}{word:07x}{data:08x}" for word, data, strobe in self.stores],
             f"{self.name}.release.hex": [f"{bundle:08x}{vector:08x}{tag:08x}" for tag, vector, bundle in self.releases],
         }

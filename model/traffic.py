@@ -37,6 +37,11 @@ ILLEGAL_WORDS = [
     0x00000013 & ~3,
 ]
 
+# every unused major opcode, with fields that would make a word access through x1 valid
+UNUSED_OPCODES = [0x07, 0x1B, 0x1F, 0x27, 0x2B, 0x2F, 0x3B, 0x3F, 0x43, 0x47, 0x4B, 0x4F, 0x53, 0x57, 0x5B, 0x5F,
+                  0x6B, 0x77, 0x7B, 0x7F]
+ILLEGAL_WORDS += [(5 << 20) | (1 << 15) | (2 << 12) | (8 << 7) | opcode for opcode in UNUSED_OPCODES]
+
 
 def set_register(trace, context, register, value, vector=0):
     value &= 0xFFFFFFFF

@@ -16,6 +16,7 @@ module scp_tb;
   localparam int KIND_NOISE = 10;
   localparam int KIND_GAPS = 11;
   localparam int KIND_END = 12;
+  localparam int KIND_WAIT = 13;
 
   localparam int AHB_WRITE = 1;
   localparam int AHB_EXPECT_ERROR = 2;
@@ -173,7 +174,7 @@ module scp_tb;
   task automatic fail(input string message);
     if (!failed) begin
       failed = 1'b1;
-      $display("ERROR at %0t ns, core cycle %0d: %s", $realtime, cycle, message);
+      $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
       $display("BENCH FAIL %s: %s", test_name, message);
       $finish;
     end
@@ -235,6 +236,8 @@ module scp_tb;
   int credit_delay = 0;
   bit credit_hold = 1'b0;
   int credits_held = 0;
+  int credit_write_op = -1;
+  int credit_write_base = 0;
   longint credit_due [$];
   longint last_credit_due = 0;
   bit credit_driven = 1'b0;
@@ -277,7 +280,8 @@ module scp_tb;
   longint spurious_to = -1;
   longint reset_fall = -1;
   longint reset_end = -1;
-  longint reset_rise = -1;
+  realtime reset_fall_time = 0;
+  realtime reset_rise_time = 0;
 
   // coverage of the run, printed at the end
   int most_loads_waiting = 0;
@@ -285,6 +289,9 @@ module scp_tb;
   int refills = 0;
   int longest_release = 0;
   int reset_errors = 0;
+  int reset_late_okay = 0;
+  int reset_write_op = -1;
+  int reset_write_debug = -1;
   int cut_in_wait = 0;
   int latency_checked = 0;
 
@@ -371,7 +378,7 @@ module scp_tb;
     end
     if (sample_vec && !core_quiet) begin
       progress = 1'b1;
-      if (credits <= 0)
+      if (credits <= 0 && credit_write_op < 0)
         fail("vec_valid without a credit");
       if (vec_ptr >= vec_total)
         fail("vector instruction beyond the expected trace");
@@ -507,12 +514,16 @@ module scp_tb;
       progress = 1'b1;
     end
 
-    // store distance while the oldest vector load waits
+    // store bound, against the oldest waiting vector load and the oldest vector instruction not sent
     if (!core_quiet && release_ptr < release_total && release_ptr < release_base + RELEASE_DEPTH &&
         int'(release_expected[release_ptr][95:64]) < handshakes && store_ptr - store_base >
         int'(release_expected[release_ptr][31:0]) + STORE_DISTANCE && release_ptr >= release_base)
       fail($sformatf("%0d stores sent while the vector load with tag %0d waits", store_ptr - store_base,
                      release_expected[release_ptr][31:0]));
+    if (!core_quiet && vec_ptr < vec_total && int'(vec_expected[vec_ptr][63:32]) < handshakes &&
+        store_ptr - store_base > int'(vec_expected[vec_ptr][31:16]) + STORE_DISTANCE)
+      fail($sformatf("%0d stores sent while vector instruction %0d with tag %0d is not sent", store_ptr - store_base,
+                     vec_ptr - vec_base, vec_expected[vec_ptr][31:16]));
 
     // watchdog
     if (progress)
@@ -620,6 +631,7 @@ module scp_tb;
   int          op_flags [0:OP_DEPTH-1];
   bit          op_done [0:OP_DEPTH-1];
   longint      op_accepted [0:OP_DEPTH-1];
+  realtime     op_accepted_time [0:OP_DEPTH-1];
   int op_next = 0;
   int ahb_queue [$];
   int address_op = -1;
@@ -649,6 +661,7 @@ module scp_tb;
     op_flags[id] = flags;
     op_done[id] = 1'b0;
     op_accepted[id] = -1;
+    op_accepted_time[id] = -1.0;
     return id;
   endfunction
 
@@ -665,6 +678,28 @@ module scp_tb;
     op_done[id] = 1'b1;
     ahb_completed++;
     last_progress = cycle;
+    // the write takes effect somewhere inside the transfer. no credit is left or due when it starts, so
+    // every send and return seen since its address phase came after it
+    if (id == credit_write_op) begin
+      credit_write_op = -1;
+      if (!error) begin
+        credits = credits + int'(op_wdata[id][7:0]) - credit_write_base;
+        if (credits < 0)
+          fail($sformatf("%0d more vector instructions sent than the CREDIT_INIT write of %0d allows", -credits,
+                         op_wdata[id][7:0]));
+      end
+    end
+    // the CONTROL write that meets a core reset sets DEBUG only if it completes after the reset. one that
+    // completes before it was performed before the reset, which clears it
+    if (id == reset_write_op) begin
+      if ($test$plusargs("verbose"))
+        $display("%0d: reset write accepted %0.2f ns from the fall, completed %0.2f ns from it, error %0b, reset ends at cycle %0d",
+                 cycle, op_accepted_time[id] - reset_fall_time, $realtime - reset_fall_time, error, reset_end);
+      reset_write_op = -1;
+      reset_write_debug = (!error && reset_fall_time > op_accepted_time[id] - 5.0 && cycle >= reset_end) ?
+                          int'(op_wdata[id][1]) : 0;
+    end else if ((flags & AHB_WRITE) != 0 && op_addr[id] == REG_CONTROL)
+      reset_write_debug = -1;
     if ((flags & AHB_CUT) != 0)
       return;
     if ((flags & AHB_EXPECT_ERROR) != 0) begin
@@ -679,16 +714,26 @@ module scp_tb;
       end
       fail($sformatf("%s: unexpected ERROR response", op_text(id)));
     end
-    if ((flags & AHB_MAY_ERROR) != 0 && reset_fall >= 0 && op_accepted[id] >= reset_fall + 13 && cycle < reset_rise)
-      fail($sformatf("%s: OKAY while the core domain is in reset", op_text(id)));
+    // a transfer performed just before the reset may still complete within three hclk cycles of the fall.
+    // one started well inside the reset must be refused, even if it completes after the reset
+    if (reset_fall >= 0 && cycle >= reset_fall && cycle < reset_end && $realtime > reset_fall_time + 7.51)
+      fail($sformatf("%s: OKAY while the core domain is in reset, %0.2f ns after core_rst_n fell", op_text(id),
+                     $realtime - reset_fall_time));
+    if (reset_fall >= 0 && op_accepted_time[id] > reset_fall_time + 10.0 && op_accepted_time[id] < reset_rise_time - 15.0)
+      fail($sformatf("%s: OKAY for a transfer started %0.2f ns into a core reset", op_text(id),
+                     op_accepted_time[id] - reset_fall_time));
+    if (reset_fall >= 0 && cycle >= reset_fall && cycle < reset_end)
+      reset_late_okay++;
     if ((flags & AHB_WRITE) != 0) begin
-      if (op_addr[id] == REG_CREDIT_INIT)
-        credits = int'(op_wdata[id][7:0]);
       if (op_addr[id] == REG_COUNTER_STALL || op_addr[id] == REG_COUNTER_STALL + 4)
         stall_count = 0;
       return;
     end
     expected = op_expected[id];
+    if (op_addr[id] == REG_CONTROL && !op_mask[id][1] && reset_write_debug >= 0) begin
+      expected[1] = reset_write_debug[0];
+      op_mask[id][1] = 1'b1;
+    end
     if ((flags & AHB_STALL_COUNT) != 0)
       expected = stall_count[31:0];
     if ((flags & AHB_SUM_START) != 0)
@@ -774,6 +819,12 @@ module scp_tb;
         phantom_data <= 1'b0;
         if (address_op >= 0) begin
           op_accepted[address_op] = cycle;
+          op_accepted_time[address_op] = $realtime;
+          if (op_addr[address_op] == REG_CREDIT_INIT && (op_flags[address_op] & AHB_WRITE) != 0 &&
+              (op_flags[address_op] & AHB_PHANTOM) == 0) begin
+            credit_write_op = address_op;
+            credit_write_base = credits;
+          end
           if ((op_flags[address_op] & AHB_PHANTOM) != 0) begin
             phantom_data <= 1'b1;
             op_done[address_op] = 1'b1;
@@ -883,10 +934,9 @@ module scp_tb;
     stall_count = 0;
   endtask
 
-  task automatic core_reset_ahb(input longint fall, input int low);
-    int id;
-    id = new_op(REG_CONTROL, 3'd2, 32'h3, '0, '0, AHB_WRITE | AHB_MAY_ERROR);
-    ahb_do(id);
+  task automatic core_reset_ahb(input int write_id, input longint fall, input int low);
+    while (!op_done[write_id])
+      @(posedge hclk);
     while (cycle < fall + low - 16) begin
       ahb_do(new_op(REG_ID, 3'd2, '0, id_value, '1, AHB_MAY_ERROR));
       repeat (random_below(3)) @(posedge hclk);
@@ -894,31 +944,45 @@ module scp_tb;
   endtask
 
   task automatic do_core_reset(input logic [159:0] record);
-    int remaining, low;
+    int remaining, low, lead, write_id;
     bit ahb_during;
     longint fall;
     remaining = int'(record[15:0]);
     low = int'(record[31:16]);
     ahb_during = record[129];
+    lead = int'(record[143:136]);
     if (low < 6)
       fail("bench: core reset shorter than six cycles");
     // a stalled intake also triggers the reset, so that a full vector queue is reset too
     while (drive_queue.size() > remaining && stall_run < 200)
       @(posedge core_clk);
-    if (ahb_during)
-      fork
-        core_reset_ahb(cycle + 1, low);
-      join_none
+    // a CONTROL write meets the fall, lead hclk cycles after its address phase
+    if (ahb_during) begin
+      write_id = new_op(REG_CONTROL, 3'd2, 32'h3, '0, '0, AHB_WRITE | AHB_MAY_ERROR);
+      reset_write_op = write_id;
+      reset_write_debug = -1;
+      ahb_queue.push_back(write_id);
+      if (lead > 0) begin
+        while (op_accepted[write_id] < 0 && !op_done[write_id])
+          @(posedge hclk);
+        repeat (lead) @(posedge hclk);
+      end
+    end
     @(posedge core_clk);
     #0.2;
     fall = cycle;
     core_rst_n = 1'b0;
+    if (ahb_during)
+      fork
+        core_reset_ahb(write_id, fall, low);
+      join_none
+    reset_fall_time = $realtime;
+    reset_rise_time = $realtime + low * core_period_ns;
     next_vec_base = int'(record[127:96]);
     next_store_base = int'(record[95:64]);
     next_release_base = int'(record[63:32]);
     clean_reset = record[128];
     reset_fall = fall;
-    reset_rise = fall + low;
     reset_end = fall + low + 2;
     flush_at = fall + 3;
     quiet_from = fall + 4;
@@ -979,7 +1043,7 @@ module scp_tb;
   endtask
 
   task automatic do_credit(input logic [159:0] record);
-    int stall, stores, taken;
+    int stall, stores;
     longint begin_cycle;
     case (int'(record[7:0]))
       CREDIT_RETURN: credit_delay = int'(record[31:16]);
@@ -989,18 +1053,12 @@ module scp_tb;
         release_credits(int'(record[63:32]));
       end
       default: begin
-        // the intake must stall on the store bound, exactly at the stated number of stores
+        // the intake must stall on the store bound, exactly at the stated number of stores. the stall
+        // can go on from before the last credit return, when that credit did not move the bound
         stall = int'(record[31:16]);
         stores = int'(record[95:64]);
-        taken = handshakes;
         begin_cycle = cycle;
-        while (handshakes == taken) begin
-          @(posedge core_clk);
-          if (cycle - begin_cycle > 4000)
-            fail($sformatf("intake held for 4000 cycles after %0d stores; the oldest vector load not released allows %0d",
-                           store_ptr - store_base, stores));
-        end
-        while (stall_run < stall) begin
+        while (stall_run < stall || cycle - begin_cycle < stall) begin
           @(posedge core_clk);
           if (drive_queue.size() == 0)
             fail($sformatf("intake did not stall on the store bound: %0d stores sent, bound at %0d",
@@ -1010,7 +1068,8 @@ module scp_tb;
         $display("credits returned at cycle %0d, after %0d stores, %0d cycles of stalled intake", cycle,
                  store_ptr - store_base, stall_run);
         if (store_ptr - store_base != stores)
-          fail($sformatf("intake stalled after %0d stores, not at the bound of %0d", store_ptr - store_base, stores));
+          fail($sformatf("intake stalled after %0d stores, not at the bound of %0d (the oldest tag held plus 2^14)",
+                         store_ptr - store_base, stores));
         release_credits(int'(record[63:32]));
       end
     endcase
@@ -1098,6 +1157,7 @@ module scp_tb;
         KIND_NOISE: noise = record[128];
         KIND_GAPS: gap_percent = int'(record[151:128]);
         KIND_END: break;
+        KIND_WAIT: repeat (int'(record[151:128])) @(posedge core_clk);
         default: fail($sformatf("unknown record kind %0d at record %0d", record[159:152], index));
       endcase
     end
@@ -1111,8 +1171,8 @@ module scp_tb;
              cycle, vec_total, store_total, release_total, ahb_completed);
     $display("refills %0d, most stores unacknowledged %0d, most loads waiting %0d, longest release wait %0d",
              refills, most_stores_waiting, most_loads_waiting, longest_release);
-    $display("latency checks %0d, AHB errors in core reset %0d, transfers cut in wait states %0d, stall cycles %0d",
-             latency_checked, reset_errors, cut_in_wait, stall_count);
+    $display("latency checks %0d, AHB errors in core reset %0d, OKAY after the fall %0d, transfers cut in wait states %0d, stall cycles %0d",
+             latency_checked, reset_errors, reset_late_okay, cut_in_wait, stall_count);
     if (window_start_vec >= 0) begin
       if (window_end_vec < 0 || window_end_cycle <= window_start_cycle || window_vec_end <= window_vec_start)
         fail("steady window not measured");
