@@ -174,6 +174,7 @@ module scp_core #(
   logic [31:0]  ex_alu_result;
   logic [31:0]  ex_address;
   logic         ex_taken;
+  logic         ex_link_fault;
   logic         ex_target_fault;
   logic         ex_range_fault;
   logic         ex_align_fault;
@@ -289,8 +290,10 @@ module scp_core #(
       de_valid <= in_valid;
   end
 
+  // stage data flops load whenever their stage is free, bubbles included, so
+  // that the late mem_stall reaches as few enables as possible
   always_ff @(posedge clk) begin
-    if (de_ready & in_valid) begin
+    if (de_ready) begin
       de_instr <= in_data[127:96];
       de_vec <= in_data[95:32];
       de_pc <= in_data[31:2];
@@ -439,7 +442,7 @@ module scp_core #(
   end
 
   always_ff @(posedge clk) begin
-    if (de_advance) begin
+    if (ex_ready) begin
       ex_vec <= de_vec;
       ex_pc <= de_pc;
       ex_ctx <= de_ctx;
@@ -480,8 +483,8 @@ module scp_core #(
   // a bundle held in EX copies its bypassed operands every cycle, because its
   // producers move on to MEM, WB and the register file meanwhile.
   always_ff @(posedge clk) begin
-    ex_value_a <= de_advance ? de_value_a : ex_operand_a;
-    ex_value_b <= de_advance ? de_value_b : ex_operand_b;
+    ex_value_a <= ex_ready ? de_value_a : ex_operand_a;
+    ex_value_b <= ex_ready ? de_value_b : ex_operand_b;
   end
 
   // bypass
@@ -545,8 +548,8 @@ module scp_core #(
   assign ex_address = ex_operand_a + ex_imm;
 
   // faults, range before alignment
-  assign ex_target_fault = (ex_is_jal & ex_imm[1]) | (ex_is_jalr & ex_address[1])
-                         | (ex_is_branch & ex_taken & ex_imm[1]);
+  assign ex_link_fault = (ex_is_jal & ex_imm[1]) | (ex_is_jalr & ex_address[1]);
+  assign ex_target_fault = ex_link_fault | (ex_is_branch & ex_taken & ex_imm[1]);
   assign ex_range_fault = (ex_is_load | ex_is_store) & (ex_address[31:21] != 11'd0);
   assign ex_align_fault = (ex_is_load | ex_is_store)
                         & (((ex_funct3[1:0] == 2'd1) & ex_address[0])
@@ -569,7 +572,7 @@ module scp_core #(
   // multiplier and divider
   scp_multiplier u_multiplier (
     .clk       (clk),
-    .advance   (ex_advance & ex_is_mul),
+    .advance   (mem_ready & ex_is_mul),
     .operand_a (ex_operand_a),
     .operand_b (ex_operand_b),
     .signed_a  ((ex_funct3 == 3'b001) | (ex_funct3 == 3'b010)),
@@ -706,10 +709,12 @@ module scp_core #(
     assign ex_index[index] = gen_index[ex_ctx][index];
   end
 
-  // result, zero for faulting instructions and those that write nothing
+  // result, zero for instructions that write nothing. an illegal instruction
+  // sets no class flag and only a jump can fault with a link value, which
+  // keeps the late range and alignment checks off this path.
   always_comb begin
     ex_result = '0;
-    if (ex_is_constant)
+    if (ex_is_constant & ~ex_link_fault)
       ex_result = ex_constant;
     else if (ex_is_alu)
       ex_result = ex_alu_result;
@@ -717,8 +722,6 @@ module scp_core #(
       ex_result = divider_result;
     else if (ex_is_gen_read)
       ex_result = {11'd0, ex_gen_read};
-    if (ex_fault)
-      ex_result = '0;
   end
 
   // vector operands; select 3 is filled in MEM
@@ -806,7 +809,7 @@ module scp_core #(
   end
 
   always_ff @(posedge clk) begin
-    if (ex_advance) begin
+    if (mem_ready) begin
       mem_vec <= ex_vec;
       mem_pc <= ex_pc;
       mem_ctx <= ex_ctx;
@@ -847,7 +850,7 @@ module scp_core #(
   end
 
   always_ff @(posedge clk) begin
-    if (mem_advance) begin
+    if (wb_ready) begin
       wb_vec <= mem_vec;
       wb_pc <= mem_pc;
       wb_ctx <= mem_ctx;
@@ -861,7 +864,7 @@ module scp_core #(
   // a vector operand that takes a missing load's result waits in WB for the
   // refill, and the refill data is loaded into the operand flop.
   always_ff @(posedge clk) begin
-    if (mem_advance) begin
+    if (wb_ready) begin
       wb_vector_a <= mem_result_a ? mem_final : mem_vector_a;
       wb_vector_b <= mem_result_b ? mem_final : mem_vector_b;
     end else begin
