@@ -1,0 +1,70 @@
+export DESIGN_NAME = scp
+export DESIGN_NICKNAME = scp
+export PLATFORM = asap7
+
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+hooks := $(project)/flow/hooks
+export SCP_FLOW = $(project)/flow
+
+# sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(project)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(project)/constraints/flow.sdc
+export SCP_FLOW_SDC = $(SDC_FILE)
+
+# macros
+macro_names = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(macro_names),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(macro_names),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries: LVT first, so flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan: outline, pins and macro places come from flow/floorplan.py
+plan := $(WORK_HOME)/plan
+-include $(plan)/outline.mk
+export SCP_PLAN = $(plan)
+export POST_FLOORPLAN_TCL = $(hooks)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(plan)/macros.tcl
+export TAPCELL_TCL = $(hooks)/tapcell.tcl
+export PDN_TCL = $(project)/flow/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(plan)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(hooks)/global_place.tcl
+export SCP_SCAN_REPORT = $(WORK_HOME)/reports/scan
+
+# clock tree: port budgets follow the tree, so the constraints are read again
+# before timing repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(hooks)/cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(hooks)/final_report.tcl
+
+# the stock flow does not know these scripts, so they are named here to
+# restart a stage when one of them changes
+results := $(WORK_HOME)/results/asap7/scp/base
+$(results)/1_synth.odb: $(project)/constraints/common.sdc
+$(results)/2_1_floorplan.odb: $(plan)/outline.mk $(hooks)/floorplan.tcl $(project)/flow/scan_replace.tcl
+$(results)/2_2_floorplan_macro.odb: $(plan)/macros.tcl
+$(results)/2_3_floorplan_tapcell.odb: $(hooks)/tapcell.tcl
+$(results)/2_4_floorplan_pdn.odb: $(project)/flow/pdn.tcl
+$(results)/3_2_place_iop.odb: $(plan)/pins.tcl
+$(results)/3_3_place_gp.odb: $(hooks)/global_place.tcl $(project)/flow/scan_stitch.tcl
+$(results)/4_1_cts.odb: $(hooks)/cts.tcl

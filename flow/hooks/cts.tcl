@@ -1,0 +1,8 @@
+# port budgets count from the mean clock arrival once the tree is built, so
+# the constraints are read again before timing repair
+set ::clock_tree_built 1
+source $::env(SCP_FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,1 @@
+source $::env(SCP_FLOW)/scan_replace.tcl

@@ -1,0 +1,2 @@
+run,date,commit-or-worktree,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+place-01,2026-12-20,fd2e865,detailed placement,-352.1,-591754,-6.3,0.41% tiles (placer estimate),not run,9182,"first full RTL, NUM_CONTEXTS 4; 60,991 cells at synthesis; worst paths on the MEM stall into every pipeline enable"

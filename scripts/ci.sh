@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# checks of every landing: vectors, function, flow through global placement,
+# early sign-off and the floorplan check; prints one tally line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-12}
+results=build/flow/results/asap7/scp/base
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# signoff exits 0 on PARTIAL and OPEN, so the verdict line is read as well
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/scp.toml "$@" --out "$out" -j "$cores" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
+}
+
+mkdir -p build/ci
+
+step vectors python3 model/generate.py --check
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step flow make global-place NUM_CORES="$cores"
+step early signoff_step build/ci/early --early "$results/3_3_place_gp.odb"
+step floorplan openroad -python -exit scripts/check_floorplan.py build/flow "$results/3_3_place_gp.odb"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
