@@ -7,8 +7,11 @@ except where a finding was not adopted. Every serious finding is given a test
 or run that exercises it. Where that test or run does not exist yet, the table
 says it is planned.
 
-The testbench runs are selected with ``+test=NAME``. The Murphi models are in
-model/murphi/ and are run by ``make model``.
+The testbench runs are selected with ``+test=NAME``, and the case files are in
+tests/cases/. Both are described in *Schwerin-SCP verification*. Every bench
+run named below passed in the function run of commit e96f13d. The Murphi
+models are in model/murphi/ and are run by ``make model``, outside CI. Their
+results are given in *Store-ordering protocol models*.
 
 .. list-table::
    :header-rows: 1
@@ -23,84 +26,94 @@ model/murphi/ and are run by ``make model``.
      - A load miss is known late in MEM, after the bundles behind it have passed the scoreboard check in DE. ``lw x5`` (miss) followed one or two bundles later by ``sw x5`` stores the invalid load result taken from the bypass. ``lw x5`` (miss) followed by ``addi x5, x0, 1`` leaves x5 overwritten by the later refill.
      - serious
      - The registered scoreboard is checked in EX as well as in DE. A bundle that reads or writes the pending register is held in EX and takes the refilled value through the bypass. The result of a missing load is never forwarded. The one-cycle load-use hold in DE also takes a bundle that only writes the load's destination, which covers distance 1.
-     - Murphi cycle model model/murphi/pipeline.m (planned). Directed cases in tests/cases/ for a miss then a use and a miss then an overwrite, at distances 1 to 3, in one context and across contexts (planned).
+     - The cycle model model/murphi/pipeline.m passes, and fails without the EX check or the overwrite hold. The directed run: miss_use_d1, miss_use_d2, miss_use_d3, miss_overwrite_d1, miss_overwrite_d2, miss_overwrite_d3 and miss_across_contexts, and its miss_hazards section, which repeats use by an ALU instruction, a store and a vector operand, and overwrite, at distances 1 to 3 in one context and across contexts.
    * - R2
      - The data macros have one port and no write mask, so a store hit reads, merges and writes the row. A store to offset 0 followed by a store to offset 4 of the same row makes the second store read the row while the first writes it, and write back the stale low half, so the first store is lost in the cache.
      - serious
      - A store reads its half macro in MEM. A macro write holds any MEM access to that macro. An access to the row that WB is writing takes the merged row from WB (plan, rule 4).
-     - Directed case in tests/cases/: back-to-back stores to one row, then loads (planned). ``+test=random`` and ``+test=miss_storm`` against the reference model (planned).
+     - The directed run: collision_store_row and the store_rows section (two to four stores of mixed size to one row, then loads). The runs ``random`` (seeds 1 and 2) and ``storm``, whose loads and stores are compared with the reference model.
    * - R3
      - ``lmem_rsp`` has no ready, so refill beats cannot wait. A store hit or load on the same macro in a beat's cycle has no rule. The victim line stays valid between beats, so a load to the old line returns the new line's bytes and a store to it merges into the new line.
      - serious
      - Beats and the tag write take priority. The victim's valid bit is cleared when the request is sent, and the tag and valid bit are written after the last beat. A displaced store-hit write waits in a one-entry write register that loads also read (plan, rules 2 to 4).
-     - Murphi message model model/murphi/message.m (cache, store buffer, refill, local memory). Directed case in tests/cases/: loads and stores to the victim line and to other lines during a refill (planned).
+     - The message model model/murphi/message.m and the cycle model pipeline.m pass. The directed run: collision_refill_victim, collision_refill_write_register and the victim_refills and beat_collisions sections. The ``storm`` run.
    * - R4
      - The 16-bit store-count compare wraps. A vector load waits for credits while the scalar side commits 32,768 stores from bundles without a vector instruction. At the address-queue head the modular compare then reads "not reached", the token never comes and the block hangs.
      - serious
      - A store is held in MEM while the entered count is 2^14 ahead of the oldest tag still held, which keeps the compare exact (plan, section Ordering unit).
-     - ``+test=starve``: credit starvation with more than 2^15 committed stores while a vector load waits (planned). model/murphi/message.m checks the bound with the counts scaled down.
+     - The ``starve`` run commits 38,770 stores, most of them while the credits are held and vector loads wait. The intake must stall exactly at the bound, and every token must come. Every run checks the bound in every cycle. model/murphi/message.m checks it with the counts scaled down.
    * - R5
      - After a short ``hresetn`` pulse the AHB side can sample the previous transfer's acknowledge and complete the first new transfer with stale read data before the core performs it. A holding register with a reset can hand the core a half-reset address.
      - serious
      - After an ``hclk`` reset a request is raised only once the synchronized acknowledge is seen low. The address, data and direction holding registers have no reset.
-     - ``+test=ahb_reset``: a one-cycle ``hresetn`` pulse in mid-transfer, with a read and a write in the first cycle after the reset (planned).
+     - The ``ahb_reset`` run: 48 ``hresetn`` pulses of 1, 2 or 5 cycles (half of them one cycle) fall 0 to 15 cycles into a CONTROL write or an ID read, and a write or read follows in the first cycle after each reset. In the function run of commit e96f13d, 12 pulses cut a transfer in its wait states.
    * - R6
      - Five or six contexts break the 2-bit context field. A wider field would take bundle bit 2, which the stated format gives to the PC, so a front end built to that format sends a bundle whose PC has bit 2 set and the block executes it in context 4 or above. A bundle naming a missing context has no fault record to go into.
      - serious
-     - ``NUM_CONTEXTS`` is 3 or 4. Five or six would need a changed bundle format agreed with the vector core. A block-level fault record takes the bundles that name a missing context.
-     - The cell count at the first synthesis, in runs/, sets ``NUM_CONTEXTS`` (planned). ``+test=faults`` with a bundle naming context 3 at ``NUM_CONTEXTS`` = 3 (planned). At four contexts every context exists, so the block fault record cannot be reached and the test applies at three only.
+     - ``NUM_CONTEXTS`` is 3 or 4, and the block is built with 3. Five or six would need a changed bundle format agreed with the vector core. A block-level fault record takes the bundles that name a missing context.
+     - The first synthesis set ``NUM_CONTEXTS`` to 3 (runs/place-01.rst, runs/place-02.rst). The ``faults`` run: fault_causes and the missing-context section send bundles naming context 3, in normal and in debug mode, and read the block fault record and the window of context 3.
    * - R7
      - The east end does not fit. Three queue macros stacked are 96 um in the 57.5 um upper half of a 115 um core, and the address-queue pair adds 28 um more in the same strip.
      - serious
      - The queue column runs from the north edge down to y = 21, the address-queue pair sits at x = 128 to 151 and y = 8 to 36, and the output stage takes a 10 um strip at the east edge (plan, section Floorplan).
-     - The flow through global placement in CI (legal macros, no overlap), and the floorplan check script in CI (both planned).
+     - The flow through global placement in CI, whose checks (flow/checks.tcl) require every macro placed, fixed, inside the core and apart, and the floorplan check scripts/check_floorplan.py in CI. Both passed in place-01 and place-02.
    * - R8
      - With the A0 limits locked in one file, the B0 targets cannot be stated. A B0 configuration that includes them and sets a 110 ps transition fails with "already set", and a later clock entry never binds.
      - serious
      - The limits are split into signoff/scp.limits.toml (shared), signoff/scp_a0.limits.toml (A0 uncertainty and transition) and, for B0, signoff/scp_b0.limits.toml.
-     - ``signoff validate`` on signoff/scp.toml (A0), and on signoff/scp_b0.toml once it exists (planned). The B0 run (planned).
+     - ``signoff validate`` passes on signoff/scp.toml, and the lock check passed in the function run of commit e96f13d. signoff/scp_b0.toml, signoff/scp_b0.limits.toml and the B0 run are planned.
    * - R9
      - The setting ``cells = 100000`` lets synthesis reach 150,000 logic cells, three times the planned 50,000, because the size check accepts 1.5 times the setting.
      - serious, not adopted
      - The setting is a ceiling at twice the level's estimate, because synthesis settings alone move the count by half. The design's size is steered by ``NUM_CONTEXTS`` and reported against 50,000 from the first synthesis.
-     - The cell count of every synthesis, recorded in runs/ (planned).
+     - The cell count of every synthesis is recorded in runs/ (60,991 at four contexts in place-01, 53,049 at three in place-02).
    * - R10
      - B0 may add only 3% of cells (about 1,500), but A0's hold repair leaves many endpoints at 0 to 5 ps of slack, which fail again at 10 ps of uncertainty, and the transition fixes come on top.
      - serious
      - A0's hold repair keeps a flow margin over the SDC's uncertainty. A0's run record counts the endpoints under 5 ps of hold slack and the nets over 110 ps, which size the ECO. The ECO fixes transitions mostly by resizing.
-     - The count in A0's run record in runs/ (planned). The added and moved cell counts of the B0 run (planned).
+     - The count in A0's run record in runs/ (planned, no routed run yet). The added and moved cell counts of the B0 run (planned).
    * - R11
      - With synchronous resets behind a two-stage synchronizer, the outputs keep running for two to three cycles after ``core_rst_n`` falls, against "low during reset".
      - minor
      - The reset window is stated: in reset within three cycles of the fall, out two cycles after the rise, with ``core_clk`` running for at least three cycles.
-     - ``+test=core_reset`` checks the outputs from the third cycle of reset, and an access in the first cycle after it ends (planned).
+     - The ``core_reset`` run: 15 core resets of 8 to 64 cycles in mid-traffic. The bench requires the four outputs low from the third rising edge after the fall until the reset ends, and starts a bundle and an AHB access in the first cycle after it.
    * - R12
      - Early macro clocks put a macro 40 to 60 ps off the mean arrival if it sits on a port path, against the 30 ps rule for port registers.
      - minor
      - Every input is registered in flops before a macro pin, and no macro output drives a port.
-     - The clocks check of ``signoff run`` on the routed block (planned).
+     - The clocks check of ``signoff run`` on the routed block (planned, the clock tree has not been built).
    * - R13
      - The outline arithmetic gave 51%, not 54%. The core of 184 x 115 um (21,160 um2) holds 10,841 um2 of cells and macros at the first estimate.
      - minor
      - A core of about 20,100 um2, 179 x 112 um (54.1%), at the first estimate. The outline is fixed at RTL freeze from the synthesized area.
-     - The outline recomputed at RTL freeze, and the floorplan check script in CI on the placed utilization (both planned).
+     - The floorplan generator sizes the core from the synthesized area in every flow run, and the floorplan check in CI holds it to 54% and the placed utilization to 75% (place-02: 181.87 x 113.40 um, 60.3% placed). The outline fixed at RTL freeze is planned.
 
 Protocol model findings
 -----------------------
 
 The Murphi models check ownership, data, order and deadlock of the store
-ordering protocol at the smallest size at which requests collide. Every
-counterexample that they find is listed here with the rule that closed it and
-the directed test that it became.
+ordering protocol at the smallest size at which requests collide. Two
+counterexamples were faults of the design. Both were found in the cycle model,
+closed by a rule that is now part of the plan, and turned into directed cases.
+The faults planted to show that each check can fail are listed in
+*Store-ordering protocol models*, section Counterexamples.
 
 .. list-table::
    :header-rows: 1
+   :widths: 6 10 34 30 20
 
-   * - model
+   * - id
+     - model
      - counterexample
      - fix
      - directed test
-   * - (none entered)
-     - The rows follow the recorded runs of ``make model``.
-     -
-     -
+   * - CE1
+     - pipeline.m
+     - ``lw x5`` misses in MEM while ``addi x5`` of the same context is in EX. The scoreboard is not yet set, so ``addi`` passes and writes x5, and the refill then writes the load's older value over it.
+     - Decision M5. A bundle in EX that reads or writes the destination of a load in MEM of the same context is held for one cycle.
+     - miss_overwrite_d1, and the overwrite cases of the miss_hazards section
+   * - CE2
+     - pipeline.m
+     - A refill is requested with line 1 as victim while a store hit to line 1 is in MEM. Its row write meets beat 0 in WB and goes to the write register, which drains after the beat and writes line 1's row into the refilled line 0.
+     - Decision M6. A refill request also waits while a store to the victim's set is in MEM with its row, in WB with a row write, or in the write register.
+     - collision_refill_victim, and the victim_refills and beat_collisions sections

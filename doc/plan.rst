@@ -14,11 +14,12 @@ stores ahead of it are committed. Configuration, debug and counters sit behind
 an AHB-Lite slave on the north edge.
 
 The block is one flat level, ``scp``, in ASAP7 with OpenROAD-flow-scripts. It
-runs at 900 MHz on ``core_clk`` and contains ten SRAM macros and about 50,000
-cells. The ports, the instruction set, the register map and the behaviour of
-each reset are given in the manual *Schwerin-SCP interface*. This document gives
-the microarchitecture, the floorplan and the clocking, and derives the sizes
-and margins behind them.
+runs at 900 MHz on ``core_clk`` and contains ten SRAM macros. It was planned
+at about 50,000 cells, and with three warp contexts its first synthesis gave
+53,049 (run place-02). The ports, the instruction set, the register map and
+the behaviour of each reset are given in the manual *Schwerin-SCP interface*.
+This document gives the microarchitecture, the floorplan and the clocking, and
+derives the sizes and margins behind them.
 
 Pipeline
 --------
@@ -165,6 +166,48 @@ condition to bit 14 of E minus the oldest tag.
 The ``lmem_ack`` register, the count, the compare and the ``vec_release``
 register sit together at the south-east corner.
 
+Protocol decisions
+~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the store buffer, the refill and the ordering unit needed
+the decisions below where the rules above leave a choice. Both models pass with
+them, and they are part of this specification. The reasons and the
+counterexamples behind M5 and M6 are given in *Store-ordering protocol
+models*, section Decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - id
+     - decision
+   * - M1
+     - A store to a missing line waits from the cycle in which the miss is found in MEM, not from the cycle in which the refill request is sent.
+   * - M2
+     - A load that misses stays a miss even when the store buffer could supply all its bytes, and its request waits for rule 2.
+   * - M3
+     - A new miss is taken only when the refill is idle (last beat written). A load that misses earlier stays in MEM, holds EX and repeats its tag and data read once the refill is finished.
+   * - M4
+     - The missing load's register is written in the cycle of the beat that carries its word. The scoreboard clears in that cycle, and a bundle held in EX takes the value through the bypass in the same cycle.
+   * - M5
+     - A bundle in EX that reads or writes the destination of a load in MEM of the same context is held for one cycle, which extends the load-use hold to overwrites.
+   * - M6
+     - A refill request also waits while a store to the victim's set is in MEM with its row, in WB with a row write, or in the write register.
+   * - M7
+     - The write register drains in the first cycle without a refill beat, ahead of a WB store-hit write. A WB write that meets a beat or the draining write register is loaded into the write register, which can load in the cycle in which it drains. If it is full and cannot drain, WB stalls.
+   * - M8
+     - An access held in MEM keeps its row and takes the WB and write-register bypass in every cycle it waits. An access that waits for a refill (a second miss, a store to the refilling line) drops its row and reads again once the refill is finished.
+   * - M9
+     - The tag and valid bit are written at the edge of the last beat, and that edge holds every MEM access. The refill writes back the tag row read by the missing load with the victim's tag replaced, because the tag macro has no write mask.
+   * - M10
+     - Store data is taken through the EX bypass, and the load-use hold applies to it.
+   * - M11
+     - Every vector-queue entry carries the entered store count, not only vector loads, and the store bound compares with the oldest entry held (address-queue head, else output register, else vector-queue head).
+   * - M12
+     - A tag is reached when (C - T) mod 2^16 is below 2^15. The compare is exact while E - T stays at most 2^14 and the store buffer holds fewer than 2^14 stores.
+   * - M13
+     - The order between a refill request and a store-buffer request on the local-memory port is free, and so is the choice of victim way.
+
 Vector output
 -------------
 
@@ -209,9 +252,12 @@ Contexts, register files and generators
 
 ``NUM_CONTEXTS`` is 3 or 4. The bundle's 2-bit context field names at most
 four contexts, and five or six would need a changed bundle format agreed with
-the vector core. The value is set at the first synthesis from the cell count,
-to come nearest 50,000 cells. If four contexts give fewer cells than planned,
-the planned size is corrected and nothing is added to reach it.
+the vector core. The value was set at the first synthesis from the cell count,
+to come nearest 50,000 cells. Four contexts gave 60,991 cells (run place-01)
+and three gave 53,049 (run place-02), so the block is built with three. A
+bundle that names context 3 is dropped and goes to the block fault record.
+The sizes below are derived at four contexts, as planned, and the figures for
+three follow each of them.
 
 Each context has a register file of 31 x 32-bit registers in flops (``x0``
 reads 0) with two read ports and one write port, two loop generators and four
@@ -228,42 +274,56 @@ The state named in this plan gives the following flop counts:
    * - state
      - flops per context
      - flops at four contexts
+     - flops at three contexts
    * - register file (31 x 32)
      - 992
      - 3,968
+     - 2,976
    * - address generators, 4 x (base, stride, outer stride, current of 21 bits, link of 1)
      - 340
      - 1,360
+     - 1,020
    * - loop generators, 2 x (index and bound of 16 bits)
      - 64
      - 256
+     - 192
    * - fault record (valid, cause, PC)
      - 35
      - 140
+     - 105
    * - cache valid and LRU bits
      -
+     - 384
      - 384
    * - store buffer, 8 x (address 19, data 32, strobes 4)
      -
      - 440
+     - 440
    * - counters, 8 x 48, and their 16-bit high copies
      -
+     - 512
      - 512
    * - skid buffer, 2 x 128
      -
      - 256
+     - 256
    * - store counts and head tag, credit count, ``CREDIT_INIT``, block fault record
      -
+     - 101
      - 101
    * - total of the above
      - 1,431
      - 7,417
+     - 5,986
 
 Pipeline registers, the multiplier, the divider, the queue heads, the output
 register and the AHB crossing come on top. As scan flops (SDFHx1, 1.35 x
 0.27 um) the listed flops alone take about 2,700 um2, which is over 40% of
 the first estimate of 6,500 um2 of cells. The estimate is therefore likely to
-be exceeded, and the outline follows the synthesized area.
+be exceeded, and the outline follows the synthesized area. At three contexts
+the listed flops take about 2,180 um2. The first synthesis gave 9,629 flops and
+7,785 um2 of cells at four contexts (place-01), and 8,266 flops at three
+(place-02).
 
 Each read port selects one of 31 x ``NUM_CONTEXTS`` registers, or zero, on 32
 bits. That is 123 two-input multiplexer equivalents a bit at four contexts,
@@ -272,36 +332,74 @@ selection within a context and two for the context select, seven in all at
 three or four contexts. Each register-number bit at the first level steers
 16 x 32 multiplexers in every context (2,048 at four contexts), so the select
 lines need buffer trees of their own. The flops and multiplexers together are
-about 12,000 cells of the 16,000 planned for the register files.
+about 12,000 cells of the 16,000 planned for the register files. At three
+contexts a bit takes 92 multiplexer equivalents, a port 2,944 and both ports
+5,888, at the same depth, and a first-level select bit steers 1,536
+multiplexers.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells planned at four contexts
+     - planned, four contexts
+     - place-01, four contexts
+     - place-02, three contexts
    * - register files and read multiplexers
      - 16,000
+     - 17,736
+     - 13,302
    * - loop and address generators
      - 5,000
+     - 6,015
+     - 5,159
    * - intake, decode, bypass, ALU, shifter
      - 5,000
+     - 12,006
+     - 10,507
    * - multiplier and divider
      - 6,000
+     - 8,821
+     - 8,821
    * - cache control, store buffer, local-memory interface
      - 5,000
+     - 9,045
+     - 9,330
    * - queues, output stage, ordering unit
      - 4,000
+     - 3,194
+     - 3,194
    * - AHB slave, crossing, registers, counters
      - 4,000
-   * - total
+     - 5,447
+     - 5,458
+   * - total of the units
      - 45,000
-   * - cells at the first synthesis, four contexts
-     - not yet run (see runs/)
+     - 62,264
+     - 55,771
+   * - cells at the first synthesis (flat)
+     -
+     - 60,991
+     - 53,049
    * - ``NUM_CONTEXTS`` chosen
-     - not yet set (see runs/)
+     -
+     -
+     - 3, the count nearest 50,000
+
+The measured units are the hierarchical counts of runs place-01 and place-02.
+They map each module on its own and therefore total more cells than the flat
+synthesis. The register files are the ``g_context`` instances, the generators
+the ``g_generators`` instances and the shared ``u_generator_update``, and the
+intake row takes ``u_intake``, ``u_decode``, ``u_alu`` and the logic of
+``u_core`` outside its submodules. The AHB row includes the reset
+synchronizers. The rows furthest above the plan are the intake row, the
+multiplier and divider, and the load/store unit.
 
 Each context adds about 5,000 cells (4,000 in the register file and its share
-of the multiplexers, 1,250 in the generators).
+of the multiplexers, 1,250 in the generators). At the first synthesis a
+context cost 7,942 cells, the difference of the two flat counts. In the
+hierarchical count its register file and read multiplexers take 4,434 cells,
+its generators 856, and the logic of ``u_core`` outside its submodules grows by
+1,499.
 
 Configuration and debug
 -----------------------
@@ -380,8 +478,10 @@ a chain inverted when the chain length is odd. Clock gates are ICGx1 cells
 with their test enable on ``scan_en``, so gated registers shift.
 
 With the 7,417 listed ``core_clk`` flops alone, each of the 15 core chains
-holds at least 495 flops, and one load takes at least 4.95 us at 100 MHz. The
-chain lengths are fixed by the scan run and recorded in runs/.
+holds at least 495 flops, and one load takes at least 4.95 us at 100 MHz. At
+three contexts the 5,986 listed flops give at least 400 a chain. The chain
+lengths are fixed by the scan run and recorded in runs/. The stitching of
+place-02 made 16 chains of 107 to 544 flops, so one load takes 5.44 us.
 
 Memories
 --------
@@ -442,7 +542,9 @@ density of 6,500 / 15,707 = 41.4%.
 The outline is fixed at RTL freeze from the synthesized cell area by the same
 arithmetic, and it joins the locked limits then. Scan replacement, the clock
 tree and repair add area after synthesis, so the placed utilization ends above
-54%.
+54%. Until then every flow run sizes the core from its own synthesis in this
+way. Run place-01 gave 189.54 x 118.26 um at four contexts, and place-02
+181.87 x 113.40 um at three, with 60.3% placed utilization.
 
 The floorplan follows the data flow from west to east, with the cache on the
 south edge. The coordinates below are for the 179 x 112 um core, with the
@@ -464,7 +566,7 @@ origin at its south-west corner, and they scale with it.
    * - output stage and east ports
      - the 10 um strip between that column and the east edge, with ``vec_release`` at the south end
    * - register files
-     - the centre, a 2 x 2 array around the decode, bypass and context-select logic, which is the main congestion risk
+     - the centre, the three register files around the decode, bypass and context-select logic, which is the main congestion risk
    * - intake and decode
      - west of the register files, at the bundle ports
    * - execute units and WB
@@ -660,8 +762,8 @@ Two revisions are delivered. A0 is built from the RTL and signed off at the
 base figures. B0 raises the hold uncertainty to 10 ps and tightens the
 data-net transition limit to 110 ps. It is an ECO on A0's routed database, in
 which the floorplan, macros, pins, clock tree and flops stay frozen. The ECO
-may add at most 3% of cells and move at most 2%, which is about 1,500 added
-and 1,000 moved cells at 50,000. Setup stays at 900 MHz with WNS of 0 or
+may add at most 3% of cells and move at most 2%, which is about 1,600 added
+and 1,060 moved cells at the 53,049 cells of the first synthesis. Setup stays at 900 MHz with WNS of 0 or
 better, and the B0 netlist is proved equivalent to the unchanged RTL. The A0
 RTL and scripts stay as they are, so the Makefile rebuilds A0's database and
 the ECO runs as a script on it.
@@ -678,5 +780,5 @@ of hold slack into a violation, and each needs a delay cell unless resizing
 covers it. A0's hold repair therefore keeps a flow margin over the SDC's
 uncertainty, and A0's run record counts the endpoints under 5 ps of hold
 slack and the data nets over 110 ps, which size the ECO against its allowance
-of about 1,500 cells. Most transitions are fixed by resizing, which adds no
+of about 1,600 cells. Most transitions are fixed by resizing, which adds no
 cells. A0 also leaves whitespace for the added cells.

@@ -1,0 +1,444 @@
+Schwerin-SCP verification
+=========================
+
+The block is checked at its ports against a reference model written from
+*Schwerin-SCP interface*. The model runs each test at the level of
+instructions and predicts what the block must send and answer. A
+self-checking testbench plays the same stimulus into the RTL with its own
+timing for local memory, credits and AHB traffic, and compares everything
+that leaves the block with the prediction. The store-ordering protocol is
+checked apart from this in the Murphi models of *Store-ordering protocol
+models*.
+
+Reference model and vectors
+---------------------------
+
+model/scp_model.py executes bundles in program order for every context. It
+keeps the register files, generators, fault records, configuration registers,
+counters and local memory, and it is built with ``NUM_CONTEXTS`` = 3 (ID
+0x5343_0103), the value of the RTL. Timing does not enter the model. It
+gives the order and content of the vector instructions, the stores, the
+release tokens and every register read, and the bench decides when each may
+or must appear. Local memory starts with a hash of each word address, which
+the bench computes the same way.
+
+model/generate.py builds the ten runs from the model, the assembler
+(model/assembler.py), the random traffic (model/traffic.py) and the case
+files. It writes four files for each run to tb/vectors/: the stimulus, the
+expected vector instructions, the expected stores and the expected release
+tokens. Case files named ``fault_*.case`` go to the ``faults`` run and every
+other case file to the ``directed`` run. Every trace is built in a scratch
+folder first, so a case that cannot be read or assembled stops the generation
+with its file and line, and no vector file is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make vectors``
+     - regenerates tb/vectors/
+   * - ``model/generate.py --check``
+     - regenerates into a scratch folder and fails on any file that differs (in CI)
+   * - ``make test``
+     - ``signoff run`` of lock, design, bench, coverage and mutants
+   * - ``make model``
+     - the Murphi models (outside CI)
+
+Testbench
+---------
+
+tb/scp_tb.sv drives bundles with optional idle gaps, plays local memory with
+a latency, a gap between the two refill beats and a ready probability set by
+the stimulus, returns credits after a set delay or holds them, and runs AHB
+transfers, resets and writes to local memory by another agent. ``core_clk``
+runs at 1.111 ns and ``hclk`` at 2.5 ns, out of phase. A run fails at the
+first mismatch, and the last line of a passing run is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - vector output
+     - Every instruction, context and both operands in order, never without a credit.
+   * - stores
+     - Every store request (word address, data on strobed lanes, strobes) in order, at most eight unacknowledged.
+   * - refills
+     - One outstanding at a time, never for a line with an unacknowledged store.
+   * - release tokens
+     - In order, never before the acknowledge that commits the last counted store or in the cycle in which the load leaves, and at most 16 cycles after both.
+   * - store bound
+     - In every cycle, stores sent stay within 2^14 of the tag of the oldest waiting vector load and of the oldest vector instruction not yet sent.
+   * - AHB
+     - Every read against the model under its mask, OKAY or ERROR as the model says, zero-wait OKAY for IDLE.
+   * - latency
+     - A flagged bundle's vector instruction leaves exactly five cycles after its handshake.
+   * - core reset
+     - ``bundle_ready``, ``vec_valid``, ``vec_release`` and ``lmem_req_valid`` low from the third rising edge after the fall until the reset ends.
+   * - progress
+     - A run fails after 50,000 cycles without progress, or when the trace is not complete at its end.
+   * - steady rate
+     - In ``workload``, at least 0.99 bundles and 0.99 vector instructions a cycle over the measured window.
+
+Runs
+----
+
+The runs are selected with ``+test=NAME`` (``+seed=N`` for ``random``) and
+are listed in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - stimulus
+   * - ``workload``
+     - Warms both ways of 64 sets, then 24,000 bundles in rotating contexts: ALU, cached loads, stores, multiplies, generators and jumps, with about one vector load in ten. Local memory answers in two cycles and credits return at once. The rate is measured from bundle 2,000 to bundle 22,000, and the ALU bundles at every 97th position are checked for latency.
+   * - ``random``, seed 1
+     - Mixed random traffic over six regions, faults included, with 10% intake gaps, credits up to 6 cycles late and local memory at 1 to 29 cycles, beat gaps up to 7 and a ready rate of 60 to 100%. In both seeds the counters and fault records are cleared midway.
+   * - ``random``, seed 2
+     - Compute-heavy random traffic (more multiplies, divides and generators) with ``CREDIT_INIT`` = 2, credits up to 12 cycles late and random AHB reads and transfers to other slaves.
+   * - ``storm``
+     - Random traffic with most loads and stores on 18 lines that share three sets, with local memory at 5 to 59 cycles, beat gaps up to 19 and a ready rate down to 30%.
+   * - ``release``
+     - Vector loads behind slow stores, 200 vector loads behind one store that takes 400 cycles (more than the 128 entries of the address queue), 160 loads with eight tags over several passes, then random ordering traffic.
+   * - ``starve``
+     - 38,770 stores, most of them committed while the credits are held and vector loads wait. The intake must stall exactly at the oldest held tag plus 2^14, and the bound must move only when that tag is released.
+   * - ``faults``
+     - The ``fault_*`` cases, bundles naming the missing context 3, random traffic in normal mode with about one instruction in nine chosen to fault, then debug mode up to 12 halts, each followed by reads of STATUS, CONTROL, the fault records and the register window, a window write and a resume.
+   * - ``core_reset``
+     - Three core resets of 64, 8 and 40 cycles in mid-traffic, with spurious responses, acknowledges and credits while in reset, then 12 resets of 12 cycles that meet a CONTROL write 0 to 5 ``hclk`` cycles after its address phase. ID reads run during every reset but the second.
+   * - ``ahb_reset``
+     - Mixed random traffic without faults and with 40% intake gaps, and 48 ``hresetn`` pulses of 1, 2 or 5 cycles that fall 0 to 15 cycles into a CONTROL write or an ID read, each followed by transfers in the first cycle after the reset.
+   * - ``directed``
+     - A clean core reset and invalidate before each part, then the generated sections below and every case file not named ``fault_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - directed section
+     - what it exercises
+     - finding or rule
+   * - miss_hazards
+     - a miss followed by a use (ALU, store, vector operand) or an overwrite at distances 1 to 3, in one context and across contexts
+     - R1, CE1
+   * - store_rows
+     - two to four stores of mixed size to one row of a cached line, from one or several contexts, then loads
+     - R2
+   * - victim_refills
+     - loads and stores to the victim, the refilling line and another line while a refill runs
+     - R3, CE2
+   * - forwarding
+     - loads served wholly or in part from slow stores in the store buffer
+     - plan, rule 1
+   * - stale_lines
+     - lines invalidated by FENCE.I and written past the cache, next to sets that are valid again
+     - plan, rule 5
+   * - beat_collisions
+     - store hits to both ways and both halves of one set while the beats of a refill to another set arrive, 0 to 7 bundles behind the miss, with beat gaps
+     - R3, CE2
+
+Directed cases
+--------------
+
+A case file (tests/cases/) holds one bundle a line, a context number and an
+instruction with an optional vector word, and directives for timing, AHB
+accesses and reads of state. The reader (model/casefile.py) lists the
+directives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it exercises
+     - finding or rule
+   * - alu_muldiv.case
+     - division by zero and overflow, high products, shift amounts, comparisons, links and results written to x0
+     -
+   * - collision_refill_victim.case
+     - loads and stores to the victim, the other line of the set and the refilling line during a refill
+     - R3, CE2
+   * - collision_refill_write_register.case
+     - store hits to another set meeting refill beats on the same data macro, through the write register
+     - R3
+   * - collision_store_row.case
+     - back-to-back store hits to the two words of one row, then loads of both
+     - R2
+   * - fault_causes.case
+     - every cause in normal mode, first fault only, range before alignment, targets, illegal encodings and unused major opcodes, a faulting store or generator write that changes nothing, a bundle of context 3
+     - R6
+   * - fault_debug.case
+     - a fault in debug mode halts before the next bundle, with bundles of other contexts waiting, and a miss completes before the next bundle
+     -
+   * - fence_invalidate.case
+     - FENCE.I and CONTROL.INVALIDATE after another agent writes local memory, and FENCE behind slow stores
+     - plan, rule 5
+   * - generators.case
+     - loop and address generators, links, wrap at the bound and at 65,536 steps, field widths, ignored immediate bits
+     -
+   * - latency_isolated.case
+     - the five-cycle latency alone and back to back, one late credit, and a miss that holds back only what uses its register (also a miss to x0)
+     - R1
+   * - loads_stores.case
+     - byte lanes, sign extension, overlapping stores, loads that overlap slow stores in part, a store miss then loads of its line
+     - plan, rule 1
+   * - miss_across_contexts.case
+     - a miss in context 0 while context 1 uses and overwrites its own x5
+     - R1
+   * - miss_overwrite_d1.case, miss_overwrite_d2.case, miss_overwrite_d3.case
+     - a load miss on x5, then x5 overwritten at distance 1, 2 or 3
+     - R1, CE1
+   * - miss_partial_overlap.case
+     - a word load that overlaps a buffered byte store in part waits for its acknowledge
+     - plan, rule 1
+   * - miss_store_buffer_line.case
+     - a miss on a line with buffered stores waits until they are acknowledged
+     - plan, rule 2
+   * - miss_use_d1.case, miss_use_d2.case, miss_use_d3.case
+     - a load miss on x5, then a store and a vector operand that read x5 at distance 1, 2 or 3
+     - R1
+   * - ordering_tokens_in_order.case
+     - vector loads from two contexts with stores between them, tokens in order
+     -
+   * - ordering_vector_load_waits.case
+     - a vector load behind buffered stores, its token after the last acknowledge
+     -
+   * - registers.case
+     - transfer sizes, alignment, unlisted addresses, credits, a ``CREDIT_INIT`` write with instructions waiting, counters, ENABLE, HALT, the window and a resume written with HALT
+     -
+   * - status_busy.case
+     - STATUS while a store waits for its acknowledge and while a vector load waits for its token
+     -
+
+Readings of the interface manual
+--------------------------------
+
+Where *Schwerin-SCP interface* leaves a choice, the model and the bench take
+the reading below and check nothing beyond it.
+
+Registers:
+
+1. FAULT_PC and BLOCK_FAULT_PC hold the bundle PC with bits 1:0 zero. They are
+   compared only while the record is valid, or while it has not been set since
+   reset, when they read 0.
+2. After a write clears a record, only bit 31 of FAULT_CAUSE and BLOCK_FAULT is
+   compared, because the cause bits may keep their old value.
+3. While the vector queue is empty, only bit 31 (0) of QUEUE_HEAD_PC and
+   QUEUE_HEAD_TAG is compared, except before the first vector instruction after
+   a reset, when the whole word must be 0. With credits held, the head is the
+   oldest vector instruction not yet sent, not the one in the output register.
+   For a head that is not a vector load, tag bits 15:0 are not compared.
+4. Counters 3 (hits) and 4 (misses) depend on timing. Only their sum is checked,
+   against counter 2 (loads), and only while the three were last cleared
+   together.
+5. Counter 7 counts every core cycle from the second rising edge after
+   ``core_rst_n`` rises in which ``bundle_valid`` is high and ``bundle_ready``
+   low. The bench counts these cycles itself and compares exactly.
+6. STATUS bit 3 (a fault record is valid) includes BLOCK_FAULT.
+7. A CONTROL write with HALT and RESUME both 0 does not clear HALT. Only RESUME
+   does.
+8. A ``CREDIT_INIT`` write while instructions wait with no credit takes effect
+   at the write. Every send and credit return seen between its address phase
+   and its completion counts as after it, and the run fails if more
+   instructions leave than the written count and the returns allow. The model
+   makes such a write only when no instruction can use the old count.
+9. GEN.NEXT with an unused field code is illegal. No test depends on it.
+
+Faults and stores:
+
+10. A bundle for a missing context (cause 5) in debug mode halts the block like
+    any other fault.
+11. Store-count tags and the 2^14 store bound count only stores that take
+    effect. A faulting store is not counted.
+12. Store data is compared only on byte lanes whose strobe is set.
+13. A release token must come within 16 cycles once its load has left, its
+    counted stores are committed and the tokens ahead of it have come. The
+    manual gives no bound.
+14. Only a vector instruction not yet sent (in the output stage or at the head
+    of the vector queue, load or not) holds the store bound for good, because a
+    sent load waits only for stores already taken.
+15. A core reset is not taken to clear the cache. The bench never loads words
+    that a reset leaves unknown, and after a reset at which it restores local
+    memory it writes CONTROL.INVALIDATE.
+
+AHB and resets:
+
+16. An IDLE transfer that selects the slave gets a zero-wait OKAY.
+17. A one-cycle ``hresetn`` pulse spans exactly one ``hclk`` rising edge. The
+    section Clocks and resets asks for three ``hclk`` cycles with ``hresetn``
+    low, but the section AHB-domain reset and finding R5 require a reset of one
+    cycle to work, and the bench applies the shorter one.
+18. A transfer cut by an AHB reset, if it is performed, is performed before any
+    later transfer. The bench writes CONTROL in the first cycle after the reset
+    and reads it back.
+19. The first cycle after a reset ends, in either domain, begins at the second
+    rising edge after the reset input rises. The bench starts a bundle and an
+    AHB address phase there.
+20. An OKAY completion is accepted up to 7.51 ns (three ``hclk`` cycles) after
+    ``core_rst_n`` falls. From then until the core domain leaves reset, an OKAY
+    fails the run.
+21. A transfer whose address phase is accepted from 10 ns after the fall of
+    ``core_rst_n`` to 15 ns before its rise must complete with ERROR, also when
+    it would complete after the reset. The margins cover both synchronizers,
+    and outside them either answer is accepted.
+22. A CONTROL write that meets a core reset must be in effect (DEBUG reads 1)
+    if it completes with OKAY after the reset. If it completes with OKAY before
+    the reset ends, or with ERROR, DEBUG must read 0 after the reset.
+
+Function run of commit e96f13d
+------------------------------
+
+The function run of commit e96f13d ran ``signoff run signoff/scp.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of that commit. Its bench,
+model, vectors and cases are those of commit f52cfbb, which e96f13d did not
+change. Every group passed, and the verdict was SIGNOFF PARTIAL because the
+other groups were left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - items
+     - result
+   * - lock
+     - 2 of 2
+     - pass
+   * - design
+     - 14 of 14
+     - pass
+   * - bench
+     - 14 of 14 (the ten runs, the instance, both clocks and the reset)
+     - pass, every run ``BENCH PASS``
+   * - coverage
+     - 3 of 3
+     - 966 of 967 lines (99.90%) and 476 of 477 branches (99.79%), limits 90%
+   * - mutants
+     - 2 of 2
+     - 28 of 30 caught in the draw ``all`` (93.3%, 2 more proved equivalent), 19 of 20 in the draw ``control`` (95%), limits 85% and 70%
+
+The line and the branch that were not reached belong to one case. In
+rtl/scp_vector_out.sv the oldest held tag is never taken from the vector-queue
+head (line 219, the ``else`` of line 216), and whether that case can occur has
+not been settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - vector instructions
+     - stores
+     - release tokens
+     - AHB transfers
+   * - workload
+     - 28,840
+     - 24,000
+     - 3,589
+     - 2,427
+     - 140
+   * - random, seed 1
+     - 36,333
+     - 2,581
+     - 777
+     - 519
+     - 342
+   * - random, seed 2
+     - 27,437
+     - 3,826
+     - 365
+     - 1,150
+     - 705
+   * - storm
+     - 50,759
+     - 1,253
+     - 1,093
+     - 365
+     - 391
+   * - release
+     - 39,818
+     - 1,939
+     - 766
+     - 1,329
+     - 464
+   * - starve
+     - 51,657
+     - 14
+     - 38,770
+     - 3
+     - 76
+   * - faults
+     - 36,678
+     - 442
+     - 101
+     - 50
+     - 814
+   * - core_reset
+     - 19,635
+     - 1,392
+     - 495
+     - 413
+     - 324
+   * - ahb_reset
+     - 15,264
+     - 1,853
+     - 586
+     - 368
+     - 282
+   * - directed
+     - 137,370
+     - 1,239
+     - 486
+     - 9
+     - 1,281
+
+The ``workload`` run gave 1.0 bundles and 1.0 vector instructions a cycle
+over its window from 4,531.2 ns to 26,751.2 ns (``bench_bundles_per_cycle``,
+``bench_vec_per_cycle``) and took 28,840 cycles (``bench_cycles``). In
+``starve`` the intake stalled at 16,386 stores twice and at 21,387 stores
+after the oldest tag moved, as required. The longest wait for a release token
+after its stores were committed was 2 cycles, in ``workload``, ``core_reset``
+and ``ahb_reset``. In ``release`` 128 vector loads waited at once. In
+``core_reset`` 8 transfers completed with ERROR and 5 with OKAY after a fall
+of ``core_rst_n``, and in ``ahb_reset`` 12 resets cut a transfer in its wait
+states.
+
+Mutant survivors
+----------------
+
+The three survivors of the function run of commit e96f13d cannot be caught at
+the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - reason
+   * - 28 (all)
+     - rtl/scp_sram_queue.sv line 11, ``vec_operand_a[4]`` (bit 4 of the vector-load address) stuck at 1 at the write data of the upper address-queue macro
+     - The address queue stores context and address beside the tag but reads back only the tag (rtl/scp_address_queue.sv), so no output shows these bits. The stored context and address could be removed.
+   * - 30 (all)
+     - rtl/scp_registers.sv line 202, the next value of ``counter_snapshot`` stuck at 0
+     - The snapshot holds counter bits 47:32, which need 2^32 events. Every run reads each HI register and expects 0, which is all a simulation can reach.
+   * - 93 (control)
+     - rtl/scp_divider.sv line 56, ``start`` stuck at 1 for ``negate_quotient`` only
+     - The register is then reloaded every cycle from the EX operands. These stay fixed while a divide is held in EX, because they are refreshed from the bypass and their producers are older, so the sign is the same at every reload. No equivalence proof was obtained for it.
+
+The function run draws its mutants with the default seed. Other draws are not
+part of it.
+
+Not run
+-------
+
+The following checks of the verification have not been run:
+
+* the testbench on the synthesized or routed netlist (gate-level simulation),
+* the scan shift simulation through every chain,
+* the short four-state simulation (Icarus) in which no control output may be
+  unknown after reset,
+* the Murphi models in CI (they are run by ``make model`` only),
+* the other groups of ``signoff run``, among them equivalence and clock-domain
+  crossings. Only the early checks on the placed database have been run
+  (runs/place-01.rst, runs/place-02.rst).
