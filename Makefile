@@ -5,7 +5,6 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 
 work := $(abspath $(BUILD))
 results := $(work)/results/asap7/scp/base
-reports := $(work)/reports/asap7/scp/base
 plan := $(work)/plan
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command

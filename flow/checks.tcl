@@ -1,5 +1,10 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+# the design without the flow's written constraints, so that only the
+# project's own files constrain it
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set failures {}
@@ -34,27 +39,28 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-foreach constraints {func shift flow} {
+foreach constraints {flow func shift} {
   set file constraints/$constraints.sdc
   if {[catch {source $file} message]} {
     lappend failures "$file: $message"
+  }
+
+  # unconstrained endpoints and ports, under the flow's own constraints
+  if {$constraints eq "flow"} {
+    set titles {input_delay output_delay clock endpoints loops generated_clocks}
+    set flags {{1 0 0 0 0 0 0} {0 1 0 0 0 0 0} {0 0 0 1 0 0 0} {0 0 0 0 1 0 0} {0 0 0 0 0 1 0} {0 0 0 0 0 0 1}}
+    foreach title $titles flag $flags {
+      foreach finding [sta::check_timing_cmd {*}$flag] {
+        foreach item [lrange $finding 1 end] {
+          lappend failures "unconstrained $title: $item"
+        }
+      }
+    }
   }
 }
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}
   rename ::unchecked_$command ::$command
-}
-
-# unconstrained endpoints and ports under the flow's constraints
-check_setup -verbose
-set titles {input_delay output_delay clock endpoints loops generated_clocks}
-set flags {{1 0 0 0 0 0 0} {0 1 0 0 0 0 0} {0 0 0 1 0 0 0} {0 0 0 0 1 0 0} {0 0 0 0 0 1 0} {0 0 0 0 0 0 1}}
-foreach title $titles flag $flags {
-  foreach finding [sta::check_timing_cmd {*}$flag] {
-    foreach item [lrange $finding 1 end] {
-      lappend failures "unconstrained $title: $item"
-    }
-  }
 }
 
 # macros: placed, fixed, inside the core, on the grid and apart

@@ -29,12 +29,10 @@ export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan: outline, pins and macro places come from flow/floorplan.py
 plan := $(WORK_HOME)/plan
 -include $(plan)/outline.mk
-export SCP_PLAN = $(plan)
 export POST_FLOORPLAN_TCL = $(hooks)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(plan)/macros.tcl
 export TAPCELL_TCL = $(hooks)/tapcell.tcl

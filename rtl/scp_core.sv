@@ -115,7 +115,8 @@ module scp_core #(
   logic [3:0]   de_select_a;
   logic [3:0]   de_select_b;
   logic         de_vec_nonzero;
-  logic [31:0]  de_link_sum;
+  logic [31:0]  de_link;
+  logic [31:0]  de_pc_offset;
   logic [31:0]  de_constant;
   logic         de_context_present;
   logic         de_drop;
@@ -338,8 +339,17 @@ module scp_core #(
   );
 
   // lui, auipc and the link value need no register
-  assign de_link_sum = {de_pc, 2'b00} + (de_is_auipc ? de_imm : 32'd4);
-  assign de_constant = de_is_lui ? de_imm : de_link_sum;
+  assign de_link = {de_pc + 30'd1, 2'b00};
+  assign de_pc_offset = {de_pc, 2'b00} + de_imm;
+
+  always_comb begin
+    if (de_is_lui)
+      de_constant = de_imm;
+    else if (de_is_auipc)
+      de_constant = de_pc_offset;
+    else
+      de_constant = de_link;
+  end
 
   assign de_context_present = (NUM_CONTEXTS > 3) | (de_ctx != 2'd3);
   assign de_drop = de_valid & ~de_context_present;
@@ -488,24 +498,54 @@ module scp_core #(
   end
 
   // bypass
+  logic ex_mem_a;
+  logic ex_mem_b;
+  logic ex_wb_a;
+  logic ex_wb_b;
+  logic ex_refill_a;
+  logic ex_refill_b;
+  logic ex_forwarded;
+  logic ex_settled;
+  logic ex_operands_direct;
+
+  assign ex_mem_a = mem_valid & mem_writes & (mem_ctx == ex_ctx) & (mem_rd == ex_rs1);
+  assign ex_mem_b = mem_valid & mem_writes & (mem_ctx == ex_ctx) & (mem_rd == ex_rs2);
+  assign ex_wb_a = wb_valid & wb_writes & (wb_ctx == ex_ctx) & (wb_rd == ex_rs1);
+  assign ex_wb_b = wb_valid & wb_writes & (wb_ctx == ex_ctx) & (wb_rd == ex_rs2);
+  assign ex_refill_a = refill_write & (refill_write_ctx == ex_ctx) & (refill_write_rd == ex_rs1);
+  assign ex_refill_b = refill_write & (refill_write_ctx == ex_ctx) & (refill_write_rd == ex_rs2);
+
   always_comb begin
     ex_operand_a = ex_value_a;
-    if (mem_valid & mem_writes & (mem_ctx == ex_ctx) & (mem_rd == ex_rs1))
+    if (ex_mem_a)
       ex_operand_a = mem_result;
-    else if (wb_valid & wb_writes & (wb_ctx == ex_ctx) & (wb_rd == ex_rs1))
+    else if (ex_wb_a)
       ex_operand_a = wb_result;
-    else if (refill_write & (refill_write_ctx == ex_ctx) & (refill_write_rd == ex_rs1))
+    else if (ex_refill_a)
       ex_operand_a = refill_write_data;
   end
 
   always_comb begin
     ex_operand_b = ex_value_b;
-    if (mem_valid & mem_writes & (mem_ctx == ex_ctx) & (mem_rd == ex_rs2))
+    if (ex_mem_b)
       ex_operand_b = mem_result;
-    else if (wb_valid & wb_writes & (wb_ctx == ex_ctx) & (wb_rd == ex_rs2))
+    else if (ex_wb_b)
       ex_operand_b = wb_result;
-    else if (refill_write & (refill_write_ctx == ex_ctx) & (refill_write_rd == ex_rs2))
+    else if (ex_refill_b)
       ex_operand_b = refill_write_data;
+  end
+
+  // the multiplier and divider read ex_value, not the bypass. a multiply or
+  // divide whose operand comes through the bypass waits one cycle in EX, by
+  // which time ex_value has caught the bypassed value.
+  assign ex_forwarded = ex_mem_a | ex_mem_b | ex_wb_a | ex_wb_b | ex_refill_a | ex_refill_b;
+  assign ex_operands_direct = ex_settled | ~ex_forwarded;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ex_settled <= 1'b0;
+    else
+      ex_settled <= ex_valid & ~ex_ready & ex_operands_ready;
   end
 
   // hazards
@@ -520,7 +560,7 @@ module scp_core #(
                             | (ex_writes_rd & (ex_rd == pending_rd)));
 
   assign ex_operands_ready = ~ex_late_hazard & ~ex_pending_hazard;
-  assign ex_hold = ~ex_operands_ready | (ex_is_div & ~divider_done);
+  assign ex_hold = ~ex_operands_ready | (ex_is_div & ~divider_done) | (ex_is_mul & ~ex_operands_direct);
   assign ex_advance = ex_valid & ~ex_hold & mem_ready;
   assign ex_ready = ~ex_valid | ex_advance;
 
@@ -573,23 +613,23 @@ module scp_core #(
   scp_multiplier u_multiplier (
     .clk       (clk),
     .advance   (mem_ready & ex_is_mul),
-    .operand_a (ex_operand_a),
-    .operand_b (ex_operand_b),
+    .operand_a (ex_value_a),
+    .operand_b (ex_value_b),
     .signed_a  ((ex_funct3 == 3'b001) | (ex_funct3 == 3'b010)),
     .signed_b  (ex_funct3 == 3'b001),
     .high      (ex_funct3 != 3'b000),
     .result    (multiplier_result)
   );
 
-  assign divider_start = ex_valid & ex_is_div & ex_operands_ready & ~divider_busy & ~divider_done;
+  assign divider_start = ex_valid & ex_is_div & ex_operands_ready & ex_operands_direct & ~divider_busy & ~divider_done;
 
   scp_divider u_divider (
     .clk              (clk),
     .rst              (rst),
     .start            (divider_start),
     .clear            (ex_advance),
-    .dividend         (ex_operand_a),
-    .divisor          (ex_operand_b),
+    .dividend         (ex_value_a),
+    .divisor          (ex_value_b),
     .signed_operation (~ex_funct3[0]),
     .want_remainder   (ex_funct3[1]),
     .busy             (divider_busy),
@@ -613,93 +653,94 @@ module scp_core #(
     end
   end
 
-  logic [3:0][20:0] gen_base [4];
-  logic [3:0][20:0] gen_stride [4];
-  logic [3:0][20:0] gen_outer [4];
+  // one update unit per context keeps the context select out of the
+  // generator update path
   logic [3:0][20:0] gen_current [4];
-  logic [3:0]       gen_link [4];
   logic [1:0][15:0] gen_index [4];
-  logic [1:0][15:0] gen_bound [4];
-  logic [3:0]       gen_base_load;
-  logic [3:0]       gen_stride_load;
-  logic [3:0]       gen_outer_load;
-  logic [3:0]       gen_current_load;
-  logic [3:0]       gen_link_load;
-  logic [1:0]       gen_index_load;
-  logic [1:0]       gen_bound_load;
-  logic [3:0][20:0] gen_base_next;
-  logic [3:0][20:0] gen_current_next;
-  logic [1:0][15:0] gen_index_next;
-  logic [20:0]      gen_write_data;
+  logic [20:0]      gen_read [4];
 
   for (genvar context_index = 0; context_index < 4; context_index++) begin : g_generators
     if (context_index < NUM_CONTEXTS) begin : g_present
+      logic [3:0][20:0] base;
+      logic [3:0][20:0] stride;
+      logic [3:0][20:0] outer_stride;
+      logic [3:0]       link;
+      logic [1:0][15:0] bound;
+      logic [3:0]       base_load;
+      logic [3:0]       stride_load;
+      logic [3:0]       outer_load;
+      logic [3:0]       current_load;
+      logic [3:0]       link_load;
+      logic [1:0]       index_load;
+      logic [1:0]       bound_load;
+      logic [3:0][20:0] base_next;
+      logic [3:0][20:0] current_next;
+      logic [1:0][15:0] index_next;
+      logic [20:0]      write_data;
+
+      scp_generator_update u_generator_update (
+        .rst             (rst),
+        .address_advance (ex_address_advance),
+        .loop_advance    (ex_loop_advance),
+        .write           (ex_is_gen_write),
+        .write_generator (ex_gen_generator),
+        .write_field     (ex_gen_field),
+        .write_value     (ex_operand_a[20:0]),
+        .base            (base),
+        .stride          (stride),
+        .outer_stride    (outer_stride),
+        .current         (gen_current[context_index]),
+        .link            (link),
+        .index           (gen_index[context_index]),
+        .bound           (bound),
+        .base_load       (base_load),
+        .stride_load     (stride_load),
+        .outer_load      (outer_load),
+        .current_load    (current_load),
+        .link_load       (link_load),
+        .index_load      (index_load),
+        .bound_load      (bound_load),
+        .base_next       (base_next),
+        .current_next    (current_next),
+        .index_next      (index_next),
+        .write_data      (write_data),
+        .read_generator  (ex_gen_generator),
+        .read_field      (ex_gen_field),
+        .read_data       (gen_read[context_index])
+      );
+
       scp_generators u_generators (
         .clk          (clk),
         .rst          (rst),
         .scan_en      (scan_en),
         .update       (ex_advance & (ex_ctx == 2'(context_index))),
-        .base_load    (gen_base_load),
-        .stride_load  (gen_stride_load),
-        .outer_load   (gen_outer_load),
-        .current_load (gen_current_load),
-        .link_load    (gen_link_load),
-        .index_load   (gen_index_load),
-        .bound_load   (gen_bound_load),
-        .base_next    (gen_base_next),
-        .current_next (gen_current_next),
-        .index_next   (gen_index_next),
-        .write_data   (gen_write_data),
-        .base         (gen_base[context_index]),
-        .stride       (gen_stride[context_index]),
-        .outer_stride (gen_outer[context_index]),
+        .base_load    (base_load),
+        .stride_load  (stride_load),
+        .outer_load   (outer_load),
+        .current_load (current_load),
+        .link_load    (link_load),
+        .index_load   (index_load),
+        .bound_load   (bound_load),
+        .base_next    (base_next),
+        .current_next (current_next),
+        .index_next   (index_next),
+        .write_data   (write_data),
+        .base         (base),
+        .stride       (stride),
+        .outer_stride (outer_stride),
         .current      (gen_current[context_index]),
-        .link         (gen_link[context_index]),
+        .link         (link),
         .index        (gen_index[context_index]),
-        .bound        (gen_bound[context_index])
+        .bound        (bound)
       );
     end else begin : g_absent
-      assign gen_base[context_index] = '0;
-      assign gen_stride[context_index] = '0;
-      assign gen_outer[context_index] = '0;
       assign gen_current[context_index] = '0;
-      assign gen_link[context_index] = '0;
       assign gen_index[context_index] = '0;
-      assign gen_bound[context_index] = '0;
+      assign gen_read[context_index] = '0;
     end
   end
 
-  // one update unit serves the context in EX
-  scp_generator_update u_generator_update (
-    .rst             (rst),
-    .address_advance (ex_address_advance),
-    .loop_advance    (ex_loop_advance),
-    .write           (ex_is_gen_write),
-    .write_generator (ex_gen_generator),
-    .write_field     (ex_gen_field),
-    .write_value     (ex_operand_a[20:0]),
-    .base            (gen_base[ex_ctx]),
-    .stride          (gen_stride[ex_ctx]),
-    .outer_stride    (gen_outer[ex_ctx]),
-    .current         (gen_current[ex_ctx]),
-    .link            (gen_link[ex_ctx]),
-    .index           (gen_index[ex_ctx]),
-    .bound           (gen_bound[ex_ctx]),
-    .base_load       (gen_base_load),
-    .stride_load     (gen_stride_load),
-    .outer_load      (gen_outer_load),
-    .current_load    (gen_current_load),
-    .link_load       (gen_link_load),
-    .index_load      (gen_index_load),
-    .bound_load      (gen_bound_load),
-    .base_next       (gen_base_next),
-    .current_next    (gen_current_next),
-    .index_next      (gen_index_next),
-    .write_data      (gen_write_data),
-    .read_generator  (ex_gen_generator),
-    .read_field      (ex_gen_field),
-    .read_data       (ex_gen_read)
-  );
+  assign ex_gen_read = gen_read[ex_ctx];
 
   for (genvar index = 0; index < 4; index++) begin : g_current
     assign ex_current[index] = gen_current[ex_ctx][index];
@@ -758,8 +799,8 @@ module scp_core #(
     .scan_en            (scan_en),
     .ex_valid           (ex_memory_op),
     .ex_advance         (ex_advance),
-    .ex_load            (ex_is_load),
-    .ex_store           (ex_is_store),
+    .ex_load            (ex_valid & ex_is_load),
+    .ex_store           (ex_valid & ex_is_store),
     .ex_fence           (ex_is_fence),
     .ex_fence_i         (ex_is_fence_i),
     .ex_size            (ex_funct3[1:0]),

@@ -17,24 +17,23 @@ module scp_intake (
 );
 
   logic [1:0]   count;
-  logic [127:0] entry0;
-  logic [127:0] entry1;
+  logic [127:0] entry [2];
+  logic         write_pointer;
+  logic         read_pointer;
   logic         ready_q;
   logic         pop;
-  logic         push;
   logic         room;
 
   // the ready flop is set during reset and masked with rst, so that a bundle
-  // can be taken in the first cycle after the reset ends.
+  // can be taken in the first cycle after the reset ends
   assign bundle_ready = ready_q & ~rst;
   assign handshake = bundle_valid & bundle_ready;
   assign empty = (count == 2'd0);
 
   // bypass when empty
   assign out_valid = ~empty | handshake;
-  assign out_data = empty ? bundle_data : entry0;
+  assign out_data = empty ? bundle_data : entry[read_pointer];
   assign pop = out_valid & out_ready;
-  assign push = handshake & ~(empty & pop);
 
   // ready does not wait for the downstream stall. it stays high only while
   // the buffer could take one more bundle with nothing leaving.
@@ -47,20 +46,25 @@ module scp_intake (
       ready_q <= accept & room;
   end
 
+  // every bundle taken is written, even one that passes straight through,
+  // which keeps the entry flops independent of the downstream stall
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       count <= 2'd0;
-    else
-      count <= count + {1'b0, push} - {1'b0, pop & ~empty};
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      count <= count + {1'b0, handshake} - {1'b0, pop};
+      if (handshake)
+        write_pointer <= ~write_pointer;
+      if (pop)
+        read_pointer <= ~read_pointer;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (push & (empty | (count == 2'd1 & pop)))
-      entry0 <= bundle_data;
-    else if (pop & (count == 2'd2))
-      entry0 <= entry1;
-    if (push & (count == 2'd1) & ~pop)
-      entry1 <= bundle_data;
+    if (handshake)
+      entry[write_pointer] <= bundle_data;
   end
 
 endmodule

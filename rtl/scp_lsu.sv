@@ -115,8 +115,17 @@ module scp_lsu (
   assign mem_tag = mem_addr[20:12];
 
   // byte lanes
+  logic [3:0]  ex_mask;
   logic [3:0]  mem_mask;
   logic [31:0] mem_lanes;
+
+  always_comb begin
+    case (ex_size)
+      2'd0: ex_mask = 4'b0001 << ex_addr[1:0];
+      2'd1: ex_mask = 4'b0011 << ex_addr[1:0];
+      default: ex_mask = 4'b1111;
+    endcase
+  end
 
   always_comb begin
     case (mem_size)
@@ -265,9 +274,35 @@ module scp_lsu (
       merged_row[8*i +: 8] = row_mask[i] ? mem_lanes[8*(i%4) +: 8] : hit_row[8*i +: 8];
   end
 
-  // stalls
+  // store bound
+  // the hold is registered for both values that entered_count can take at the
+  // edge. oldest_tag only moves forward, so a tag one cycle old can only hold
+  // a store longer.
   logic [15:0] store_distance;
+  logic [15:0] store_distance_next;
+  logic        distance_hold_q;
+  logic        distance_hold_next_q;
+  logic        entered_q;
   logic        store_distance_hold;
+
+  assign store_distance = entered_count - oldest_tag;
+  assign store_distance_next = store_distance + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      distance_hold_q <= 1'b0;
+      distance_hold_next_q <= 1'b0;
+      entered_q <= 1'b0;
+    end else begin
+      distance_hold_q <= oldest_tag_valid & |store_distance[15:14];
+      distance_hold_next_q <= oldest_tag_valid & |store_distance_next[15:14];
+      entered_q <= mem_leave & mem_store;
+    end
+  end
+
+  assign store_distance_hold = entered_q ? distance_hold_next_q : distance_hold_q;
+
+  // stalls
   logic        held_busy;
   logic        refill_line_match;
   logic        needs_data;
@@ -275,8 +310,6 @@ module scp_lsu (
   logic        late_stall;
   logic        mem_retry;
 
-  assign store_distance = entered_count - oldest_tag;
-  assign store_distance_hold = oldest_tag_valid & |store_distance[15:14];
   assign held_busy = held_valid | row_collides;
   assign refill_line_match = refill_busy & (mem_addr[20:5] == refill_line);
   assign needs_data = mem_load | mem_store;
@@ -318,8 +351,10 @@ module scp_lsu (
   logic [7:0] write_row1;
 
   // A stalled access reads its own row again, because the macro output holds
-  // only for one cycle.
-  assign read_request = mem_retry | (ex_valid & (ex_load | ex_store));
+  // only for one cycle. The read from EX does not wait for the fault checks
+  // after the address add, because a faulting access only reads a row that
+  // nothing uses.
+  assign read_request = mem_retry | ex_load | ex_store;
   assign read_row = mem_retry ? mem_row : ex_addr[11:4];
   assign read_half = mem_retry ? mem_half : ex_addr[3];
 
@@ -429,8 +464,10 @@ module scp_lsu (
     .enter_addr     (mem_addr[20:2]),
     .enter_data     (mem_lanes),
     .enter_strb     (mem_mask),
-    .lookup_addr    (mem_addr[20:2]),
-    .lookup_mask    (mem_mask),
+    .entering       (mem_valid & mem_store),
+    .lookup_addr    (ex_addr[20:2]),
+    .lookup_mask    (ex_mask),
+    .lookup_capture (ex_advance),
     .lookup_overlap (buffer_overlap),
     .lookup_cover   (buffer_cover),
     .lookup_data    (buffer_data),

@@ -9,9 +9,11 @@ module scp_store_buffer (
   input  logic [31:0]  enter_data,
   input  logic [3:0]   enter_strb,
 
-  // load forwarding
+  // load forwarding, compared in EX and used in MEM
+  input  logic         entering,
   input  logic [20:2]  lookup_addr,
   input  logic [3:0]   lookup_mask,
+  input  logic         lookup_capture,
   output logic         lookup_overlap,
   output logic         lookup_cover,
   output logic [31:0]  lookup_data,
@@ -118,23 +120,46 @@ module scp_store_buffer (
   assign send_strb = entry_strb[send_pointer];
 
   // youngest overlapping entry
-  // Entry j is younger than entry i when it lies between i and the tail. The
-  // masks depend on the tail pointer alone, so they settle while the
-  // addresses are compared.
+  // the address in EX is compared with the entries as they will be after the
+  // edge, with the store leaving MEM in the tail slot. no store can enter
+  // while the load then waits in MEM, so an acknowledge can only remove
+  // entries from the registered result.
+  logic [2:0]       next_tail;
+  logic [DEPTH-1:0] candidate_valid;
+  logic [20:2]      candidate_addr [DEPTH];
+  logic [3:0]       candidate_strb [DEPTH];
   logic [DEPTH-1:0] overlap;
+  logic [DEPTH-1:0] covers;
   logic [DEPTH-1:0] younger [DEPTH];
   logic [DEPTH-1:0] select;
-  logic [3:0]       select_strb;
+
+  assign next_tail = tail + 3'(entering);
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      overlap[i] = entry_valid[i] & (entry_addr[i] == lookup_addr) & |(entry_strb[i] & lookup_mask);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entering && tail == 3'(i)) begin
+        candidate_valid[i] = 1'b1;
+        candidate_addr[i] = enter_addr;
+        candidate_strb[i] = enter_strb;
+      end else begin
+        candidate_valid[i] = entry_valid[i];
+        candidate_addr[i] = entry_addr[i];
+        candidate_strb[i] = entry_strb[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      overlap[i] = candidate_valid[i] & (candidate_addr[i] == lookup_addr) & |(candidate_strb[i] & lookup_mask);
+      covers[i] = (candidate_strb[i] & lookup_mask) == lookup_mask;
+    end
   end
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++)
       for (int j = 0; j < DEPTH; j++)
-        younger[i][j] = 3'(j - i - 1) < 3'(tail - 3'(i) - 3'd1);
+        younger[i][j] = 3'(j - i - 1) < 3'(next_tail - 3'(i) - 3'd1);
   end
 
   always_comb begin
@@ -142,17 +167,31 @@ module scp_store_buffer (
       select[i] = overlap[i] & ~|(overlap & younger[i]);
   end
 
-  always_comb begin
-    select_strb = '0;
-    lookup_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      select_strb = select_strb | ({4{select[i]}} & entry_strb[i]);
-      lookup_data = lookup_data | ({32{select[i]}} & entry_data[i]);
+  // registered result
+  logic [DEPTH-1:0] overlap_q;
+  logic [DEPTH-1:0] select_q;
+  logic             cover_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overlap_q <= '0;
+      select_q <= '0;
+      cover_q <= 1'b0;
+    end else if (lookup_capture) begin
+      overlap_q <= overlap;
+      select_q <= select;
+      cover_q <= |(select & covers);
     end
   end
 
-  assign lookup_overlap = |overlap;
-  assign lookup_cover = lookup_overlap & ((select_strb & lookup_mask) == lookup_mask);
+  always_comb begin
+    lookup_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      lookup_data = lookup_data | ({32{select_q[i]}} & entry_data[i]);
+  end
+
+  assign lookup_overlap = |(overlap_q & entry_valid);
+  assign lookup_cover = cover_q & |(select_q & entry_valid);
 
   // refill line check
   always_comb begin
