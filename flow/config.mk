@@ -46,6 +46,8 @@ export SCP_SCAN_REPORT = $(WORK_HOME)/reports/scan
 
 # clock tree: port budgets follow the tree, so the constraints are read again
 # before timing repair
+export PRE_CTS_TCL = $(hooks)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(hooks)/cts.tcl
 export HOLD_SLACK_MARGIN = 15
@@ -53,6 +55,8 @@ export HOLD_SLACK_MARGIN = 15
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(hooks)/global_route.tcl
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(hooks)/final_report.tcl
 
 # the stock flow does not know these scripts, so they are named here to
@@ -65,4 +69,5 @@ $(results)/2_3_floorplan_tapcell.odb: $(hooks)/tapcell.tcl
 $(results)/2_4_floorplan_pdn.odb: $(project)/flow/pdn.tcl
 $(results)/3_2_place_iop.odb: $(plan)/pins.tcl
 $(results)/3_3_place_gp.odb: $(hooks)/global_place.tcl $(project)/flow/scan_stitch.tcl
-$(results)/4_1_cts.odb: $(hooks)/cts.tcl
+$(results)/4_1_cts.odb: $(hooks)/pre_cts.tcl $(hooks)/cts.tcl
+$(results)/5_1_grt.odb: $(hooks)/global_route.tcl

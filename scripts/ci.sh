@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${NUM_CORES:-12}
+cores=${NUM_CORES:-8}
 results=build/flow/results/asap7/scp/base
 passed=0
 failed=0
