@@ -117,3 +117,43 @@ The faults planted to show that each check can fail are listed in
      - A refill is requested with line 1 as victim while a store hit to line 1 is in MEM. Its row write meets beat 0 in WB and goes to the write register, which drains after the beat and writes line 1's row into the refilled line 0.
      - Decision M6. A refill request also waits while a store to the victim's set is in MEM with its row, in WB with a row write, or in the write register.
      - collision_refill_victim, and the victim_refills and beat_collisions sections
+
+Second review of the plan
+-------------------------
+
+A second review of the plan worked five more cases through it. Four held and
+are listed below. The fifth, an ``addi x5`` directly behind a missing
+``lw x5`` of the same context, is counterexample CE1. Decision M5 already
+holds the ``addi`` in EX, and miss_overwrite_d1 covers it with the load
+missing. Three of the four were already met by the RTL, and the plan now
+states their rules. The case files are in the directed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - Line L is not cached and a store to L+0 is still buffered, so the refill for ``lw x5, L+4`` waits. If a store to a refilling line were held only once the request is sent, ``sw x6, L+4`` in the next bundle would enter the store buffer, the refill would wait for it too, and x5 would read the new value instead of the old.
+     - serious
+     - Plan rule 3: a store to the line of a pending refill is held in MEM from the cycle after the miss is found, also while the request waits, until the line is written. The RTL already compared with the refill line from the cycle after the missing load leaves MEM.
+     - review_store_behind_waiting_refill
+   * - S2
+     - Way 0 holds V, the victim for L. A buffered store to L keeps the refill request waiting, and a load of L whose result is a vector operand holds WB. A store to V behind it hits way 0 and waits in MEM. Keeping that hit, it would write V's merged row into L after the refill, and later loads of L would return V's data.
+     - serious
+     - Decision M8: any load or store held in MEM during a refill repeats its tag and data reads after the refill's tag write before it advances. The RTL needed no change, because a held access reads again every other cycle (the macro output is valid for one cycle only) and the tag write blocks the read in its cycle.
+     - review_store_held_across_refill
+   * - S3
+     - An AHB write has its request high when the core domain enters a three-cycle reset. The slave sees the reset late, answers ERROR and drops the request, but the core side, already out of reset, sees the synchronized request high and performs the write, so a HALT or ``CREDIT_INIT`` write changes the freshly reset block.
+     - serious
+     - A transfer answered with ERROR has no effect. After a core reset the core side of the crossing takes no request until it has seen the request low, and refuses one found high before that. The crossing already worked this way.
+     - The ``core_reset`` run, in which a HALT write and a ``CREDIT_INIT`` write each meet a core reset of three cycles at 48 fall times, from the address phase to past the response.
+   * - S4
+     - The vector engine has eight slots and five are occupied, so the credit count is 3. A write of ``CREDIT_INIT`` = 8 that reloads the count lets eight instructions go to three free slots. A count loaded only at reset never takes the written value, because the same reset restores the register.
+     - serious
+     - The credit count is a signed 9-bit value, set to ``CREDIT_INIT`` (8) by a core reset. A write moves it by the new value minus the old, so credits in flight stay counted, and a write, a send and a return in one cycle all apply. The output stage sends while the count is above 0, and CREDITS reads it sign-extended. An engine with fewer than 8 slots needs ``CREDIT_INIT`` written before the first vector instruction (*Schwerin-SCP integration notes*). The RTL reloaded the count and was changed.
+     - review_credit_init_in_flight

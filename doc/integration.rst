@@ -57,8 +57,7 @@ the reset ends. The vector engine and the local-memory arbiter share
 ``core_rst_n`` and must drop their own transfers with it, so that no
 acknowledge, refill beat or credit from before the reset reaches the block
 after it. A core reset returns both ``CREDIT_INIT`` and the block's credit
-count to 8, so the vector engine restarts with 8 credits, and software writes
-``CREDIT_INIT`` again if it uses another value.
+count to 8, so the vector engine restarts with 8 credits.
 
 ``hresetn`` must likewise be held low for at least three ``hclk`` cycles with
 ``hclk`` running. An ``hclk`` reset leaves the core running, and a transfer
@@ -133,9 +132,13 @@ of buffering and must never return more credits than it was given. A credit
 returned in one cycle can be used in the next, so one vector instruction a
 cycle is sustained when the round trip, from the cycle in which an
 instruction leaves to the first cycle in which its credit can be used again,
-is at most ``CREDIT_INIT`` cycles. A write of ``CREDIT_INIT`` also sets the
-block's credit count, so it must be made only while no vector instruction is
-buffered in the vector engine.
+is at most ``CREDIT_INIT`` cycles.
+
+A vector engine with fewer than 8 instruction slots needs ``CREDIT_INIT``
+written with its slot count after every core reset, before the first bundle
+with a vector instruction arrives. A later write moves the block's credit count
+by the change and keeps the credits in flight counted, so it can be made at
+any time.
 
 ``vec_release`` is a one-cycle token for the oldest vector load that has not
 yet been released. Tokens come in the order in which the loads left. The

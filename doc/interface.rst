@@ -387,12 +387,24 @@ register values are those before the scalar instruction writes its result.
 
 Each vector instruction leaves in one cycle with ``vec_valid`` high, together
 with its word, its context and both operands (0 where not selected). Vector
-instructions leave in bundle order. The output stage sends only while it holds
-a credit. The credit count is set to ``CREDIT_INIT`` by a core reset and by a
-write of ``CREDIT_INIT``, decreases by one for each instruction sent and grows
-by one for each cycle in which ``vec_credit`` is high. A credit returned in a
-cycle can be used from the next cycle on. The vector engine must never return
-more credits than it was given.
+instructions leave in bundle order.
+
+``CREDIT_INIT`` is the number of instruction slots of the vector engine. The
+credit count is a signed 9-bit value, set to ``CREDIT_INIT`` (8) by a core
+reset. It decreases by one for each instruction sent and grows by one for each
+cycle in which ``vec_credit`` is high. A write of ``CREDIT_INIT`` with value N
+changes the count by N minus the value that ``CREDIT_INIT`` held before the
+write, so credits already in flight stay counted. A write, a send and a credit
+return in one cycle all apply::
+
+   count_next = count - send + return + (N - old)
+
+The output stage sends only while the count is above 0. A credit returned in a
+cycle can be used from the next cycle on. The count goes negative when
+``CREDIT_INIT`` is lowered below the number of credits in flight, and the
+vector engine still returns those credits. It must never return more credits
+than it was given. For example, with five of eight slots occupied the count is
+3, and a write of 8 leaves it at 3.
 
 When the queues are empty, a credit is held and the operands are ready, a
 vector instruction whose bundle's handshake is in cycle t leaves in cycle t + 5.
@@ -471,13 +483,15 @@ Outcomes where requests meet
    * - store hit and refill beat on one data macro in one cycle
      - the beat is written first; the store-hit row waits in the write register and is written later; loads read the write register, so both updates are kept
    * - refill and a store to the refilling line
-     - the store waits until the line is written, then updates it as a hit and enters the store buffer
+     - the store is held in MEM from the cycle after the miss is found, also while the refill request waits for buffered stores to its line, until the refill has written the line; it then updates the line as a hit and enters the store buffer
+   * - refill tag write and a load or store held in MEM
+     - the access repeats its tag and data reads after the tag write before it advances, so a hit on the victim line from before the refill is never used
    * - load to the victim line during a refill
      - the victim's valid bit is cleared when the request is sent, so the load misses and waits for the current refill to end
    * - credit return and send in one cycle
      - both count: the credit count is unchanged
-   * - ``CREDIT_INIT`` write and a credit return or send in one cycle
-     - the write wins: the count is the written value
+   * - ``CREDIT_INIT`` write, a send and a credit return in one cycle
+     - all three apply to the count, as given in section Vector output
    * - release token and a new vector load in one cycle
      - independent: the token is for an older load, and the new load joins the end of the waiting list
    * - AHB write of a counter and an increment in one cycle
@@ -529,12 +543,12 @@ writes.
      - CREDIT_INIT
      - RW
      - 8
-     - bits 7:0, the credit count after reset; a write also sets the credit count
+     - bits 7:0, the number of instruction slots of the vector engine; a write moves the credit count by the change
    * - 0x010
      - CREDITS
      - RO
      - 8
-     - bits 7:0, the credit count
+     - the credit count, sign-extended from 9 bits to 32
    * - 0x014
      - QUEUE_HEAD_PC
      - RO
@@ -653,13 +667,18 @@ and ``lmem_req_valid`` are low, ``lmem_rsp_valid``, ``lmem_ack`` and
 buffered store and the queued vector instructions are discarded.
 ``core_rst_n`` is shared with the vector engine and the local-memory arbiter,
 which drop their own transfers with it, so no acknowledge, beat or credit of
-before the reset arrives after it. An AHB transfer that is in progress when the
-core domain enters reset completes either with ERROR and is not performed, or
-with OKAY after the reset and is performed once. A transfer that the core
-domain performed just before it entered reset can still complete with OKAY up
-to three ``hclk`` cycles after ``core_rst_n`` falls, and the reset then clears
-what it wrote. The first bundle, AHB access
-or local-memory response in the cycle after the reset ends is taken normally.
+before the reset arrives after it.
+
+An AHB transfer that is in progress when the core domain enters reset
+completes either with ERROR or with OKAY after the reset, in which case it is
+performed once. A transfer answered with ERROR has no effect. After a core
+reset the core side of the crossing takes no request until it has seen the
+slave's request low, so a request raised before or during the reset is never
+performed after it. A transfer that the core domain performed just before it
+entered reset can still complete with OKAY up to three ``hclk`` cycles after
+``core_rst_n`` falls, or with ERROR, and the reset then clears what it wrote.
+The first bundle, AHB access or local-memory response in the cycle after the
+reset ends is taken normally.
 
 AHB-domain reset
 ~~~~~~~~~~~~~~~~

@@ -123,8 +123,9 @@ buffered stores to it applied:
 2. A load miss sends its refill request only when no store-buffer entry falls
    in the missing line. The victim way's valid bit is cleared when the request
    is sent, and the tag and valid bit are written after the last beat.
-3. While a refill is outstanding, a store to the refilling line waits until
-   the line is written.
+3. A store to the line of a pending refill is held in MEM from the cycle
+   after the miss is found, also while the refill request waits for rule 2,
+   until the refill has written the line.
 4. A write to a data macro (a refill beat or a store-hit row) holds any MEM
    access to that macro for the cycle. A store-hit write that meets a refill
    beat waits in a one-entry write register, which loads and stores in MEM also
@@ -196,7 +197,7 @@ models*, section Decisions.
    * - M7
      - The write register drains in the first cycle without a refill beat, ahead of a WB store-hit write. A WB write that meets a beat or the draining write register is loaded into the write register, which can load in the cycle in which it drains. If it is full and cannot drain, WB stalls.
    * - M8
-     - An access held in MEM keeps its row and takes the WB and write-register bypass in every cycle it waits. An access that waits for a refill (a second miss, a store to the refilling line) drops its row and reads again once the refill is finished.
+     - An access held in MEM keeps its row and takes the WB and write-register bypass in every cycle it waits. An access that waits for a refill (a second miss, a store to the refilling line) drops its row and reads again once the refill is finished. Any load or store held in MEM during a refill, for whatever reason, repeats its tag and data reads after the refill's tag write before it advances, so a hit on the victim from before the refill is never used.
    * - M9
      - The tag and valid bit are written at the edge of the last beat, and that edge holds every MEM access. The refill writes back the tag row read by the missing load with the victim's tag replaced, because the tag macro has no write mask.
    * - M10
@@ -244,8 +245,12 @@ The vector instruction and operand queues are one 64-entry FIFO in lockstep
 with a prefetched head. WB passes an entry straight to the output register
 when the queues are empty and a credit is held, which gives the five-cycle
 latency. A full queue holds WB. A full address queue holds vector loads at the
-output stage. The output stage sends while it holds a credit. Credits start at
-``CREDIT_INIT`` (8 after reset) and return one at a time on ``vec_credit``.
+output stage. ``CREDIT_INIT`` is the number of instruction slots of the vector
+engine. The credit count is a signed 9-bit value that a core reset sets to
+``CREDIT_INIT`` (8). It falls by one for each instruction sent and rises by one
+for each credit returned on ``vec_credit``, and a write of ``CREDIT_INIT``
+moves it by the change of the register, so credits in flight stay counted. The
+output stage sends while the count is above 0.
 
 Contexts, register files and generators
 ---------------------------------------
@@ -309,12 +314,12 @@ The state named in this plan gives the following flop counts:
      - 256
    * - store counts and head tag, credit count, ``CREDIT_INIT``, block fault record
      -
-     - 101
-     - 101
+     - 102
+     - 102
    * - total of the above
      - 1,431
-     - 7,417
-     - 5,986
+     - 7,418
+     - 5,987
 
 Pipeline registers, the multiplier, the divider, the queue heads, the output
 register and the AHB crossing come on top. As scan flops (SDFHx1, 1.35 x
@@ -411,7 +416,9 @@ address and data stable, with wait states on ``ahb_hreadyout``. After an
 synchronized acknowledge low. The address, data and direction holding
 registers have no reset. A short ``hresetn`` pulse can therefore neither
 complete a transfer with a stale acknowledge nor hand the core a half-reset
-address.
+address. After a core reset the core side takes no request until it has seen
+the request low, so a request raised before the reset is never performed after
+it, and a transfer answered with ERROR has no effect.
 
 Faults are imprecise outside debug mode. In debug mode the intake takes one
 bundle at a time and halts on a fault, so the fault is precise.
@@ -477,9 +484,9 @@ chain. The SDFH cells have only a QN output, so every stage inverts, and a bit l
 a chain inverted when the chain length is odd. Clock gates are ICGx1 cells
 with their test enable on ``scan_en``, so gated registers shift.
 
-With the 7,417 listed ``core_clk`` flops alone, each of the 15 core chains
+With the 7,418 listed ``core_clk`` flops alone, each of the 15 core chains
 holds at least 495 flops, and one load takes at least 4.95 us at 100 MHz. At
-three contexts the 5,986 listed flops give at least 400 a chain. The chain
+three contexts the 5,987 listed flops give at least 400 a chain. The chain
 lengths are fixed by the scan run and recorded in runs/. The stitching of
 place-02 made 16 chains of 107 to 544 flops, so one load takes 5.44 us.
 

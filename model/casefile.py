@@ -11,7 +11,7 @@ comment. Directives start with @:
   @gaps P              the driver leaves a cycle empty with P percent probability
   @credit_delay N      the vector engine returns each credit up to N cycles late
   @credits_hold        wait until every credit is back, then keep the returned ones
-  @credits_release     return the kept credits
+  @credits_release [N] return N of the kept credits, or all of them
   @pc C ADDR           next PC of context C
   @latency             the next bundle's vector instruction must leave five cycles after its handshake
   @sync                wait until every earlier bundle has finished
@@ -99,8 +99,10 @@ def directive(trace, text, mark):
         need(0)
         trace.credit_hold()
     elif name == "@credits_release":
-        need(0)
-        trace.credit_release()
+        need(0, 1)
+        if values and not 0 < values[0] <= trace.engine_held:
+            raise CaseError(f"{values[0]} credits to return, {trace.engine_held} kept")
+        trace.credit_release(count=values[0] if values else 0)
     elif name == "@pc":
         need(2)
         trace.program_counter[values[0]] = values[1] & 0xFFFFFFFC

@@ -415,6 +415,11 @@ def core_reset():
         trace.ahb_read(REG_CONTROL)
         trace.ahb_write(REG_CONTROL, CONTROL_ENABLE)
         trace.ahb_read(REG_CONTROL)
+
+    # writes of HALT and of CREDIT_INIT meet the shortest core reset, its fall moved in 0.29 ns steps from
+    # the address phase to past the response
+    trace.reset_race(REG_CONTROL, CONTROL_ENABLE | CONTROL_HALT, 48)
+    trace.reset_race(REG_CREDIT_INIT, 5, 48)
     closing(trace)
     return trace
 

@@ -2,10 +2,10 @@
 
 from scp_model import (Block, CONTROL_DEBUG, CONTROL_ENABLE, CONTROL_HALT, CONTROL_INVALIDATE, MASK32,
                        REG_BLOCK_FAULT, REG_CONTROL, REG_COUNTER, REG_CREDIT_INIT, REG_CREDITS, REG_ID,
-                       REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG, REG_STATUS, REG_WINDOW, REG_FAULT_CAUSE)
+                       REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG, REG_STATUS, REG_WINDOW, REG_FAULT_CAUSE, signed)
 
 # record kinds, as tb/scp_tb.sv reads them
-HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOISE, GAPS, END, WAIT = range(14)
+HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOISE, GAPS, END, WAIT, RESET_RACE = range(15)
 
 # flags of an AHB record
 AHB_WRITE, AHB_EXPECT_ERROR, AHB_STALL_COUNT, AHB_SUM_START, AHB_SUM_CHECK, AHB_CHAIN = 1, 2, 4, 8, 16, 32
@@ -152,9 +152,10 @@ class Trace:
             return
         if address == REG_CREDIT_INIT:
             # the bench accounts for sends inside the transfer only when none could use the old count
-            if self.sent < len(self.vectors) and self.credits:
+            if self.sent < len(self.vectors) and self.credits > 0:
                 raise TraceError(f"{self.name}: CREDIT_INIT written while instructions can use the old count")
-            self.credits = data & 0xFF
+            # credits in flight stay counted, so the count moves by the change of CREDIT_INIT
+            self.credits = signed(self.credits + (data & 0xFF) - self.block.credit_init, 9)
         if address in (REG_COUNTER + 16, REG_COUNTER + 20, REG_COUNTER + 24, REG_COUNTER + 28,
                        REG_COUNTER + 32, REG_COUNTER + 36):
             self.sum_valid = False
@@ -231,6 +232,26 @@ class Trace:
         self.epoch_start = (vector_base, store_base, release_base)
         self.vector_seen = False
         self.control_unknown = ahb_during
+        self.sum_valid = True
+
+    def reset_race(self, address, data, steps):
+        """A register write meets a core reset of three cycles, at steps phases from its address phase on."""
+        self.sync()
+        if self.sent < len(self.vectors) or self.engine_held:
+            raise TraceError(f"{self.name}: a reset race needs every vector instruction sent and credited")
+        fresh = Block(self.block.num_contexts)
+        reset_value, _ = fresh.read_register(address, 0)
+        fresh.write_register(address, data)
+        written_value, _ = fresh.read_register(address, 0)
+        payload = address | ((data & MASK32) << 32) | (reset_value << 64) | (written_value << 96)
+        self.records.append((RESET_RACE, steps, payload))
+        self.block.reset_core()
+        self.handshakes = 0
+        self.credits = 8
+        self.hold = False
+        self.epoch_start = (len(self.vectors), len(self.stores), len(self.releases))
+        self.vector_seen = False
+        self.control_unknown = False
         self.sum_valid = True
 
     def ahb_reset(self, cut_address, cut_data=None, offset=0, low=1):
@@ -324,7 +345,7 @@ class Trace:
         if address == REG_STATUS:
             return self.status(), MASK32
         if address == REG_CREDITS:
-            return self.credits, MASK32
+            return self.credits & MASK32, MASK32
         if address in (REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG):
             if self.sent < len(self.vectors):
                 vector, context, _, _, _, load, pc, tag = self.vectors[self.sent]

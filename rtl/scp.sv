@@ -97,9 +97,8 @@ module scp #(
   logic         oldest_tag_valid;
   logic [15:0]  oldest_tag;
 
-  logic [7:0]   credit_init;
-  logic         credit_init_write;
-  logic [7:0]   credits;
+  logic [8:0]   credit_change;
+  logic [8:0]   credits;
   logic         queue_head_valid;
   logic [31:2]  queue_head_pc;
   logic [1:0]   queue_head_ctx;
@@ -218,8 +217,7 @@ module scp #(
     .vec_release       (vec_release),
     .vec_credit        (vec_credit),
     .lmem_ack          (lmem_ack),
-    .credit_init       (credit_init),
-    .credit_init_write (credit_init_write),
+    .credit_change     (credit_change),
     .credits           (credits),
     .queue_head_valid  (queue_head_valid),
     .queue_head_pc     (queue_head_pc),
@@ -275,8 +273,7 @@ module scp #(
     .window_index        (window_index),
     .window_wdata        (window_wdata),
     .window_rdata        (window_rdata),
-    .credit_init         (credit_init),
-    .credit_init_write   (credit_init_write),
+    .credit_change       (credit_change),
     .credits             (credits),
     .queue_head_valid    (queue_head_valid),
     .queue_head_pc       (queue_head_pc),

@@ -45,9 +45,8 @@ module scp_registers #(
   output logic [31:0] window_wdata,
   input  logic [31:0] window_rdata,
 
-  output logic [7:0]  credit_init,
-  output logic        credit_init_write,
-  input  logic [7:0]  credits,
+  output logic [8:0]  credit_change,
+  input  logic [8:0]  credits,
   input  logic        queue_head_valid,
   input  logic [31:2] queue_head_pc,
   input  logic [1:0]  queue_head_ctx,
@@ -73,6 +72,7 @@ module scp_registers #(
   logic [2:0]  counter_index;
 
   logic        halted;
+  logic [7:0]  credit_init;
   logic        halt_after_event;
   logic        any_fault;
   logic [31:0] read_value;
@@ -115,20 +115,21 @@ module scp_registers #(
       control_halt       <= 1'b0;
       invalidate_request <= 1'b0;
       credit_init        <= 8'd8;
-      credit_init_write  <= 1'b0;
+      credit_change      <= '0;
     end else begin
       control_halt       <= halt_after_event;
       invalidate_request <= 1'b0;
-      credit_init_write  <= 1'b0;
+      credit_change      <= '0;
       if (write_access && (word == 10'd1)) begin
         control_enable     <= access_wdata[0];
         control_debug      <= access_wdata[1];
         control_halt       <= !access_wdata[3] && (halt_after_event || access_wdata[2]);
         invalidate_request <= access_wdata[4];
       end
+      // the count moves by the change, so credits in flight stay counted
       if (write_access && (word == 10'd3)) begin
-        credit_init       <= access_wdata[7:0];
-        credit_init_write <= 1'b1;
+        credit_init   <= access_wdata[7:0];
+        credit_change <= {1'b0, access_wdata[7:0]} - {1'b0, credit_init};
       end
     end
   end
@@ -228,7 +229,7 @@ module scp_registers #(
       10'd1:   read_value = {29'b0, control_halt, control_debug, control_enable};
       10'd2:   read_value = {28'b0, any_fault, queues_empty, store_buffer_empty, halted};
       10'd3:   read_value = {24'b0, credit_init};
-      10'd4:   read_value = {24'b0, credits};
+      10'd4:   read_value = {{23{credits[8]}}, credits};
       10'd5:   read_value = {queue_head_pc, queue_head_ctx};
       10'd6:   read_value = {queue_head_valid, 14'b0, queue_head_load, queue_head_tag};
       10'd8:   read_value = block_record_valid ? {1'b1, 21'b0, block_record_context, 4'b0, CAUSE_CONTEXT} : '0;

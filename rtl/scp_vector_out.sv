@@ -21,9 +21,8 @@ module scp_vector_out (
   input  logic        vec_credit,
   input  logic        lmem_ack,
 
-  input  logic [7:0]  credit_init,
-  input  logic        credit_init_write,
-  output logic [7:0]  credits,
+  input  logic [8:0]  credit_change,
+  output logic [8:0]  credits,
 
   output logic        queue_head_valid,
   output logic [31:2] queue_head_pc,
@@ -68,6 +67,7 @@ module scp_vector_out (
   logic        offer_valid;
   logic        offer_load;
   logic        load_space;
+  logic        credit_held;
   logic        send;
 
   logic [7:0]  loads_waiting;
@@ -136,7 +136,7 @@ module scp_vector_out (
   assign offer_valid = out_waiting || move;
   assign offer_load  = out_waiting ? out_load : candidate_load;
   assign load_space  = !loads_waiting[7];
-  assign send        = offer_valid && (credits != '0) && (!offer_load || load_space);
+  assign send        = offer_valid && credit_held && (!offer_load || load_space);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,15 +161,28 @@ module scp_vector_out (
   end
 
   // credits
+  // The count is signed, because a CREDIT_INIT lowered below the credits in
+  // flight takes it negative until the engine has returned them. send and
+  // vec_credit arrive late, so they only select among three sums.
+  logic [8:0] credit_sum;
+  logic [8:0] credit_next;
+
+  assign credit_sum  = credits + credit_change;
+  assign credit_held = !credits[8] && (credits != '0);
+
+  always_comb begin
+    case ({send, vec_credit})
+      2'b10:   credit_next = credit_sum - 9'd1;
+      2'b01:   credit_next = credit_sum + 9'd1;
+      default: credit_next = credit_sum;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
-      credits <= 8'd8;
-    else if (credit_init_write)
-      credits <= credit_init;
-    else if (send && !vec_credit)
-      credits <= credits - 8'd1;
-    else if (!send && vec_credit)
-      credits <= credits + 8'd1;
+      credits <= 9'd8;
+    else
+      credits <= credit_next;
   end
 
   // sent vector loads awaiting release

@@ -17,6 +17,7 @@ module scp_tb;
   localparam int KIND_GAPS = 11;
   localparam int KIND_END = 12;
   localparam int KIND_WAIT = 13;
+  localparam int KIND_RESET_RACE = 14;
 
   localparam int AHB_WRITE = 1;
   localparam int AHB_EXPECT_ERROR = 2;
@@ -27,6 +28,7 @@ module scp_tb;
   localparam int AHB_CUT = 256;
   localparam int AHB_MAY_ERROR = 512;
   localparam int AHB_PHANTOM = 1024;
+  localparam int AHB_RACE = 2048;
 
   localparam int CREDIT_RETURN = 0;
   localparam int CREDIT_HOLD = 1;
@@ -47,6 +49,7 @@ module scp_tb;
 
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_CREDIT_INIT = 12'h00C;
+  localparam logic [11:0] REG_CREDITS = 12'h010;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_COUNTER_STALL = 12'h0B8;
   localparam logic [11:0] REG_COUNTER_STORES = 12'h0A8;
@@ -237,7 +240,9 @@ module scp_tb;
   bit credit_hold = 1'b0;
   int credits_held = 0;
   int credit_write_op = -1;
-  int credit_write_base = 0;
+  int credit_write_value = 0;
+  int credit_init = 8;
+  int in_flight = 0;
   longint credit_due [$];
   longint last_credit_due = 0;
   bit credit_driven = 1'b0;
@@ -282,6 +287,7 @@ module scp_tb;
   longint reset_end = -1;
   realtime reset_fall_time = 0;
   realtime reset_rise_time = 0;
+  realtime core_edge_time = 0;
 
   // coverage of the run, printed at the end
   int most_loads_waiting = 0;
@@ -293,6 +299,9 @@ module scp_tb;
   int reset_write_op = -1;
   int reset_write_debug = -1;
   int cut_in_wait = 0;
+  int race_errors = 0;
+  int race_early_okay = 0;
+  int race_late_okay = 0;
   int latency_checked = 0;
 
   // latency and throughput checks
@@ -321,6 +330,7 @@ module scp_tb;
     bit progress;
 
     cycle++;
+    core_edge_time = $realtime;
     now = cycle - 1;
     progress = 1'b0;
     sample_valid = bundle_valid;
@@ -378,8 +388,8 @@ module scp_tb;
     end
     if (sample_vec && !core_quiet) begin
       progress = 1'b1;
-      if (credits <= 0 && credit_write_op < 0)
-        fail("vec_valid without a credit");
+      if (credits + credit_write_gain() <= 0)
+        fail($sformatf("vec_valid without a credit: count %0d", credits));
       if (vec_ptr >= vec_total)
         fail("vector instruction beyond the expected trace");
       expected = vec_expected[vec_ptr];
@@ -410,6 +420,10 @@ module scp_tb;
       end
       vec_ptr++;
       credits--;
+      in_flight++;
+      if (in_flight > engine_slots())
+        fail($sformatf("vector instruction %0d sent with %0d already in the engine, which has %0d slots", vec_ptr - 1,
+                       in_flight - 1, engine_slots()));
       if (credit_hold)
         credits_held++;
       else begin
@@ -418,8 +432,10 @@ module scp_tb;
         credit_due.push_back(last_credit_due);
       end
     end
-    if (credit_driven && !core_quiet)
+    if (credit_driven && !core_quiet) begin
       credits++;
+      in_flight--;
+    end
 
     // bundle handshakes
     if (sample_valid && sample_ready && !core_quiet) begin
@@ -610,6 +626,18 @@ module scp_tb;
     end
   end
 
+  // a CREDIT_INIT write in progress may already have taken effect
+  function automatic int credit_write_gain();
+    if (credit_write_op >= 0 && credit_write_value > credit_init)
+      return credit_write_value - credit_init;
+    return 0;
+  endfunction
+
+  // the engine has CREDIT_INIT slots
+  function automatic int engine_slots();
+    return credit_init + credit_write_gain();
+  endfunction
+
   task automatic release_credits(input int count);
     if (count == 0 || count > credits_held)
       count = credits_held;
@@ -632,6 +660,9 @@ module scp_tb;
   bit          op_done [0:OP_DEPTH-1];
   longint      op_accepted [0:OP_DEPTH-1];
   realtime     op_accepted_time [0:OP_DEPTH-1];
+  bit          op_error [0:OP_DEPTH-1];
+  logic [31:0] op_rdata [0:OP_DEPTH-1];
+  realtime     op_done_time [0:OP_DEPTH-1];
   int op_next = 0;
   int ahb_queue [$];
   int address_op = -1;
@@ -678,15 +709,15 @@ module scp_tb;
     op_done[id] = 1'b1;
     ahb_completed++;
     last_progress = cycle;
-    // the write takes effect somewhere inside the transfer. no credit is left or due when it starts, so
-    // every send and return seen since its address phase came after it
+    op_error[id] = error;
+    op_rdata[id] = rdata;
+    op_done_time[id] = $realtime;
+    // the write moves the count by the change of CREDIT_INIT, at some point inside the transfer
     if (id == credit_write_op) begin
       credit_write_op = -1;
       if (!error) begin
-        credits = credits + int'(op_wdata[id][7:0]) - credit_write_base;
-        if (credits < 0)
-          fail($sformatf("%0d more vector instructions sent than the CREDIT_INIT write of %0d allows", -credits,
-                         op_wdata[id][7:0]));
+        credits += credit_write_value - credit_init;
+        credit_init = credit_write_value;
       end
     end
     // the CONTROL write that meets a core reset sets DEBUG only if it completes after the reset. one that
@@ -821,9 +852,9 @@ module scp_tb;
           op_accepted[address_op] = cycle;
           op_accepted_time[address_op] = $realtime;
           if (op_addr[address_op] == REG_CREDIT_INIT && (op_flags[address_op] & AHB_WRITE) != 0 &&
-              (op_flags[address_op] & AHB_PHANTOM) == 0) begin
+              (op_flags[address_op] & (AHB_PHANTOM | AHB_RACE)) == 0) begin
             credit_write_op = address_op;
-            credit_write_base = credits;
+            credit_write_value = int'(op_wdata[address_op][7:0]);
           end
           if ((op_flags[address_op] & AHB_PHANTOM) != 0) begin
             phantom_data <= 1'b1;
@@ -922,6 +953,9 @@ module scp_tb;
     credit_hold = 1'b0;
     credits_held = 0;
     credits = 8;
+    credit_init = 8;
+    credit_write_op = -1;
+    in_flight = 0;
     handshakes = 0;
     vec_ptr = vec_base;
     store_ptr = store_base;
@@ -1009,6 +1043,89 @@ module scp_tb;
             @(posedge hclk);
         end
       join_none
+  endtask
+
+  function automatic bit near_core_edge();
+    real phase;
+    phase = $realtime - core_edge_time;
+    return phase < 0.03 || phase > core_period_ns - 0.03;
+  endfunction
+
+  // A register write meets a core reset of three cycles, its fall swept from the address phase to past the
+  // response. ERROR means the write had no effect. OKAY up to three hclk cycles after the fall can come from
+  // a write performed before the reset, which clears it, and a later OKAY means it was performed after it.
+  task automatic do_reset_race(input logic [159:0] record);
+    int steps, id, read_id;
+    logic [11:0] address;
+    logic [31:0] data, reset_value, written_value, expected;
+    longint fall;
+    realtime fall_time;
+    bit late;
+    steps = int'(record[151:128]);
+    address = record[11:0];
+    data = record[63:32];
+    reset_value = record[95:64];
+    written_value = record[127:96];
+    for (int step = 0; step < steps; step++) begin
+      id = new_op(address, 3'd2, data, '0, '0, AHB_WRITE | AHB_MAY_ERROR | AHB_RACE);
+      ahb_queue.push_back(id);
+      wait (op_accepted[id] >= 0);
+      if (op_accepted_time[id] + 0.05 + 0.29 * step > $realtime)
+        #(op_accepted_time[id] + 0.05 + 0.29 * step - $realtime);
+      while (near_core_edge())
+        #0.05;
+
+      // the shortest reset: core_rst_n low at three core_clk edges
+      fall = cycle;
+      fall_time = $realtime;
+      core_rst_n = 1'b0;
+      next_vec_base = vec_ptr;
+      next_store_base = store_ptr;
+      next_release_base = release_ptr;
+      clean_reset = 1'b0;
+      reset_fall = fall;
+      reset_end = fall + 5;
+      flush_at = fall + 3;
+      quiet_from = fall + 4;
+      quiet_to = fall + 5;
+      spurious_to = -1;
+      reset_fall_time = fall_time;
+      reset_rise_time = fall_time + 3 * core_period_ns;
+      while (cycle < fall + 3) begin
+        @(posedge core_clk);
+        #0.2;
+      end
+      core_rst_n = 1'b1;
+      while (!op_done[id] || core_quiet)
+        @(posedge hclk);
+
+      late = !op_error[id] && op_done_time[id] > fall_time + 7.5;
+      if (op_error[id])
+        race_errors++;
+      else if (late)
+        race_late_okay++;
+      else
+        race_early_okay++;
+      expected = late ? written_value : reset_value;
+      read_id = new_op(address, 3'd2, '0, '0, '0, 0);
+      ahb_do(read_id);
+      if (op_rdata[read_id] !== expected)
+        fail($sformatf("%s answered %s %0.2f ns after a core reset fell %0.2f ns after its address phase: %h reads %h, not %h",
+                       op_text(id), op_error[id] ? "ERROR" : "OKAY", op_done_time[id] - fall_time,
+                       fall_time - op_accepted_time[id], address, op_rdata[read_id], expected));
+      if (address == REG_CREDIT_INIT) begin
+        read_id = new_op(REG_CREDITS, 3'd2, '0, '0, '0, 0);
+        ahb_do(read_id);
+        if (op_rdata[read_id] !== expected)
+          fail($sformatf("%s answered %s after a core reset: the credit count reads %h, not %h", op_text(id),
+                         op_error[id] ? "ERROR" : "OKAY", op_rdata[read_id], expected));
+      end
+
+      // back to the reset state
+      ahb_do(new_op(address, 3'd2, (address == REG_CONTROL) ? 32'h9 : reset_value, '0, '0, AHB_WRITE | AHB_RACE));
+      credits = 8;
+      credit_init = 8;
+    end
   endtask
 
   task automatic do_ahb_reset(input logic [159:0] record);
@@ -1158,6 +1275,7 @@ module scp_tb;
         KIND_GAPS: gap_percent = int'(record[151:128]);
         KIND_END: break;
         KIND_WAIT: repeat (int'(record[151:128])) @(posedge core_clk);
+        KIND_RESET_RACE: do_reset_race(record);
         default: fail($sformatf("unknown record kind %0d at record %0d", record[159:152], index));
       endcase
     end
@@ -1173,6 +1291,9 @@ module scp_tb;
              refills, most_stores_waiting, most_loads_waiting, longest_release);
     $display("latency checks %0d, AHB errors in core reset %0d, OKAY after the fall %0d, transfers cut in wait states %0d, stall cycles %0d",
              latency_checked, reset_errors, reset_late_okay, cut_in_wait, stall_count);
+    if (race_errors + race_early_okay + race_late_okay != 0)
+      $display("writes meeting a short core reset: %0d ERROR, %0d OKAY before it, %0d OKAY after it", race_errors,
+               race_early_okay, race_late_okay);
     if (window_start_vec >= 0) begin
       if (window_end_vec < 0 || window_end_cycle <= window_start_cycle || window_vec_end <= window_vec_start)
         fail("steady window not measured");
