@@ -37,7 +37,7 @@ $(plan)/outline.mk: $(results)/1_synth.odb flow/floorplan.py
 	mkdir -p $(plan)
 	openroad -python -exit flow/floorplan.py $(results)/1_synth.odb $(plan)
 
-floorplan: synth $(plan)/outline.mk
+floorplan: $(results)/1_synth.odb $(plan)/outline.mk
 	$(orfs) floorplan
 
 # the flow stops after global placement on an unconstrained endpoint, a

@@ -28,8 +28,9 @@ step() {
 # signoff exits 0 on PARTIAL and OPEN, so the verdict line is read as well
 signoff_step() {
   local out=$1
-  shift
-  signoff run signoff/scp.toml "$@" --out "$out" -j "$cores" | tee "$out.log"
+  local jobs=$2
+  shift 2
+  signoff run signoff/scp.toml "$@" --out "$out" -j "$jobs" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
   grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
@@ -37,11 +38,25 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# the function checks run beside the flow, on threads of their own
+rm -f build/ci/function.status
+(
+  signoff_step build/ci/function 4 --only lock,design,bench,coverage,mutants
+  echo $? > build/ci/function.status
+) > build/ci/function.out 2>&1 &
+function_pid=$!
+
+function_result() {
+  wait "$function_pid"
+  cat build/ci/function.out
+  [ -f build/ci/function.status ] && [ "$(cat build/ci/function.status)" = 0 ]
+}
+
 step vectors python3 model/generate.py --check
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step flow make global-place NUM_CORES="$cores"
-step early signoff_step build/ci/early --early "$results/3_3_place_gp.odb"
+step early signoff_step build/ci/early "$cores" --early "$results/3_3_place_gp.odb"
 step floorplan openroad -python -exit scripts/check_floorplan.py build/flow "$results/3_3_place_gp.odb"
+step function function_result
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
