@@ -210,6 +210,9 @@ directives.
    * - status_busy.case
      - STATUS while a store waits for its acknowledge and while a vector load waits for its token
      -
+   * - store_buffer_forward_youngest.case
+     - two stores to one word three entries apart in the store buffer, with two other stores between them, then a load that must take the younger one, at every slot of the buffer
+     - plan, rule 1
 
 Readings of the interface manual
 --------------------------------
@@ -406,8 +409,13 @@ states.
 Mutant survivors
 ----------------
 
-The three survivors of the function run of commit e96f13d cannot be caught at
-the ports.
+Five mutants survived the function run of commit 3dad54f. Mutant 3
+(rtl/scp_store_buffer.sv line 162) read the distance from entry 6 to entry 1
+as 3 instead of 2. With entry 1 the youngest, a load that overlapped both took
+the two entries ORed together. It is now caught by
+store_buffer_forward_youngest.case. The other four cannot be caught by the
+testbench. Mutants 28, 31 and 93 are the survivors 28, 30 and 93 of the
+run of commit e96f13d, and their line numbers are those of commit 3dad54f.
 
 .. list-table::
    :header-rows: 1
@@ -416,15 +424,18 @@ the ports.
    * - mutant
      - change
      - reason
+   * - 23 (all)
+     - rtl/scp_ahb_crossing.sv line 43, the next value of ``busy`` inverted. The inversion is placed behind the reset, so the flop takes the inverse of its next value in every cycle and not only in reset.
+     - ``busy`` then no longer blocks a second capture between the capture and ``access_done`` (lines 39 and 52 to 55). Every transfer is performed twice on consecutive core cycles, a register-file window transfer four times, and all of them before the acknowledge. A capture can also wait one cycle longer. Every register access is idempotent when it is repeated one cycle later, and a repeated ``CREDIT_INIT`` write sees the new value, so it changes the count by 0. The repeat differs only against an event of that same cycle, for example a counter cleared during a run of its event ends one lower. The bench cannot place that cycle, because the crossing latency moves with the clock phase and is not modeled. A copy of the RTL with only the reset value of ``busy`` inverted fails every run, because no transfer completes.
    * - 28 (all)
      - rtl/scp_sram_queue.sv line 11, ``vec_operand_a[4]`` (bit 4 of the vector-load address) stuck at 1 at the write data of the upper address-queue macro
      - The address queue stores context and address beside the tag but reads back only the tag (rtl/scp_address_queue.sv), so no output shows these bits. The stored context and address could be removed.
-   * - 30 (all)
-     - rtl/scp_registers.sv line 202, the next value of ``counter_snapshot`` stuck at 0
+   * - 31 (all)
+     - rtl/scp_registers.sv line 203, the next value of ``counter_snapshot`` stuck at 0
      - The snapshot holds counter bits 47:32, which need 2^32 events. Every run reads each HI register and expects 0, which is all a simulation can reach.
    * - 93 (control)
      - rtl/scp_divider.sv line 56, ``start`` stuck at 1 for ``negate_quotient`` only
-     - The register is then reloaded every cycle from the EX operands. These stay fixed while a divide is held in EX, because they are refreshed from the bypass and their producers are older, so the sign is the same at every reload. No equivalence proof was obtained for it.
+     - The register is then reloaded every cycle from the EX operands. These stay fixed while a divide is held in EX, because they are refreshed from the bypass and their producers are older, so the sign is the same at every reload. The result is read only while the divide is in EX (rtl/scp_core.sv line 763). No equivalence proof was obtained for it.
 
 The function run draws its mutants with the default seed. Other draws are not
 part of it.
