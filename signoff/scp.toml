@@ -1,4 +1,4 @@
-include = ["signoff/scp.limits.toml", "signoff/scp_a0.limits.toml"]
+include = ["signoff/scp.limits.toml", "signoff/scp_a0.limits.toml", "signoff/scp_power.toml"]
 design = "design.json"
 
 [files]
