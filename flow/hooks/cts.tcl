@@ -11,12 +11,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set input [[$inst findITerm A] getNet]
-  lappend leaves [list $name $input {*}[[$inst getBBox] getBox]]
+  set box [$inst getBBox]
+  lappend leaves [list $name $input [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+puts "cts: [llength $leaves] leaf buffers, such as [lindex [lindex $leaves 0] 0]"
 foreach entry $::scp_macro_clocks {
-  lassign $entry macro root
+  lassign $entry macro pin_name root
   set inst [$block findInst $macro]
-  set pin [[$inst findITerm clk] getBBox]
+  set iterm [$inst findITerm $pin_name]
+  set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best {}
@@ -33,12 +36,12 @@ foreach entry $::scp_macro_clocks {
     }
   }
   if {$best eq {}} {
-    puts "cts: no leaf buffer of $root, $macro stays on it"
-    [$inst findITerm clk] connect [$block findNet $root]
+    puts "cts: no leaf buffer of $root, $macro/$pin_name stays on it"
+    $iterm connect [$block findNet $root]
     continue
   }
-  [$inst findITerm clk] connect $best
-  puts "cts: $macro clk on [$best getName], [expr {$best_distance / 1000.0}] um from its leaf buffer"
+  $iterm connect $best
+  puts "cts: $macro/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um from its leaf buffer"
 }
 
 # port budgets count from the mean clock arrival once the tree is built, so

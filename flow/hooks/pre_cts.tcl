@@ -11,8 +11,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  lappend ::scp_macro_clocks [list [$inst getName] [[$iterm getNet] getName]]
-  $iterm disconnect
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0 || $net eq "NULL"} {
+      continue
+    }
+    lappend ::scp_macro_clocks [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
 }
 puts "pre_cts: [llength $::scp_macro_clocks] macro clock pins taken off the tree"
