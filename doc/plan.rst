@@ -42,7 +42,7 @@ cycle (IN, DE, EX, MEM, WB, then OUT).
      - decode, read of the bundle's context register file (two ports), hazard and scoreboard check
      - a load or multiply result of the bundle ahead in the same context, a scoreboard hit
    * - EX
-     - bypass, ALU and shifter, branch target, load and store address, multiplier stage 1, generator instructions, operand selection
+     - bypass, ALU and shifter, branch target, load and store address, valid-bit lookup and address compares for MEM, multiplier stage 1, generator instructions, operand selection
      - a scoreboard hit, a second miss, a divide
    * - MEM
      - cache tag and data read, tag compare, way select, word extract, store-buffer forwarding, multiplier stage 2, assembly of the vector entry
@@ -106,7 +106,13 @@ takes one cycle.
 
 A hit reads the tag macro and both ways' data macros in MEM, compares the
 tags, selects the way, extracts the word and merges bytes from the store
-buffer, all in one cycle. Stores are write-through without write allocation.
+buffer, all in one cycle. To keep the MEM address flops off the stall and the
+load result, the valid bits of the set, the compares with the store-hit rows
+and the compare with the refill line are made in EX and registered, once for
+the access that enters MEM and once for the access that stays there. Each is
+made against the value the compared register takes at the edge, so the result
+is exact. The word is extracted from each way and from the store buffer
+before the way select. Stores are write-through without write allocation.
 A store enters the store buffer in MEM. The data macros have one port and no
 write mask, so a store reads its half macro in MEM as a load does, and a store
 hit writes the merged 64-bit row in WB. The store buffer sends its oldest entry
@@ -207,7 +213,7 @@ models*, section Decisions.
    * - M12
      - A tag is reached when (C - T) mod 2^16 is below 2^15. The compare is exact while E - T stays at most 2^14 and the store buffer holds fewer than 2^14 stores.
    * - M13
-     - The order between a refill request and a store-buffer request on the local-memory port is free, and so is the choice of victim way.
+     - The order between a refill request and a store-buffer request on the local-memory port is free, and so is the choice of victim way. A hit therefore updates the LRU bit of its set one cycle after it leaves MEM.
 
 Vector output
 -------------

@@ -3,6 +3,8 @@ module scp_cache_state (
   input  logic       rst,
 
   input  logic [6:0] lookup_set,
+  input  logic [6:0] next_set,
+  input  logic       next_enters,
   output logic       lookup_valid0,
   output logic       lookup_valid1,
   output logic       lookup_lru,
@@ -43,20 +45,71 @@ module scp_cache_state (
     end
   end
 
+  // The valid bits for MEM are looked up a cycle early, for the set entering
+  // from EX and for the set staying in MEM, each with this cycle's clear and
+  // fill applied. The registered invalidate clears both, so the bits read are
+  // exactly those of the array after the edge.
+  logic next_clear;
+  logic next_fill;
+  logic same_clear;
+  logic same_fill;
+  logic next_valid0_q;
+  logic next_valid1_q;
+  logic same_valid0_q;
+  logic same_valid1_q;
+  logic entered_q;
+  logic emptied_q;
+
+  assign next_clear = clear & (clear_set == next_set);
+  assign next_fill = fill & (fill_set == next_set);
+  assign same_clear = clear & (clear_set == lookup_set);
+  assign same_fill = fill & (fill_set == lookup_set);
+
+  always_ff @(posedge clk) begin
+    next_valid0_q <= (next_fill & ~fill_way) | (valid0[next_set] & ~(next_clear & ~clear_way));
+    next_valid1_q <= (next_fill & fill_way) | (valid1[next_set] & ~(next_clear & clear_way));
+    same_valid0_q <= (same_fill & ~fill_way) | (lookup_valid0 & ~(same_clear & ~clear_way));
+    same_valid1_q <= (same_fill & fill_way) | (lookup_valid1 & ~(same_clear & clear_way));
+  end
+
+  always_ff @(posedge clk) begin
+    entered_q <= next_enters;
+    emptied_q <= rst | invalidate;
+  end
+
+  assign lookup_valid0 = ~emptied_q & (entered_q ? next_valid0_q : same_valid0_q);
+  assign lookup_valid1 = ~emptied_q & (entered_q ? next_valid1_q : same_valid1_q);
+
   // lru holds the way to replace next
+  // a hit updates it one cycle after it leaves MEM, to keep the tag compare
+  // away from the 128 flops. any victim is correct, so the lag is harmless.
+  logic       touch_q;
+  logic [6:0] touch_set_q;
+  logic       touch_way_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      touch_q <= 1'b0;
+    else
+      touch_q <= touch;
+  end
+
+  always_ff @(posedge clk) begin
+    touch_set_q <= touch_set;
+    touch_way_q <= touch_way;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lru <= '0;
     end else begin
-      if (touch)
-        lru[touch_set] <= ~touch_way;
+      if (touch_q)
+        lru[touch_set_q] <= ~touch_way_q;
       if (fill)
         lru[fill_set] <= ~fill_way;
     end
   end
 
-  assign lookup_valid0 = valid0[lookup_set];
-  assign lookup_valid1 = valid1[lookup_set];
   assign lookup_lru = lru[lookup_set];
 
 endmodule

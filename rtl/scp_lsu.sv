@@ -215,7 +215,36 @@ module scp_lsu (
   logic [63:0] way0_row;
   logic [63:0] way1_row;
 
-  assign row_match = row_valid & (row_half == mem_half) & (row_address == mem_row);
+  // The row compares are made a cycle early against the address MEM holds
+  // after the edge (ex_addr if EX advances, else mem_addr) and against the row
+  // in front after the edge (the current row if it is moved to held_*, else
+  // the row of the store leaving MEM). held_valid, hit_write_valid and
+  // mem_moved_q pick the compare at use, so hit and mem_advance never reach
+  // one. A store-hit row with no new access behind it leaves MEM empty.
+  logic mem_moved_q;
+  logic row_new_match_q;
+  logic row_same_match_q;
+  logic write_new_match_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mem_moved_q <= 1'b0;
+    else
+      mem_moved_q <= ex_advance;
+  end
+
+  always_ff @(posedge clk) begin
+    row_new_match_q <= {row_address, row_half} == ex_addr[11:3];
+    row_same_match_q <= {row_address, row_half} == mem_addr[11:3];
+    write_new_match_q <= mem_addr[11:3] == ex_addr[11:3];
+  end
+
+  always_comb begin
+    if (held_valid)
+      row_match = mem_moved_q ? row_new_match_q : row_same_match_q;
+    else
+      row_match = hit_write_valid & write_new_match_q;
+  end
 
   always_comb begin
     if (row_match && !row_way)
@@ -245,21 +274,49 @@ module scp_lsu (
   assign hit = hit0 | hit1;
 
   // load result
+  // bytes are extracted from each way and from the store buffer before the
+  // way select, so the tag compare only meets the last multiplexer
   logic [31:0] way0_word;
   logic [31:0] way1_word;
-  logic [31:0] load_word;
+  logic [31:0] way0_load;
+  logic [31:0] way1_load;
+  logic [31:0] buffer_load;
 
-  assign way0_word = buffer_cover ? buffer_data : (mem_addr[2] ? way0_row[63:32] : way0_row[31:0]);
-  assign way1_word = buffer_cover ? buffer_data : (mem_addr[2] ? way1_row[63:32] : way1_row[31:0]);
-  assign load_word = hit1 ? way1_word : way0_word;
+  assign way0_word = mem_addr[2] ? way0_row[63:32] : way0_row[31:0];
+  assign way1_word = mem_addr[2] ? way1_row[63:32] : way1_row[31:0];
 
-  scp_load_extract u_extract (
-    .word        (load_word),
+  scp_load_extract u_extract_way0 (
+    .word        (way0_word),
     .offset      (mem_addr[1:0]),
     .size        (mem_size),
     .is_unsigned (mem_unsigned),
-    .result      (mem_load_data)
+    .result      (way0_load)
   );
+
+  scp_load_extract u_extract_way1 (
+    .word        (way1_word),
+    .offset      (mem_addr[1:0]),
+    .size        (mem_size),
+    .is_unsigned (mem_unsigned),
+    .result      (way1_load)
+  );
+
+  scp_load_extract u_extract_buffer (
+    .word        (buffer_data),
+    .offset      (mem_addr[1:0]),
+    .size        (mem_size),
+    .is_unsigned (mem_unsigned),
+    .result      (buffer_load)
+  );
+
+  always_comb begin
+    if (buffer_cover)
+      mem_load_data = buffer_load;
+    else if (hit1)
+      mem_load_data = way1_load;
+    else
+      mem_load_data = way0_load;
+  end
 
   // store merge
   logic [63:0] hit_row;
@@ -311,8 +368,35 @@ module scp_lsu (
   logic        mem_retry;
 
   assign held_busy = held_valid | row_collides;
-  assign refill_line_match = refill_busy & (mem_addr[20:5] == refill_line);
   assign needs_data = mem_load | mem_store;
+
+  // The line compare is also made a cycle early. A refill started at the edge
+  // takes the line of the load leaving MEM, else refill_line holds, so
+  // refill_started_q picks the compare made against the right line.
+  logic refill_started_q;
+  logic line_new_match_q;
+  logic line_same_match_q;
+  logic line_moved_match_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      refill_started_q <= 1'b0;
+    else
+      refill_started_q <= refill_start;
+  end
+
+  always_ff @(posedge clk) begin
+    line_new_match_q <= ex_addr[20:5] == refill_line;
+    line_same_match_q <= mem_addr[20:5] == refill_line;
+    line_moved_match_q <= ex_addr[20:5] == mem_addr[20:5];
+  end
+
+  always_comb begin
+    if (refill_started_q)
+      refill_line_match = refill_busy & line_moved_match_q;
+    else
+      refill_line_match = refill_busy & (mem_moved_q ? line_new_match_q : line_same_match_q);
+  end
 
   always_comb begin
     early_stall = 1'b0;
@@ -541,6 +625,8 @@ module scp_lsu (
     .clk           (clk),
     .rst           (rst),
     .lookup_set    (mem_set),
+    .next_set      (ex_addr[11:5]),
+    .next_enters   (ex_advance),
     .lookup_valid0 (valid0),
     .lookup_valid1 (valid1),
     .lookup_lru    (lru),
