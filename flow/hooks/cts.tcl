@@ -50,6 +50,10 @@ set ::clock_tree_built 1
 source $::env(SCP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing_helper
+
+# setup repair is bounded, because past some 250 iterations it only trades
+# the same paths back and forth; hold repair follows
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
