@@ -72,6 +72,7 @@ module scp_registers #(
   logic [2:0]  counter_index;
 
   logic        halted;
+  logic        idle_q;
   logic [7:0]  credit_init;
   logic        halt_after_event;
   logic        any_fault;
@@ -100,7 +101,16 @@ module scp_registers #(
   assign counter_hit   = (word[9:4] == 6'd2);
   assign counter_index = word[3:1];
 
-  assign halted         = control_halt && pipeline_idle;
+  // the idle flag is registered, because it depends on the bundle handshake
+  // at the west port; HALT has stopped the intake by then
+  always_ff @(posedge clk) begin
+    if (rst)
+      idle_q <= 1'b0;
+    else
+      idle_q <= pipeline_idle;
+  end
+
+  assign halted         = control_halt && idle_q;
   assign window_allowed = halted && CONTEXT_MASK[word[6:5]];
 
   // control and credit init

@@ -92,12 +92,17 @@ module scp_store_buffer (
   end
 
   // pointers
+  // the count's successor is kept in a register of its own, so that the
+  // late enter only selects it
+  logic [15:0] entered_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
       tail <= '0;
       send_pointer <= '0;
       entered_count <= '0;
+      entered_next <= 16'd1;
     end else begin
       if (ack)
         head <= head + 3'd1;
@@ -105,8 +110,10 @@ module scp_store_buffer (
         tail <= tail + 3'd1;
       if (send_taken)
         send_pointer <= send_pointer + 3'd1;
-      if (enter)
-        entered_count <= entered_count + 16'd1;
+      if (enter) begin
+        entered_count <= entered_next;
+        entered_next <= entered_next + 16'd1;
+      end
     end
   end
 
@@ -119,21 +126,16 @@ module scp_store_buffer (
   assign send_data = entry_data[send_pointer];
   assign send_strb = entry_strb[send_pointer];
 
-  // youngest overlapping entry
+  // overlapping entries
   // the address in EX is compared with the entries as they will be after the
   // edge, with the store leaving MEM in the tail slot. no store can enter
-  // while the load then waits in MEM, so an acknowledge can only remove
-  // entries from the registered result.
-  logic [2:0]       next_tail;
+  // while the load then waits in MEM, so the tail stays put and an
+  // acknowledge can only remove entries from the registered result.
   logic [DEPTH-1:0] candidate_valid;
   logic [20:2]      candidate_addr [DEPTH];
   logic [3:0]       candidate_strb [DEPTH];
   logic [DEPTH-1:0] overlap;
   logic [DEPTH-1:0] covers;
-  logic [DEPTH-1:0] younger [DEPTH];
-  logic [DEPTH-1:0] select;
-
-  assign next_tail = tail + 3'(entering);
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -156,42 +158,42 @@ module scp_store_buffer (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      for (int j = 0; j < DEPTH; j++)
-        younger[i][j] = 3'(j - i - 1) < 3'(next_tail - 3'(i) - 3'd1);
-  end
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      select[i] = overlap[i] & ~|(overlap & younger[i]);
-  end
-
-  // registered result
   logic [DEPTH-1:0] overlap_q;
-  logic [DEPTH-1:0] select_q;
-  logic             cover_q;
+  logic [DEPTH-1:0] covers_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       overlap_q <= '0;
-      select_q <= '0;
-      cover_q <= 1'b0;
+      covers_q <= '0;
     end else if (lookup_capture) begin
       overlap_q <= overlap;
-      select_q <= select;
-      cover_q <= |(select & covers);
+      covers_q <= covers;
     end
+  end
+
+  // youngest overlapping entry, chosen in MEM
+  logic [DEPTH-1:0] younger [DEPTH];
+  logic [DEPTH-1:0] select;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      for (int j = 0; j < DEPTH; j++)
+        younger[i][j] = 3'(j - i - 1) < 3'(tail - 3'(i) - 3'd1);
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      select[i] = overlap_q[i] & ~|(overlap_q & younger[i]);
   end
 
   always_comb begin
     lookup_data = '0;
     for (int i = 0; i < DEPTH; i++)
-      lookup_data = lookup_data | ({32{select_q[i]}} & entry_data[i]);
+      lookup_data = lookup_data | ({32{select[i]}} & entry_data[i]);
   end
 
   assign lookup_overlap = |(overlap_q & entry_valid);
-  assign lookup_cover = cover_q & |(select_q & entry_valid);
+  assign lookup_cover = |(select & covers_q) & |(select & entry_valid);
 
   // refill line check
   always_comb begin
