@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # macro clock pins on the register tree
-# Each macro takes the input net of the nearest leaf buffer of its root
-# clock, one buffer stage ahead of the flops, so that its read data launches
+# Each macro takes the input net of the nearest leaf buffer of the register
+# tree, one buffer stage ahead of the flops, so that its read data launches
 # early and its inputs keep the hold margin the macros need.
 set leaves {}
 foreach inst [$block getInsts] {
@@ -26,7 +26,7 @@ foreach entry $::scp_macro_clocks {
   set best_distance 0
   foreach leaf $leaves {
     lassign $leaf name input x0 y0 x1 y1
-    if {![string match *_$root $name]} {
+    if {![string match *_${root}_regs $name]} {
       continue
     }
     set distance [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
