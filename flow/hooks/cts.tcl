@@ -51,9 +51,9 @@ source $::env(SCP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# setup repair is bounded, because past some 250 iterations it only trades
-# the same paths back and forth; hold repair follows
-repair_timing_helper -setup -max_iterations 300
+# setup repair makes one pass over the failing endpoints, because further
+# passes only traded the same paths back and forth; hold repair follows
+repair_timing_helper -setup -max_passes 1
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
