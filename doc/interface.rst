@@ -619,8 +619,10 @@ CONTROL bits:
      - INVALIDATE
      - written 1, invalidates the cache as FENCE.I does, after any outstanding refill; reads 0
 
-STATUS.HALTED is 1 while HALT is 1, no bundle is in the pipeline and no refill
-is outstanding. The store buffer can still be draining.
+STATUS.HALTED is 1 while HALT is 1 and, in the cycle before, no bundle was in
+the pipeline or taken at the west port and no refill was outstanding. It
+clears in the cycle in which HALT clears. The store buffer can still be
+draining.
 
 Counters (48 bits, wrapping):
 
