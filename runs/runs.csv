@@ -2,3 +2,4 @@ run,date,commit-or-worktree,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cel
 place-01,2026-12-20,fd2e865,detailed placement,-352.1,-591754,-6.3,0.41% tiles (placer estimate),not run,9182,"first full RTL, NUM_CONTEXTS 4; 60,991 cells at synthesis; worst paths on the MEM stall into every pipeline enable"
 place-02,2026-12-20,257e081,detailed placement,-295.2,-429701,-11.3,0.43% tiles (placer estimate),not run,8101,"NUM_CONTEXTS 3; 53,049 cells at synthesis; worst paths on the MEM stall and the load data into the WB vector operands"
 place-03,2026-12-20,3dad54f,detailed placement,-265.2,-212526,-8.8,not read,not run,12782,"store-buffer compare in EX, registered store bound, multiplier off the bypass, generator update per context; 57,372 cells at synthesis; every worst path starts at the MEM address"
+place-04,2026-12-20,b7c7925,detailed placement,-141.8,-11500,-11.4,not read,not run,12723,"MEM address compares, valid lookup and store-buffer compare registered in EX, LRU touched one cycle late; worst paths now the west handshake into the register read, the EX address into the youngest store-buffer entry, and the multiplier sum"
