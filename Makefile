@@ -79,3 +79,21 @@ test:
 
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# sign-off from an empty build: the whole flow, the sign-off command with its
+# figures recorded, and the project's own checks
+.PHONY: signoff own-checks
+
+signoff:
+	rm -rf $(work)
+	$(MAKE) final
+	openroad -python -exit scripts/power_sources.py $(results)/6_final.odb build/power_sources.toml
+	cmp build/power_sources.toml signoff/scp_power.toml
+	signoff run signoff/scp.toml --record --out build/signoff/scp -j $(NUM_CORES); \
+	verdict=$$?; \
+	scripts/own_checks.sh; \
+	own=$$?; \
+	exit $$((verdict | own))
+
+own-checks:
+	scripts/own_checks.sh

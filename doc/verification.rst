@@ -440,15 +440,174 @@ run of commit e96f13d, and their line numbers are those of commit 3dad54f.
 The function run draws its mutants with the default seed. Other draws are not
 part of it.
 
+Own checks
+----------
+
+The checks below measure what ``signoff`` does not. scripts/own_checks.sh
+runs them on the flow's final results (6_final.odb, 6_final.v, 6_final.spef
+and the chain record build/flow/reports/scan/chains.json) and prints one
+PASS or FAIL line for each check with its figure, followed by a tally. It
+exits with status 1 when any check fails. A check that cannot run (a missing
+tool or file, a crash, a time-out or an output line that it cannot read) also
+fails. Another database is given with ``--db``, and its netlist is then
+written from it unless ``--netlist`` is given. ``--spef``, ``--chains`` and
+``--hold-limit`` set the other inputs. The OpenROAD sessions use four threads,
+and each timing session loads one corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 46 16
+
+   * - check
+     - script
+     - measure
+     - limit
+   * - scan_shift
+     - scan_shift.py
+     - A pseudo-random pattern is shifted through all 16 chains of the gate-level netlist in Icarus, with ``scan_en`` high and both clocks at 10 ns. Every ``scan_out`` is compared in every cycle once its chain is full. The expected bit is the input bit delayed by the chain length and inverted once per flop, because the SDFH flops have only QN. The chain lengths come from the stitcher's record, which must name exactly the SDFH flops of the netlist.
+     - no mismatch
+   * - reset_check
+     - reset_check.py, reset_check_tb.sv
+     - Four-state Icarus simulation of the RTL with the macro models. Both resets are asserted, released, and followed by one AHB read of the identification register. The control outputs are sampled at every falling edge of their clock from the fourth rising edge after the reset falls: ``bundle_ready``, ``vec_valid``, ``vec_release``, ``lmem_req_valid``, ``lmem_req_write`` and ``scan_out`` on ``core_clk``, ``ahb_hreadyout`` and ``ahb_hresp`` on ``hclk``.
+     - no X or Z
+   * - slvt_share
+     - slvt_share.py
+     - Instances whose master ends in ``_SL`` over all standard cells, fill, decap and tap cells excluded. The share of cell area is reported as well.
+     - at most 28%
+   * - hold_buffer_share
+     - hold_buffer_share.py
+     - Area of the buffers of hold repair (instances named ``hold<N>`` by the resizer) over the standard-cell area.
+     - under 8% (``--hold-limit``)
+   * - utilization
+     - utilization.py
+     - Standard-cell area with tap cells, plus macro area, over the core area. Fill and decap cells are excluded, and every instance must be placed.
+     - 75%, the placed bound of scripts/check_floorplan.py
+   * - clock_tree_slow, clock_tree_fast
+     - clock_tree.tcl
+     - Latest and mean clock arrival at the register clock pins of ``core_clk`` and of ``hclk``, and the skew between the latest and the earliest of them, under constraints/func.sdc with propagated clocks. Macro clock pins are left out, because they are clocked early by design, and so are clock gates.
+     - 300 ps insertion, 30 ps skew
+   * - eco_figures_fast
+     - eco_figures.tcl
+     - Endpoints with less than 5 ps of hold slack at the fast corner, which size the B0 hold repair.
+     - none, reported
+   * - eco_figures_slow
+     - eco_figures.tcl
+     - Data nets (nets with no pin in the clock network) whose slowest pin has a transition over 110 ps at the slow corner, which size the B0 transition repair.
+     - none, reported
+
+The timing scripts read the kit's Liberty for the corner (LVT, RVT and SLVT,
+with the macros), the database, and constraints/func.sdc with
+``::clock_tree_built`` set. The flow's SPEF is read where it exists. A
+detailed-routed database without one is extracted with the kit's RC rules,
+and a placed database is estimated from placement with the clock nets on M5,
+as the flow does.
+
+The netlist is simulated without SDF, so every cell switches in zero time.
+A flop would then race a flop that sits more buffers down the clock tree,
+so scan_shift.py gives the SDFH, DFFHQN and ICG cells models of its own with
+a clock-to-output delay of 10 ps. The combinational models are the kit's RVT
+models, renamed for LVT and SLVT. Icarus does not accept an unpacked array as a
+function port, so reset_check.py packs the two such ports of
+``vector_operand`` (rtl/scp_core.sv) in a copy of the RTL and concatenates the
+arrays at its calls. reset_check_tb.sv contains a behavioral model of
+ICGx1_ASAP7_75t_R.
+
+Self-test
+~~~~~~~~~
+
+scripts/own_checks_selftest.sh feeds every check a bad input and passes only
+when each of them fails. It takes the same ``--db``, ``--netlist`` and
+``--chains`` options.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - case
+     - bad input
+     - result
+   * - scan_broken_chain
+     - the SI pin of the flop after the middle of chain 3 rewired to the scan input of the middle flop, in a copy of the netlist, so that one flop is bypassed
+     - FAIL, 52 of 97 bits of chain 3 wrong
+   * - scan_missing_netlist
+     - a netlist path that does not exist
+     - FAIL, file missing
+   * - reset_forced_x
+     - ``ahb_hresp`` forced to X for two ``hclk`` cycles after the identification read
+     - FAIL, 2 unknown samples
+   * - reset_unreset_flop
+     - the reset of ``vec_valid`` removed in a copy of rtl/scp_vector_out.sv
+     - FAIL, 19 unknown samples from 4.44 ns on
+   * - slvt_limit_zero, hold_buffer_limit_zero
+     - limit 0
+     - FAIL
+   * - utilization_limit_low
+     - limit 10%
+     - FAIL
+   * - clock_tree_limits_zero
+     - insertion and skew limits of 0 ps
+     - FAIL
+   * - clock_tree_missing_spef
+     - a SPEF path that does not exist
+     - FAIL, file missing
+   * - slvt_truncated_db, hold_buffer_truncated_db, utilization_truncated_db, eco_figures_truncated_db
+     - the first 200 kB of the database
+     - OpenROAD aborts, no verdict, counted as FAIL
+
+Figures on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final database did not exist when the checks were first run. They ran on
+the placed database 3_place.odb, with its netlist written by ``write_verilog``
+and the chain record of the same run, and the self-test ran on the same
+inputs with every case seen to fail. The clock tree was not yet built, so the
+timing scripts saw unbuffered clock nets on a placement estimate, and their
+insertion, skew and hold figures say nothing about the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - check
+     - figure on 3_place.odb
+     - verdict
+   * - scan_shift
+     - 8,305 flops in 16 chains of 107 to 547 flops, 97 to 537 bits checked a chain, no mismatch (77 s)
+     - PASS
+   * - reset_check
+     - no unknown in 135 ``core_clk`` and 58 ``hclk`` samples, identification read 0x5343_0103 with OKAY (RTL of the working tree)
+     - PASS
+   * - slvt_share
+     - 3,390 of 62,134 cells (5.46%), 4.84% of cell area
+     - PASS
+   * - hold_buffer_share
+     - no hold buffers before the clock tree
+     - PASS
+   * - utilization
+     - 8,441.3 um2 of cells and 4,340.5 um2 of macros in 21,391.5 um2 of core (59.75%)
+     - PASS
+   * - clock_tree_slow
+     - ``core_clk`` 8,947 ps latest and 6,628 ps mean, skew 6,231 ps; ``hclk`` 137 ps, 126 ps and 26 ps, before the tree
+     - FAIL
+   * - clock_tree_fast
+     - ``core_clk`` 5,802 ps latest and 4,196 ps mean, skew 5,073 ps; ``hclk`` 74 ps, 63 ps and 27 ps, before the tree
+     - FAIL
+   * - eco_figures_slow
+     - 18 of 62,932 data nets over 110 ps, worst 147.9 ps
+     - reported
+   * - eco_figures_fast
+     - 16,994 endpoints under 5 ps of hold slack, before the tree
+     - reported
+
 Not run
 -------
 
 The following checks of the verification have not been run:
 
 * the testbench on the synthesized or routed netlist (gate-level simulation),
-* the scan shift simulation through every chain,
-* the short four-state simulation (Icarus) in which no control output may be
-  unknown after reset,
+* the scan shift simulation on the final netlist (6_final.v). It has run on
+  the placed netlist only (Own checks),
+* the own checks on a database with a clock tree or routing,
 * the Murphi models in CI (they are run by ``make model`` only),
 * the other groups of ``signoff run``, among them equivalence and clock-domain
   crossings. Only the early checks on the placed database have been run

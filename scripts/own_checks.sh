@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# usage: scripts/own_checks.sh [--db ODB] [--netlist V] [--spef SPEF]
+#          [--chains JSON] [--work DIR] [--hold-limit FRACTION]
+#
+# Defaults are the flow's final results. For another database the netlist is
+# written from it unless --netlist is given. Without --spef the flow's
+# 6_final.spef is read where it exists, and parasitics are extracted or
+# estimated otherwise.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/scp/base
+db=$results/6_final.odb
+netlist=
+spef=
+chains=build/flow/reports/scan/chains.json
+work=build/own/checks
+hold_limit=0.08
+while [ $# -gt 0 ]; do
+  case $1 in
+    --db) db=$2 ;;
+    --netlist) netlist=$2 ;;
+    --spef) spef=$2 ;;
+    --chains) chains=$2 ;;
+    --work) work=$2 ;;
+    --hold-limit) hold_limit=$2 ;;
+    *) echo "own_checks: unknown argument $1" >&2; exit 2 ;;
+  esac
+  shift 2
+done
+if [ -z "$spef" ] && [ -f "$results/6_final.spef" ] && [ "$db" = "$results/6_final.odb" ]; then
+  spef=$results/6_final.spef
+fi
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+mkdir -p "$work"
+
+if [ -z "$netlist" ] && [ "$db" = "$results/6_final.odb" ]; then
+  netlist=$results/6_final.v
+elif [ -z "$netlist" ]; then
+  netlist=$work/$(basename "$db" .odb).v
+  rm -f "$netlist"
+  echo "read_db $db; write_verilog $netlist" >"$work/write_netlist.tcl"
+  openroad -exit -no_splash "$work/write_netlist.tcl" >"$work/write_netlist.log" 2>&1
+fi
+
+passed=0
+failed=0
+
+# a check passes only on its own PASS line and a zero exit status
+check() {
+  local name=$1 limit=$2
+  shift 2
+  local log=$work/$name.log
+  (timeout "$limit" "$@"; exit $?) >"$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
+  if [ "$status" -eq 0 ] && [[ $verdict == PASS* ]]; then
+    passed=$((passed + 1))
+    echo "$verdict"
+  else
+    failed=$((failed + 1))
+    if [[ $verdict == FAIL* ]]; then
+      echo "$verdict"
+    elif [ "$status" -eq 124 ]; then
+      echo "FAIL $name: timed out after $limit s, see $log"
+    else
+      echo "FAIL $name: exit status $status without a verdict, see $log"
+    fi
+  fi
+}
+
+python_db=(openroad -python -exit -no_splash -threads 4)
+check scan_shift 900 python3 scripts/scan_shift.py "$netlist" "$chains" "$work/scan_shift"
+check reset_check 300 python3 scripts/reset_check.py "$work/reset_check"
+check slvt_share 300 "${python_db[@]}" scripts/slvt_share.py "$db"
+check hold_buffer_share 300 "${python_db[@]}" scripts/hold_buffer_share.py "$db" "$hold_limit"
+check utilization 300 "${python_db[@]}" scripts/utilization.py "$db"
+
+# one corner per session
+for script in clock_tree eco_figures; do
+  for corner in slow fast; do
+    check "${script}_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" \
+      openroad -exit -no_splash -threads 4 "scripts/$script.tcl"
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

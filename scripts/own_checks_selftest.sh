@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# usage: scripts/own_checks_selftest.sh [--db ODB] [--netlist V] [--chains JSON]
+#          [--work DIR]
+#
+# Feeds every own check a bad input and passes only when each of them fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/asap7/scp/base
+db=$results/6_final.odb
+netlist=$results/6_final.v
+chains=build/flow/reports/scan/chains.json
+work=build/own/selftest
+while [ $# -gt 0 ]; do
+  case $1 in
+    --db) db=$2 ;;
+    --netlist) netlist=$2 ;;
+    --chains) chains=$2 ;;
+    --work) work=$2 ;;
+    *) echo "own_checks_selftest: unknown argument $1" >&2; exit 2 ;;
+  esac
+  shift 2
+done
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+rm -rf "$work"
+mkdir -p "$work"
+
+seen=0
+missed=0
+
+# a case is seen when the check exits non-zero without a PASS line
+expect_failure() {
+  local name=$1 limit=$2
+  shift 2
+  local log=$work/$name.log
+  (timeout "$limit" "$@"; exit $?) >"$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
+  if [ "$status" -ne 0 ] && [[ $verdict != PASS* ]]; then
+    seen=$((seen + 1))
+    echo "seen to fail, $name: ${verdict:-exit status $status}"
+  else
+    missed=$((missed + 1))
+    echo "NOT seen to fail, $name: ${verdict:-exit status $status}"
+  fi
+}
+
+# bad inputs
+truncated=$work/truncated.odb
+head -c 200000 "$db" >"$truncated"
+python_db=(openroad -python -exit -no_splash -threads 4)
+
+expect_failure scan_broken_chain 900 python3 scripts/scan_shift.py "$netlist" "$chains" "$work/scan" --break-chain 3
+expect_failure scan_missing_netlist 60 python3 scripts/scan_shift.py "$work/missing.v" "$chains" "$work/scan_missing"
+expect_failure reset_forced_x 300 python3 scripts/reset_check.py "$work/reset_forced" --force-x
+expect_failure reset_unreset_flop 300 python3 scripts/reset_check.py "$work/reset_dropped" --drop-reset
+expect_failure slvt_limit_zero 300 "${python_db[@]}" scripts/slvt_share.py "$db" 0
+expect_failure slvt_truncated_db 300 "${python_db[@]}" scripts/slvt_share.py "$truncated"
+expect_failure hold_buffer_limit_zero 300 "${python_db[@]}" scripts/hold_buffer_share.py "$db" 0
+expect_failure hold_buffer_truncated_db 300 "${python_db[@]}" scripts/hold_buffer_share.py "$truncated"
+expect_failure utilization_limit_low 300 "${python_db[@]}" scripts/utilization.py "$db" 0.1
+expect_failure utilization_truncated_db 300 "${python_db[@]}" scripts/utilization.py "$truncated"
+expect_failure clock_tree_limits_zero 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_INSERTION=0 OWN_SKEW=0 \
+  openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl
+expect_failure clock_tree_missing_spef 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SPEF="$work/missing.spef" \
+  openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl
+expect_failure eco_figures_truncated_db 600 env OWN_DB="$truncated" OWN_CORNER=fast \
+  openroad -exit -no_splash -threads 4 scripts/eco_figures.tcl
+
+echo "$seen seen to fail, $missed not"
+[ "$missed" -eq 0 ]
