@@ -282,8 +282,37 @@ module scp_lsu (
   logic [31:0] way1_load;
   logic [31:0] buffer_load;
 
-  assign way0_word = mem_addr[2] ? way0_row[63:32] : way0_row[31:0];
-  assign way1_word = mem_addr[2] ? way1_row[63:32] : way1_row[31:0];
+  // word select
+  // The word of each macro is picked by a one-hot register loaded with
+  // mem_addr, so the address bits do not fan out to every data bit through
+  // the row multiplexer. A forwarded write row still goes through it.
+  logic [3:0]  word_select_q;
+  logic [31:0] forward_word;
+  logic [31:0] way0_macro_word;
+  logic [31:0] way1_macro_word;
+
+  always_ff @(posedge clk) begin
+    if (ex_advance) begin
+      word_select_q[0] <= ~ex_addr[3] & ~ex_addr[2];
+      word_select_q[1] <= ~ex_addr[3] & ex_addr[2];
+      word_select_q[2] <= ex_addr[3] & ~ex_addr[2];
+      word_select_q[3] <= ex_addr[3] & ex_addr[2];
+    end
+  end
+
+  assign forward_word = mem_addr[2] ? row_data[63:32] : row_data[31:0];
+
+  assign way0_macro_word = ({32{word_select_q[0]}} & way0_low_rdata[31:0])
+                         | ({32{word_select_q[1]}} & way0_low_rdata[63:32])
+                         | ({32{word_select_q[2]}} & way0_high_rdata[31:0])
+                         | ({32{word_select_q[3]}} & way0_high_rdata[63:32]);
+  assign way1_macro_word = ({32{word_select_q[0]}} & way1_low_rdata[31:0])
+                         | ({32{word_select_q[1]}} & way1_low_rdata[63:32])
+                         | ({32{word_select_q[2]}} & way1_high_rdata[31:0])
+                         | ({32{word_select_q[3]}} & way1_high_rdata[63:32]);
+
+  assign way0_word = (row_match && !row_way) ? forward_word : way0_macro_word;
+  assign way1_word = (row_match && row_way) ? forward_word : way1_macro_word;
 
   scp_load_extract u_extract_way0 (
     .word        (way0_word),
