@@ -3,3 +3,4 @@ place-01,2026-12-20,fd2e865,detailed placement,-352.1,-591754,-6.3,0.41% tiles (
 place-02,2026-12-20,257e081,detailed placement,-295.2,-429701,-11.3,0.43% tiles (placer estimate),not run,8101,"NUM_CONTEXTS 3; 53,049 cells at synthesis; worst paths on the MEM stall and the load data into the WB vector operands"
 place-03,2026-12-20,3dad54f,detailed placement,-265.2,-212526,-8.8,not read,not run,12782,"store-buffer compare in EX, registered store bound, multiplier off the bypass, generator update per context; 57,372 cells at synthesis; every worst path starts at the MEM address"
 place-04,2026-12-20,b7c7925,detailed placement,-141.8,-11500,-11.4,not read,not run,12723,"MEM address compares, valid lookup and store-buffer compare registered in EX, LRU touched one cycle late; worst paths now the west handshake into the register read, the EX address into the youngest store-buffer entry, and the multiplier sum"
+place-05,2026-12-20,5aa71b0,detailed placement,-240.8,-40082,-9.2,not read,not run,12812,"youngest store-buffer entry chosen in MEM, entered count successor registered, HALTED from a registered idle flag; the MEM half-select bit now drives the row multiplexer of both ways through four buffer levels"
