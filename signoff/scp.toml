@@ -2,7 +2,7 @@ include = ["signoff/scp.limits.toml", "signoff/scp_a0.limits.toml", "signoff/scp
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/scp/base/1_synth.v"
+synth = "build/flow/results/asap7/scp/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/scp/base/6_final.odb"
 gds = "build/flow/results/asap7/scp/base/6_final.gds"
 
