@@ -56,6 +56,9 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(hooks)/global_route.tcl
+# timing repair after global routing takes the worst 5% of the failing
+# endpoints; repairing all of them ran on without moving the worst slack
+export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(hooks)/final_report.tcl
 
