@@ -31,3 +31,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only HTRANS[1] (a transfer is requested) is read"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_ahb.u_core_reset_sync.stage1"]
+reason = "asynchronous assertion, release through two-stage synchronizers in core_clk and, for the slave's view of the core reset, in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset_sync.stage1"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_crossing.acknowledge"]
+reason = "four-phase request and acknowledge of the register crossing, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata"]
+reason = "held stable by the slave from before the request rises until the acknowledge is seen; captured in core_clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.response_rdata", "u_crossing.response_error"]
+reason = "held stable by the core side from before the acknowledge rises until the request falls; taken in hclk on the synchronized acknowledge"
