@@ -289,14 +289,13 @@ AHB and resets:
     if it completes with OKAY after the reset. If it completes with OKAY before
     the reset ends, or with ERROR, DEBUG must read 0 after the reset.
 
-Function run of commit e96f13d
+Function run of commit b64f09f
 ------------------------------
 
-The function run of commit e96f13d ran ``signoff run signoff/scp.toml --only
-lock,design,bench,coverage,mutants`` on the RTL of that commit. Its bench,
-model, vectors and cases are those of commit f52cfbb, which e96f13d did not
-change. Every group passed, and the verdict was SIGNOFF PARTIAL because the
-other groups were left out.
+The function step of CI ran ``signoff run signoff/scp.toml --only
+lock,design,bench,coverage,mutants`` on a clean checkout of commit b64f09f.
+Every group passed (lock is not applicable outside the project's workspace),
+and the verdict was SIGNOFF PARTIAL because the other groups were left out.
 
 .. list-table::
    :header-rows: 1
@@ -304,26 +303,28 @@ other groups were left out.
    * - group
      - items
      - result
-   * - lock
-     - 2 of 2
-     - pass
    * - design
      - 14 of 14
      - pass
    * - bench
      - 14 of 14 (the ten runs, the instance, both clocks and the reset)
-     - pass, every run ``BENCH PASS``
+     - pass, every run ``BENCH PASS``, 1.0 bundles and 1.0 vector instructions a cycle
    * - coverage
      - 3 of 3
-     - 966 of 967 lines (99.90%) and 476 of 477 branches (99.79%), limits 90%
+     - 1,064 of 1,064 lines (100%) and 506 of 507 branches (99.80%), limits 90%
    * - mutants
      - 2 of 2
-     - 28 of 30 caught in the draw ``all`` (93.3%, 2 more proved equivalent), 19 of 20 in the draw ``control`` (95%), limits 85% and 70%
+     - 27 of 30 caught in the draw ``all`` (90%, 2 more proved equivalent), 19 of 20 in the draw ``control`` (95%), limits 85% and 70%
 
-The line and the branch that were not reached belong to one case. In
-rtl/scp_vector_out.sv the oldest held tag is never taken from the vector-queue
-head (line 219, the ``else`` of line 216), and whether that case can occur has
-not been settled.
+The branch that was not reached is the EX-compare choice for an access that
+enters MEM while a write row is held (rtl/scp_lsu.sv line 244): a write row is
+only held while MEM is stalled, so no access enters MEM then, and whether the
+case can occur at all has not been proved.
+
+The earlier function run of commit e96f13d reached 966 of 967 lines and 476 of
+477 branches; its one miss, the oldest held tag taken from the vector-queue
+head in rtl/scp_vector_out.sv, is now reached. Its runs gave the counts
+below; later cases lengthened the directed run (150,696 cycles at b64f09f).
 
 .. list-table::
    :header-rows: 1
