@@ -1,48 +1,66 @@
 set block [ord::get_db_block]
 
 # macro clock pins on the register tree
-# Each macro takes the input net of the nearest leaf buffer of the register
-# tree, one buffer stage ahead of the flops, so that its read data launches
-# early and its inputs keep the hold margin the macros need.
-set leaves {}
+# Each macro gets a BUFx12f of its own, fed from the net one stage above the
+# nearest leaf buffer of the register tree, so that it is clocked some 25 to
+# 45 ps ahead of the flops without loading the register tree with the
+# macros' 25 fF clock pins.
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feeds {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_leaf_* $name]} {
+  if {![string match clkbuf_leaf_*_regs [$inst getName]]} {
     continue
   }
-  set input [[$inst findITerm A] getNet]
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set feed [[[$driver getInst] findITerm A] getNet]
   set box [$inst getBBox]
-  lappend leaves [list $name $input [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend feeds [list $feed [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-puts "cts: [llength $leaves] leaf buffers, such as [lindex [lindex $leaves 0] 0]"
+if {![llength $feeds]} {
+  error "cts: no leaf buffer of the register tree"
+}
+
+set macro_pins {}
 foreach entry $::scp_macro_clocks {
   lassign $entry macro pin_name root
+  dict lappend macro_pins $macro $pin_name
+}
+
+set index 0
+dict for {macro pin_names} $macro_pins {
   set inst [$block findInst $macro]
-  set iterm [$inst findITerm $pin_name]
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf name input x0 y0 x1 y1
-    if {![string match *_${root}_regs $name]} {
-      continue
-    }
-    set distance [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
+  foreach entry $feeds {
+    lassign $entry feed feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
     if {$best eq {} || $distance < $best_distance} {
-      set best $input
+      set best $feed
       set best_distance $distance
     }
   }
-  if {$best eq {}} {
-    puts "cts: no leaf buffer of $root, $macro/$pin_name stays on it"
-    $iterm connect [$block findNet $root]
-    continue
+
+  set buffer [odb::dbInst_create $block $master macro_clkbuf_$index]
+  set net [odb::dbNet_create $block macro_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
   }
-  $iterm connect $best
-  puts "cts: $macro/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um from its leaf buffer"
+  $buffer setLocation [expr {$x - 2000}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $macro on [$best getName] through macro_clkbuf_$index"
+  incr index
 }
+global_connect
+detailed_placement
 
 # port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read again before timing repair
