@@ -53,4 +53,26 @@ scan paths between flops of different branches.
 Routing and sign-off
 --------------------
 
-Detailed routing was started from the global-route database of this run.
+Detailed routing started from the global-route database at 05:01 and took
+63 minutes (8 threads, 20 GB) for its first pass, which ended with 24,509
+violations, most of them on M2::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+  EOL                  0      0   1439      0    252      0    125
+  Metal Spacing       54      0    573      0   1312      0    226
+  Short                0      1   2308     74    479     24    199
+  eolKeepOut           0      0   7767      0    818      0    551
+
+The router went on with its repair passes, and the final database, the GDS
+and the full sign-off run of this pass were not reached when this record was
+written. Global routing had put 50.7% of the M2 capacity to use with the
+platform's adjustment of 0.25 on every layer, and the placement was 64.5%
+full after the tree and the hold buffers. The next pass should raise the M2
+adjustment for global routing (in flow/hooks/global_route.tcl), which moves
+wires to M3 to M7 (M7 was 0.06% used), and take the hold buffers on the scan
+paths down with the macro clock buffers of runs/cts-trial-01.rst, which
+bring the skew from 150 ps to about 50 ps.
+
+Sign-off checks run on the clock-tree database of this pass (with the
+configuration of commit f9d7ae6): structure 7 of 7, crossings 9 of 9, equiv
+6 of 6, rtl 6 of 6 and gatesim 20 of 20 passed.

@@ -5,4 +5,5 @@ place-03,2026-12-20,3dad54f,detailed placement,-265.2,-212526,-8.8,not read,not 
 place-04,2026-12-20,b7c7925,detailed placement,-141.8,-11500,-11.4,not read,not run,12723,"MEM address compares, valid lookup and store-buffer compare registered in EX, LRU touched one cycle late; worst paths now the west handshake into the register read, the EX address into the youngest store-buffer entry, and the multiplier sum"
 place-05,2026-12-20,5aa71b0,detailed placement,-240.8,-40082,-9.2,not read,not run,12812,"youngest store-buffer entry chosen in MEM, entered count successor registered, HALTED from a registered idle flag; the MEM half-select bit now drives the row multiplexer of both ways through four buffer levels"
 place-06,2026-12-20,e34e7c9,detailed placement,-117.8,-10869,-7.5,not read,not run,12799,"one-hot word select per macro; best placement so far; 81 endpoints below -55 ps, all in the two multiplier stages and the EX bypass into the ALU and address adder"
-route-02,2026-12-20,5aa71b0 (flow 0412b31),global route,-112.3,-8675,+15.0 (repaired),0,not finished,,"clock tree with macro taps, one setup pass then hold; 9,458 hold buffers; clock skew 151 ps"
+route-02,2026-12-20,5aa71b0 (flow 0412b31),detailed route (first pass),-112.3,-8675,+15.0 (repaired),0,24509 after the first pass,,"clock tree with macro taps, one setup pass then hold; 9,458 hold buffers; clock skew 151 ps"
+cts-trial-01,2026-12-20,e34e7c9 (placement of place-06),clock tree (no repair),,,,,,,"macro clock pins through own BUFx12f one stage above the leaf: flop skew 51.7 ps against 149.8 ps in route-02"

@@ -36,11 +36,11 @@ of commit b64f09f; the RTL of later commits changes one load-word multiplexer
 | setup WNS after global route, slow corner | 0 ps | -112.3 ps (TNS -8,675 ps), flow estimate | route-02 | 5aa71b0 |
 | hold after global route, fast corner | 0 ps | repaired to +15 ps margin, 9,458 hold buffers (7.3% of cell area) | route-02 | 5aa71b0 |
 | global route overflow | 0 | 0 | route-02 | 5aa71b0 |
-| detailed route violations | 0 | detailed routing not finished at this commit | route-02 | 5aa71b0 |
+| detailed route violations | 0 | 24,509 after the first pass; repair passes not finished | route-02 | 5aa71b0 |
 | IR drop | at most 3% | not yet run | | |
 | SLVT share of cells | at most 28% | 8.10% | route-02, global route | 5aa71b0 |
-| clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 380.7 ps max, 151.2 ps skew, not met | route-02, global route | 5aa71b0 |
-| sign-off verdict | SIGNOFF PASS | full run not yet made; on the clock-tree database equiv, rtl, gatesim (20 of 20), structure and crossings pass | route-02 | 5aa71b0 |
+| clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 380.7 ps max, 151.2 ps skew, not met; 51.7 ps with the macro clock buffers of cts-trial-01 | route-02, cts-trial-01 | 5aa71b0, dca132b |
+| sign-off verdict | SIGNOFF PASS | full run not made, because routing did not finish; on the clock-tree database equiv, rtl, gatesim (20 of 20), structure and crossings pass | route-02 | 5aa71b0 |
 
 ## Closed and open
 
@@ -69,7 +69,13 @@ Open:
   bypass compare. runs/place-06.rst gives the next step.
 - The routed block (route-02) does not meet timing after global routing
   (-112.3 ps), and its clock skew is 151 ps against 30 ps. Its detailed
-  routing, GDS and full sign-off run are not finished at this commit.
+  routing ended the first pass with 24,509 violations, mostly on a crowded
+  M2, and did not finish, so there is no GDS and no full sign-off run yet.
+  runs/route-02.rst gives the next step.
+- There is no signoff/pending yet: every sign-off check run so far passes
+  (function and the early checks in CI; structure, crossings, equiv, rtl and
+  gatesim on the clock-tree database of route-02), and the checks of the
+  routed layout have not been run.
 - RTL freeze is not declared and the outline is not fixed, because the
   timing above still calls for RTL changes.
 - The B0 change (more hold uncertainty, a tighter transition limit) is not
