@@ -55,10 +55,11 @@ Closed:
   with coverage and mutants in CI.
 - The RTL at full size with NUM_CONTEXTS = 3, all ten macros behind wrappers,
   and own models of fakeregfile_64x64 and fakeram7_128x64.
-- Constraints by mode (func, shift), the flow from synthesis to GDS with
-  scan, a designed floorplan, the power grid, macro clock taps and a
-  database for each stage, and CI through global placement (run on commit
-  b64f09f: 5 passed, 0 failed, 22 minutes).
+- Constraints by mode (func, shift) and the flow scripts from synthesis to
+  GDS with scan, a designed floorplan, the power grid, macro clock taps and a
+  database for each stage; they have run through global routing and the
+  first detailed-routing pass (route-02). CI runs through global placement
+  (commit b64f09f: 5 passed, 0 failed, 22 minutes).
 - The project's own checks (scripts/own_checks.sh, run by `make signoff`),
   each seen to fail on a bad input by scripts/own_checks_selftest.sh.
 
