@@ -63,9 +63,10 @@ violations, most of them on M2::
   Short                0      1   2308     74    479     24    199
   eolKeepOut           0      0   7767      0    818      0    551
 
-The router went on with its repair passes, and the final database, the GDS
-and the full sign-off run of this pass were not reached when this record was
-written. Global routing had put 50.7% of the M2 capacity to use with the
+The second pass ran at about ten minutes for each tenth of the block and was
+stopped at 10%, because it could not end in time for a sign-off run. The
+final database, the GDS and the full sign-off run of this pass were not
+reached. Global routing had put 50.7% of the M2 capacity to use with the
 platform's adjustment of 0.25 on every layer, and the placement was 64.5%
 full after the tree and the hold buffers. The next pass should raise the M2
 adjustment for global routing (in flow/hooks/global_route.tcl), which moves
