@@ -39,7 +39,7 @@ of commit b64f09f; the RTL of later commits changes one load-word multiplexer
 | detailed route violations | 0 | 24,509 after the first pass; repair passes not finished | route-02 | 5aa71b0 |
 | IR drop | at most 3% | not yet run | | |
 | SLVT share of cells | at most 28% | 8.10% | route-02, global route | 5aa71b0 |
-| clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 380.7 ps max, 151.2 ps skew, not met; 51.7 ps with the macro clock buffers of cts-trial-01 | route-02, cts-trial-01 | 5aa71b0, dca132b |
+| clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 295.4 ps max, 51.8 ps skew: skew not met (route-02: 380.7 and 149.8 ps) | route-03 | 5df1136 |
 | sign-off verdict | SIGNOFF PASS | full run not made, because routing did not finish; on the clock-tree database equiv, rtl, gatesim (20 of 20), structure and crossings pass | route-02 | 5aa71b0 |
 
 ## Closed and open
@@ -69,7 +69,9 @@ Open:
   commit e34e7c9) has -117.8 ps, in the two multiplier stages and the EX
   bypass compare. runs/place-06.rst gives the next step.
 - The routed block (route-02) does not meet timing after global routing
-  (-112.3 ps), and its clock skew is 151 ps against 30 ps. Its detailed
+  (-112.3 ps). With a clock buffer per macro (route-03) the clock skew is
+  51.8 ps against 30 ps, and some 6,000 hold buffers remain on the scan
+  paths. Its detailed
   routing ended the first pass with 24,509 violations, mostly on a crowded
   M2, and did not finish, so there is no GDS and no full sign-off run yet.
   runs/route-02.rst gives the next step.
