@@ -47,8 +47,12 @@ M4 demand                          159,018         198,571
 M5 demand                          41,763          67,913
 wire length                        545,856 um      571,822 um
 setup WNS before repair            -182.1 ps       -189.4 ps
+setup WNS after repair             -112.3 ps       -69.5 ps
+setup TNS after repair             -8,675 ps       -6,053 ps
+failing endpoints after repair     607             47
 =================================  ==============  ==============
 
-The M2 demand fell by 22% for 5% more wire, with no overflow on any layer,
+After the bounded repair 47 endpoints fail, all of them in the multiplier,
+at -69.5 ps (global-route estimate). The M2 demand fell by 22% for 5% more wire, with no overflow on any layer,
 which is what the detailed router needs to start from. Whether its first
 pass now ends with far fewer violations is not yet known.

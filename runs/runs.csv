@@ -7,4 +7,4 @@ place-05,2026-12-20,5aa71b0,detailed placement,-240.8,-40082,-9.2,not read,not r
 place-06,2026-12-20,e34e7c9,detailed placement,-117.8,-10869,-7.5,not read,not run,12799,"one-hot word select per macro; best placement so far; 81 endpoints below -55 ps, all in the two multiplier stages and the EX bypass into the ALU and address adder"
 route-02,2026-12-20,5aa71b0 (flow 0412b31),detailed route (first pass),-112.3,-8675,+15.0 (repaired),0,24509 after the first pass,,"clock tree with macro taps, one setup pass then hold; 9,458 hold buffers; clock skew 151 ps"
 cts-trial-01,2026-12-20,e34e7c9 (placement of place-06),clock tree (no repair),,,,,,,"macro clock pins through own BUFx12f one stage above the leaf: flop skew 51.7 ps against 149.8 ps in route-02"
-route-03,2026-12-20,e34e7c9 (flow 5df1136),global route,-189.4 (before repair),-15220 (before repair),+15.0 (repaired at the tree),0,not run,,"macro clock buffers: skew 51.8 ps, insertion 295.4 ps; M2 demand -22% with adjustment 0.5"
+route-03,2026-12-20,e34e7c9 (flow 5df1136),global route,-69.5,-6053,+15.0 (repaired at the tree),0,not run,,"macro clock buffers: skew 51.8 ps, insertion 295.4 ps; M2 demand -22% with adjustment 0.5"

@@ -33,7 +33,7 @@ of commit b64f09f; the RTL of later commits changes one load-word multiplexer
 | coverage, lines and branches | at least 90% | 100% and 99.8% | CI function run | b64f09f |
 | mutants | signoff's bars | 90% (all) and 95% (control); 4 survivors, each explained in doc/verification.rst | CI function run | b64f09f |
 | placed setup WNS, slow corner | -55 ps or better | -117.8 ps (TNS -10,869 ps), not met | place-06 | e34e7c9 |
-| setup WNS after global route, slow corner | 0 ps | -112.3 ps (TNS -8,675 ps), flow estimate | route-02 | 5aa71b0 |
+| setup WNS after global route, slow corner | 0 ps | -69.5 ps (TNS -6,053 ps, 47 endpoints, all in the multiplier), flow estimate; route-02: -112.3 ps | route-03 | 5df1136 |
 | hold after global route, fast corner | 0 ps | repaired to +15 ps margin, 9,458 hold buffers (7.3% of cell area) | route-02 | 5aa71b0 |
 | global route overflow | 0 | 0 | route-02 | 5aa71b0 |
 | detailed route violations | 0 | 24,509 after the first pass; repair passes not finished | route-02 | 5aa71b0 |
