@@ -68,8 +68,9 @@ Open:
 - Placed timing misses its goal of -55 ps: the best placement (place-06,
   commit e34e7c9) has -117.8 ps, in the two multiplier stages and the EX
   bypass compare. runs/place-06.rst gives the next step.
-- The routed block (route-02) does not meet timing after global routing
-  (-112.3 ps). With a clock buffer per macro (route-03) the clock skew is
+- The block does not meet timing after global routing: -69.5 ps in
+  route-03 (-112.3 ps in route-02), all in the multiplier. With a clock
+  buffer per macro (route-03) the clock skew is
   51.8 ps against 30 ps, and some 6,000 hold buffers remain on the scan
   paths. Its detailed
   routing ended the first pass with 24,509 violations, mostly on a crowded
