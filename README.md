@@ -59,7 +59,7 @@ Closed:
   GDS with scan, a designed floorplan, the power grid, macro clock taps and a
   database for each stage; they have run through global routing and the
   first detailed-routing pass (route-02). CI runs through global placement
-  (commit b64f09f: 5 passed, 0 failed, 22 minutes).
+  (commit b387b3e: 5 passed, 0 failed, 18 minutes).
 - The project's own checks (scripts/own_checks.sh, run by `make signoff`),
   each seen to fail on a bad input by scripts/own_checks_selftest.sh.
 
