@@ -39,13 +39,13 @@ cycle (IN, DE, EX, MEM, WB, then OUT).
      - two-entry skid buffer at the west edge, with ``bundle_ready`` driven from a register
      - ENABLE low, HALT, debug mode, the divider, and any hold of DE
    * - DE
-     - decode, read of the bundle's context register file (two ports), hazard and scoreboard check
-     - a load or multiply result of the bundle ahead in the same context, a scoreboard hit
+     - decode, read of the bundle's context register file (two ports), hazard and scoreboard check, bypass selects for EX
+     - a scoreboard hit
    * - EX
-     - bypass, ALU and shifter, branch target, load and store address, valid-bit lookup and address compares for MEM, multiplier stage 1, generator instructions, operand selection
-     - a scoreboard hit, a second miss, a divide
+     - bypass, ALU and shifter, branch target, load and store address, valid-bit lookup and address compares for MEM, multiplier stage 1 (Booth partial products and a carry-save tree down to two rows, registered), generator instructions, operand selection
+     - a load or multiply result in MEM of the same context, a scoreboard hit, a second miss, a divide
    * - MEM
-     - cache tag and data read, tag compare, way select, word extract, store-buffer forwarding, multiplier stage 2, assembly of the vector entry
+     - cache tag and data read, tag compare, way select, word extract, store-buffer forwarding, multiplier stage 2 (one carry-propagate add and the high or low select), assembly of the vector entry
      - memory rules 1 to 5, the store bound, a write to the same macro
    * - WB
      - register write, store-count tag, vector entry written to the queues or passed to the output register
@@ -60,16 +60,45 @@ one another, in one context or across contexts.
 Hazards and bypasses
 ~~~~~~~~~~~~~~~~~~~~
 
-Results are bypassed into EX from EX, MEM and WB, so ALU instructions never
-stall. A load or multiply result is ready at the end of MEM. A bundle of the
-same context directly behind a load or multiply that reads its destination
-register is held one cycle in DE, and then takes the value from WB. The same
-one-cycle hold is applied to a bundle that only writes the load's destination
-register, because that bundle is already in EX when a miss of the load is
-known and would otherwise write its result before the refill.
+Full bypassing from EX, MEM and WB removes ALU stalls. Each EX operand is
+taken from the operand register loaded in DE, the MEM result or the WB result
+by an AND-OR multiplexer with one-hot selects. The selects are made in DE from
+rs1, rs2 and the context against the destinations of the bundles that will be
+in MEM and WB in the next cycle, and they are registered with the bundle. While
+EX is held, they are made again every cycle for the held bundle against the
+places its producers will have in the next cycle, and the multiplexer outputs
+are loaded back into the operand registers. A result that leaves MEM or WB
+during the hold is therefore kept. A refill write is known only in its own
+cycle, so it is compared in EX, where it replaces the operand register.
 
-The multiplier is split across EX and MEM. The divider is iterative and holds
-the intake for 34 cycles.
+A load or multiply result is ready at the end of MEM. A bundle of the same
+context directly behind a load or multiply that reads its destination register
+is held one cycle in EX and then takes the value from WB, so a load followed by
+a use costs one cycle. The same hold is applied to a bundle that only writes
+the load's destination register, because that bundle is already in EX when a
+miss of the load is known and would otherwise write its result before the
+refill. A load in EX is never selected as the MEM source of the bundle behind
+it. If the load faults, it writes nothing and that bundle is not held, so it
+must take the older value.
+
+Multiplier and divider
+~~~~~~~~~~~~~~~~~~~~~~
+
+The multiplier takes its operands from the bypass and is split across EX and
+MEM at the carry-save point. In EX, operand b is recoded as a signed 32-bit
+number into 16 radix-4 Booth digits, and each digit selects 0, a, 2a or their
+negation from operand a, sign- or zero-extended to 33 bits. One more row adds
+a x 2^32 when b is unsigned and bit 31 is set. The sign extensions of the 16
+Booth rows and the +1 of each negative row are folded into a constant row, so
+18 rows of 64 bits enter a tree of 3:2 compressors, which reduces them to two
+rows in six levels. Both rows are registered at the end of EX. In MEM they are
+added by one 64-bit carry-propagate adder, and the high or low word is
+selected. The product is thus complete at the end of MEM, so a vector operand
+taken from it keeps the five-cycle latency and the full rate. An add in WB
+would hold such an operand a second cycle in WB.
+
+The divider is iterative. It takes its operands from the bypass in its first
+EX cycle and holds the intake for 34 cycles.
 
 Miss scoreboard
 ~~~~~~~~~~~~~~~

@@ -490,63 +490,117 @@ module scp_core #(
     end
   end
 
-  // a bundle held in EX copies its bypassed operands every cycle, because its
-  // producers move on to MEM, WB and the register file meanwhile.
+  // the bypass selects of the bundle in EX are made a cycle ahead, against the
+  // bundles that will be in MEM and WB in its next cycle. a bundle held in EX
+  // has them remade every cycle and copies its operands back into ex_value,
+  // because its producers move on to WB and the register file meanwhile.
+  function automatic logic writes_register(
+    input logic       writes,
+    input logic [1:0] writer_ctx,
+    input logic [4:0] writer_rd,
+    input logic [1:0] reader_ctx,
+    input logic [4:0] reader_rs
+  );
+    return writes & (writer_ctx == reader_ctx) & (writer_rd == reader_rs);
+  endfunction
+
+  logic ex_forwards;
+  logic mem_holds_result;
+  logic mem_passes_result;
+  logic wb_holds_result;
+  logic de_from_mem_a;
+  logic de_from_mem_b;
+  logic de_from_wb_a;
+  logic de_from_wb_b;
+  logic held_from_mem_a;
+  logic held_from_mem_b;
+  logic held_from_wb_a;
+  logic held_from_wb_b;
+  logic next_from_mem_a;
+  logic next_from_mem_b;
+  logic next_from_wb_a;
+  logic next_from_wb_b;
+  logic ex_from_mem_a;
+  logic ex_from_mem_b;
+  logic ex_from_wb_a;
+  logic ex_from_wb_b;
+  logic ex_from_value_a;
+  logic ex_from_value_b;
+  logic ex_refill_a;
+  logic ex_refill_b;
+
+  // a load in EX is left out, so the bundle behind it takes the older value.
+  // the late hazard holds that bundle unless the load faults and writes
+  // nothing. among the other writers only a jump can fault, on its link.
+  assign ex_forwards = ex_valid & ex_writes_rd & ~ex_is_load & ~ex_link_fault;
+  assign mem_holds_result = mem_valid & mem_writes;
+  assign mem_passes_result = mem_advance & mem_writes & ~mem_missed;
+  assign wb_holds_result = wb_valid & wb_writes;
+
+  // bundle entering EX
+  assign de_from_mem_a = mem_ready ? writes_register(ex_forwards, ex_ctx, ex_rd, de_ctx, de_rs1)
+                                   : writes_register(mem_holds_result, mem_ctx, mem_rd, de_ctx, de_rs1);
+  assign de_from_mem_b = mem_ready ? writes_register(ex_forwards, ex_ctx, ex_rd, de_ctx, de_rs2)
+                                   : writes_register(mem_holds_result, mem_ctx, mem_rd, de_ctx, de_rs2);
+  assign de_from_wb_a = wb_ready ? writes_register(mem_passes_result, mem_ctx, mem_rd, de_ctx, de_rs1)
+                                 : writes_register(wb_holds_result, wb_ctx, wb_rd, de_ctx, de_rs1);
+  assign de_from_wb_b = wb_ready ? writes_register(mem_passes_result, mem_ctx, mem_rd, de_ctx, de_rs2)
+                                 : writes_register(wb_holds_result, wb_ctx, wb_rd, de_ctx, de_rs2);
+
+  // bundle held in EX
+  assign held_from_mem_a = ~mem_ready & writes_register(mem_holds_result, mem_ctx, mem_rd, ex_ctx, ex_rs1);
+  assign held_from_mem_b = ~mem_ready & writes_register(mem_holds_result, mem_ctx, mem_rd, ex_ctx, ex_rs2);
+  assign held_from_wb_a = wb_ready ? writes_register(mem_passes_result, mem_ctx, mem_rd, ex_ctx, ex_rs1)
+                                   : writes_register(wb_holds_result, wb_ctx, wb_rd, ex_ctx, ex_rs1);
+  assign held_from_wb_b = wb_ready ? writes_register(mem_passes_result, mem_ctx, mem_rd, ex_ctx, ex_rs2)
+                                   : writes_register(wb_holds_result, wb_ctx, wb_rd, ex_ctx, ex_rs2);
+
+  assign next_from_mem_a = ex_ready ? de_from_mem_a : held_from_mem_a;
+  assign next_from_mem_b = ex_ready ? de_from_mem_b : held_from_mem_b;
+  assign next_from_wb_a = ~next_from_mem_a & (ex_ready ? de_from_wb_a : held_from_wb_a);
+  assign next_from_wb_b = ~next_from_mem_b & (ex_ready ? de_from_wb_b : held_from_wb_b);
+
+  always_ff @(posedge clk) begin
+    ex_from_mem_a <= next_from_mem_a;
+    ex_from_mem_b <= next_from_mem_b;
+    ex_from_wb_a <= next_from_wb_a;
+    ex_from_wb_b <= next_from_wb_b;
+    ex_from_value_a <= ~next_from_mem_a & ~next_from_wb_a;
+    ex_from_value_b <= ~next_from_mem_b & ~next_from_wb_b;
+  end
+
   always_ff @(posedge clk) begin
     ex_value_a <= ex_ready ? de_value_a : ex_operand_a;
     ex_value_b <= ex_ready ? de_value_b : ex_operand_b;
   end
 
-  // bypass
-  logic ex_mem_a;
-  logic ex_mem_b;
-  logic ex_wb_a;
-  logic ex_wb_b;
-  logic ex_refill_a;
-  logic ex_refill_b;
-  logic ex_forwarded;
-  logic ex_settled;
-  logic ex_operands_direct;
+  // the refill write is compared here, in its own cycle. only the register
+  // value gives way to it, because every other writer of the pending register
+  // is held in DE or EX until the refill and a missing load leaves MEM
+  // unselected.
+  assign ex_refill_a = writes_register(refill_write, refill_write_ctx, refill_write_rd, ex_ctx, ex_rs1);
+  assign ex_refill_b = writes_register(refill_write, refill_write_ctx, refill_write_rd, ex_ctx, ex_rs2);
 
-  assign ex_mem_a = mem_valid & mem_writes & (mem_ctx == ex_ctx) & (mem_rd == ex_rs1);
-  assign ex_mem_b = mem_valid & mem_writes & (mem_ctx == ex_ctx) & (mem_rd == ex_rs2);
-  assign ex_wb_a = wb_valid & wb_writes & (wb_ctx == ex_ctx) & (wb_rd == ex_rs1);
-  assign ex_wb_b = wb_valid & wb_writes & (wb_ctx == ex_ctx) & (wb_rd == ex_rs2);
-  assign ex_refill_a = refill_write & (refill_write_ctx == ex_ctx) & (refill_write_rd == ex_rs1);
-  assign ex_refill_b = refill_write & (refill_write_ctx == ex_ctx) & (refill_write_rd == ex_rs2);
+  function automatic logic [31:0] bypass(
+    input logic        from_mem,
+    input logic        from_wb,
+    input logic        from_value,
+    input logic        from_refill,
+    input logic [31:0] mem_value,
+    input logic [31:0] wb_value,
+    input logic [31:0] register_value,
+    input logic [31:0] refill_value
+  );
+    return ({32{from_mem}} & mem_value)
+         | ({32{from_wb}} & wb_value)
+         | ({32{from_value & ~from_refill}} & register_value)
+         | ({32{from_refill}} & refill_value);
+  endfunction
 
-  always_comb begin
-    ex_operand_a = ex_value_a;
-    if (ex_mem_a)
-      ex_operand_a = mem_result;
-    else if (ex_wb_a)
-      ex_operand_a = wb_result;
-    else if (ex_refill_a)
-      ex_operand_a = refill_write_data;
-  end
-
-  always_comb begin
-    ex_operand_b = ex_value_b;
-    if (ex_mem_b)
-      ex_operand_b = mem_result;
-    else if (ex_wb_b)
-      ex_operand_b = wb_result;
-    else if (ex_refill_b)
-      ex_operand_b = refill_write_data;
-  end
-
-  // the multiplier and divider read ex_value, not the bypass. a multiply or
-  // divide whose operand comes through the bypass waits one cycle in EX, by
-  // which time ex_value has caught the bypassed value.
-  assign ex_forwarded = ex_mem_a | ex_mem_b | ex_wb_a | ex_wb_b | ex_refill_a | ex_refill_b;
-  assign ex_operands_direct = ex_settled | ~ex_forwarded;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      ex_settled <= 1'b0;
-    else
-      ex_settled <= ex_valid & ~ex_ready & ex_operands_ready;
-  end
+  assign ex_operand_a = bypass(ex_from_mem_a, ex_from_wb_a, ex_from_value_a, ex_refill_a,
+                               mem_result, wb_result, ex_value_a, refill_write_data);
+  assign ex_operand_b = bypass(ex_from_mem_b, ex_from_wb_b, ex_from_value_b, ex_refill_b,
+                               mem_result, wb_result, ex_value_b, refill_write_data);
 
   // hazards
   assign ex_late_hazard = mem_valid & mem_writes & (mem_is_load | mem_is_mul) & (mem_ctx == ex_ctx)
@@ -560,7 +614,7 @@ module scp_core #(
                             | (ex_writes_rd & (ex_rd == pending_rd)));
 
   assign ex_operands_ready = ~ex_late_hazard & ~ex_pending_hazard;
-  assign ex_hold = ~ex_operands_ready | (ex_is_div & ~divider_done) | (ex_is_mul & ~ex_operands_direct);
+  assign ex_hold = ~ex_operands_ready | (ex_is_div & ~divider_done);
   assign ex_advance = ex_valid & ~ex_hold & mem_ready;
   assign ex_ready = ~ex_valid | ex_advance;
 
@@ -613,23 +667,23 @@ module scp_core #(
   scp_multiplier u_multiplier (
     .clk       (clk),
     .advance   (mem_ready & ex_is_mul),
-    .operand_a (ex_value_a),
-    .operand_b (ex_value_b),
+    .operand_a (ex_operand_a),
+    .operand_b (ex_operand_b),
     .signed_a  ((ex_funct3 == 3'b001) | (ex_funct3 == 3'b010)),
     .signed_b  (ex_funct3 == 3'b001),
     .high      (ex_funct3 != 3'b000),
     .result    (multiplier_result)
   );
 
-  assign divider_start = ex_valid & ex_is_div & ex_operands_ready & ex_operands_direct & ~divider_busy & ~divider_done;
+  assign divider_start = ex_valid & ex_is_div & ex_operands_ready & ~divider_busy & ~divider_done;
 
   scp_divider u_divider (
     .clk              (clk),
     .rst              (rst),
     .start            (divider_start),
     .clear            (ex_advance),
-    .dividend         (ex_value_a),
-    .divisor          (ex_value_b),
+    .dividend         (ex_operand_a),
+    .divisor          (ex_operand_b),
     .signed_operation (~ex_funct3[0]),
     .want_remainder   (ex_funct3[1]),
     .busy             (divider_busy),
