@@ -53,7 +53,9 @@ a latency, a gap between the two refill beats and a ready probability set by
 the stimulus, returns credits after a set delay or holds them, and runs AHB
 transfers, resets and writes to local memory by another agent. ``core_clk``
 runs at 1.111 ns and ``hclk`` at 2.5 ns, out of phase. A run fails at the
-first mismatch, and the last line of a passing run is ``BENCH PASS``.
+first mismatch, and the last line of a passing run is ``BENCH PASS``. With
+``+verbose`` the bench also prints the cycle of every handshake, vector
+instruction sent, refill request, refill beat and core reset.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +76,8 @@ first mismatch, and the last line of a passing run is ``BENCH PASS``.
      - Every read against the model under its mask, OKAY or ERROR as the model says, zero-wait OKAY for IDLE.
    * - latency
      - A flagged bundle's vector instruction leaves exactly five cycles after its handshake.
+   * - steady run
+     - The bundles of a run marked in a case file are taken on consecutive cycles, and their vector instructions leave on consecutive cycles.
    * - core reset
      - ``bundle_ready``, ``vec_valid``, ``vec_release`` and ``lmem_req_valid`` low from the third rising edge after the fall until the reset ends.
    * - progress
@@ -143,9 +147,9 @@ Directed cases
 --------------
 
 A case file (tests/cases/) holds one bundle a line, a context number and an
-instruction with an optional vector word, and directives for timing, AHB
-accesses and reads of state. The reader (model/casefile.py) lists the
-directives.
+instruction with an optional vector word, and directives for timing, steady
+runs, core resets, AHB accesses and reads of state. The reader
+(model/casefile.py) lists the directives.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +160,15 @@ directives.
    * - alu_muldiv.case
      - division by zero and overflow, high products, shift amounts, comparisons, links and results written to x0
      -
+   * - bypass_divider.case
+     - bundles that wait behind a divide for a result (ALU, product) from two or three places ahead, and uses of the quotient
+     - R15
+   * - bypass_refill_beat.case
+     - a hit load held in MEM by refill beats, with a bundle behind it that reads a result (ALU, product, load) from two or three places ahead
+     - R15
+   * - bypass_wb_hold.case
+     - bundles held behind WB (a refill write to the same context, a full vector queue) that read results from two and three places ahead
+     - R15
    * - collision_refill_victim.case
      - loads and stores to the victim, the other line of the set and the refilling line during a refill
      - R3, CE2
@@ -198,6 +211,18 @@ directives.
    * - miss_use_d1.case, miss_use_d2.case, miss_use_d3.case
      - a load miss on x5, then a store and a vector operand that read x5 at distance 1, 2 or 3
      - R1
+   * - mul_core_reset.case
+     - core resets with multiplies in DE, EX, MEM and WB, then multiplies and reads of their destination
+     -
+   * - mul_result_latency.case
+     - products as vector operands, alone, back to back and with operands from the bypass, each leaving five cycles after its handshake
+     - R14
+   * - mul_result_rate.case
+     - runs of 24 bundles with products as vector operands over three contexts, also fed back at distance 2 and 3, at one bundle and one vector instruction a cycle
+     - R14
+   * - mul_use_d1.case, mul_use_d2.case, mul_use_d3.case
+     - MUL, MULH, MULHSU and MULHU into x5 with Booth corner operands, then an ALU instruction, a store, a load address and a vector operand that read x5 at distance 1, 2 or 3, in the same context and in another one
+     - plan, bypasses
    * - ordering_tokens_in_order.case
      - vector loads from two contexts with stores between them, tokens in order
      -

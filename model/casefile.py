@@ -14,6 +14,9 @@ comment. Directives start with @:
   @credits_release [N] return N of the kept credits, or all of them
   @pc C ADDR           next PC of context C
   @latency             the next bundle's vector instruction must leave five cycles after its handshake
+  @rate N              the next N bundles must be taken on consecutive cycles, and their vector
+                       instructions must leave on consecutive cycles
+  @core_reset [N]      a core reset of 8 cycles in mid-traffic, once at most N bundles wait to be taken
   @sync                wait until every earlier bundle has finished
   @wait N              hold the sequence for N core cycles, without a sync
   @ahb_expect ADDR VALUE MASK  read now, without a sync, and compare the MASK bits with VALUE
@@ -109,6 +112,12 @@ def directive(trace, text, mark):
     elif name == "@latency":
         need(0)
         return BUNDLE_LATENCY
+    elif name == "@rate":
+        need(1)
+        trace.steady_run(values[0])
+    elif name == "@core_reset":
+        need(0, 1)
+        trace.core_reset(remaining=values[0] if values else 0, low=8, clean=False)
     elif name == "@sync":
         need(0)
         trace.sync()

@@ -5,7 +5,8 @@ from scp_model import (Block, CONTROL_DEBUG, CONTROL_ENABLE, CONTROL_HALT, CONTR
                        REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG, REG_STATUS, REG_WINDOW, REG_FAULT_CAUSE, signed)
 
 # record kinds, as tb/scp_tb.sv reads them
-HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOISE, GAPS, END, WAIT, RESET_RACE = range(15)
+HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOISE, GAPS, END, WAIT, RESET_RACE, \
+    RATE = range(16)
 
 # flags of an AHB record
 AHB_WRITE, AHB_EXPECT_ERROR, AHB_STALL_COUNT, AHB_SUM_START, AHB_SUM_CHECK, AHB_CHAIN = 1, 2, 4, 8, 16, 32
@@ -48,6 +49,7 @@ class Trace:
         self.control_unknown = False
         self.sum_valid = True
         self.program_counter = [0x10000 + 0x1000 * number for number in range(4)]
+        self.run_left = 0
 
     # program steps
 
@@ -61,15 +63,21 @@ class Trace:
         vector_index = len(self.vectors) if vector and number < self.block.num_contexts else NO_VECTOR
         if flags and vector_index == NO_VECTOR:
             raise TraceError(f"{self.name}: a marked bundle needs a vector instruction")
+        if self.run_left:
+            if self.pending or not self.intake_open(word) or vector_index == NO_VECTOR:
+                raise TraceError(f"{self.name}: a bundle of a steady run would wait or has no vector instruction")
+            self.run_left -= 1
         self.records.append((BUNDLE, flags | (vector_index if flags else 0), word))
         self.pending.append(word)
         self.run_pending()
 
     def idle(self, cycles):
+        self.no_run("an idle gap")
         if cycles > 0:
             self.records.append((IDLE, cycles, 0))
 
     def sync(self):
+        self.no_run("a sync")
         drain = 150 + 3 * (self.latency + self.gap)
         payload = self.handshakes | (self.sent << 32) | (len(self.stores) << 64) | (self.released << 96)
         self.records.append((SYNC, drain, payload))
@@ -105,6 +113,19 @@ class Trace:
         self.send()
         self.run_pending()
 
+    def steady_run(self, count):
+        """The next count bundles must be taken on consecutive cycles, and their vector instructions must
+        leave on consecutive cycles."""
+        self.no_run("a steady run")
+        if count < 2 or self.pending:
+            raise TraceError(f"{self.name}: a steady run takes at least two bundles and an empty intake")
+        self.records.append((RATE, count, self.handshakes | (len(self.vectors) << 32)))
+        self.run_left = count
+
+    def no_run(self, what):
+        if self.run_left:
+            raise TraceError(f"{self.name}: {what} inside a steady run, {self.run_left} bundles before its end")
+
     def noise(self, on):
         self.records.append((NOISE, int(on), 0))
 
@@ -113,6 +134,7 @@ class Trace:
 
     def wait(self, cycles):
         """Hold the sequence for some core cycles while the bundles already given run."""
+        self.no_run("a wait")
         self.records.append((WAIT, cycles, 0))
 
     def ahb_expect(self, address, value, mask):
@@ -208,6 +230,7 @@ class Trace:
         self.ahb_write(REG_CONTROL, (self.block.control & ~CONTROL_HALT) | 8, sync=False)
 
     def core_reset(self, remaining=0, low=12, clean=True, ahb_during=False, spurious=False, lead=0):
+        self.no_run("a core reset")
         if clean:
             self.sync()
         flags = int(clean) | (int(ahb_during) << 1) | (int(spurious) << 2) | (lead << 8)

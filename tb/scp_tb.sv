@@ -18,6 +18,7 @@ module scp_tb;
   localparam int KIND_END = 12;
   localparam int KIND_WAIT = 13;
   localparam int KIND_RESET_RACE = 14;
+  localparam int KIND_RATE = 15;
 
   localparam int AHB_WRITE = 1;
   localparam int AHB_EXPECT_ERROR = 2;
@@ -319,6 +320,14 @@ module scp_tb;
   realtime window_start_time = 0;
   realtime window_end_time = 0;
 
+  // steady runs of a case: first handshake, first vector instruction, length
+  int rate_handshake [$];
+  int rate_vec [$];
+  int rate_length [$];
+  longint last_handshake_cycle = -2;
+  longint last_vec_cycle = -2;
+  bit verbose = 1'b0;
+
   // core-domain process: sample at the edge, then drive for the next cycle
 
   always @(posedge core_clk) begin
@@ -406,6 +415,18 @@ module scp_tb;
         void'(latency_cycle.pop_front());
         latency_checked++;
       end
+      foreach (rate_vec[run])
+        if (vec_ptr > rate_vec[run] && vec_ptr < rate_vec[run] + rate_length[run] && now != last_vec_cycle + 1)
+          fail($sformatf("vector instruction %0d of a steady run left %0d cycles after the one before",
+                         vec_ptr - rate_vec[run], now - last_vec_cycle));
+      if (rate_vec.size() != 0 && vec_ptr == rate_vec[0] + rate_length[0] - 1) begin
+        void'(rate_handshake.pop_front());
+        void'(rate_vec.pop_front());
+        void'(rate_length.pop_front());
+      end
+      last_vec_cycle = now;
+      if (verbose)
+        $display("%0d: vector instruction %0d sent", now, vec_ptr);
       if (vec_ptr == window_start_vec)
         window_vec_start = now;
       if (vec_ptr == window_end_vec)
@@ -461,6 +482,14 @@ module scp_tb;
         window_end_handshake = handshakes;
         window_end_time = $realtime;
       end
+      foreach (rate_handshake[run])
+        if (handshakes > rate_handshake[run] && handshakes < rate_handshake[run] + rate_length[run] &&
+            now != last_handshake_cycle + 1)
+          fail($sformatf("bundle %0d of a steady run taken %0d cycles after the one before",
+                         handshakes - rate_handshake[run], now - last_handshake_cycle));
+      last_handshake_cycle = now;
+      if (verbose)
+        $display("%0d: bundle %0d taken, context %0d", now, handshakes, entry[1:0]);
       handshakes++;
     end
     if (sample_valid && !sample_ready && cycle > quiet_to)
@@ -511,6 +540,8 @@ module scp_tb;
             beat_data[word / 4][32*(word % 4) +: 32] = memory_word((int'(lmem_req_addr) & ~7) + word);
           refill_active = 1'b1;
           refills++;
+          if (verbose)
+            $display("%0d: refill request for word %h", now, lmem_req_addr);
           beats_sent = 0;
           beat_due[0] = now + lmem_latency;
           beat_due[1] = beat_due[0] + 1 + random_below(lmem_gap + 1);
@@ -592,6 +623,8 @@ module scp_tb;
       if (refill_active && beats_sent < 2 && beat_due[beats_sent] == cycle) begin
         lmem_rsp_valid <= 1'b1;
         lmem_rsp_data <= beat_data[beats_sent];
+        if (verbose)
+          $display("%0d: refill beat %0d", cycle, beats_sent);
         beats_sent++;
         if (beats_sent == 2)
           refill_active = 1'b0;
@@ -965,6 +998,9 @@ module scp_tb;
     release_ready_since = -1;
     latency_vec.delete();
     latency_cycle.delete();
+    rate_handshake.delete();
+    rate_vec.delete();
+    rate_length.delete();
     stall_count = 0;
   endtask
 
@@ -1006,6 +1042,8 @@ module scp_tb;
     #0.2;
     fall = cycle;
     core_rst_n = 1'b0;
+    if (verbose)
+      $display("%0d: core_rst_n falls, registers reset at the end of cycle %0d", fall, fall + 2);
     if (ahb_during)
       fork
         core_reset_ahb(write_id, fall, low);
@@ -1200,7 +1238,6 @@ module scp_tb;
     int file;
     logic [159:0] record;
     int index;
-    bit verbose;
     real bundle_rate, vec_rate;
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1276,11 +1313,18 @@ module scp_tb;
         KIND_END: break;
         KIND_WAIT: repeat (int'(record[151:128])) @(posedge core_clk);
         KIND_RESET_RACE: do_reset_race(record);
+        KIND_RATE: begin
+          rate_handshake.push_back(int'(record[31:0]));
+          rate_vec.push_back(int'(record[63:32]));
+          rate_length.push_back(int'(record[151:128]));
+        end
         default: fail($sformatf("unknown record kind %0d at record %0d", record[159:152], index));
       endcase
     end
     if (index >= record_count)
       fail("stimulus ended without its end record");
+    if (rate_vec.size() != 0)
+      fail($sformatf("steady run from vector instruction %0d not complete", rate_vec[0]));
     if (vec_ptr != vec_total || store_ptr != store_total || release_ptr != release_total)
       fail($sformatf("trace not complete: vector %0d of %0d, store %0d of %0d, release %0d of %0d", vec_ptr, vec_total,
                      store_ptr, store_total, release_ptr, release_total));
