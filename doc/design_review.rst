@@ -157,3 +157,94 @@ states their rules. The case files are in the directed run.
      - serious
      - The credit count is a signed 9-bit value, set to ``CREDIT_INIT`` (8) by a core reset. A write moves it by the new value minus the old, so credits in flight stay counted, and a write, a send and a return in one cycle all apply. The output stage sends while the count is above 0, and CREDITS reads it sign-extended. An engine with fewer than 8 slots needs ``CREDIT_INIT`` written before the first vector instruction (*Schwerin-SCP integration notes*). The RTL reloaded the count and was changed.
      - review_credit_init_in_flight
+
+Review of the execute-stage change
+----------------------------------
+
+The plan was changed to split the multiplier at its carry-save point and to
+compute the bypass selects in DE, because both multiplier stages and the EX
+bypass compare were the worst paths of the placed block (run place-06). The
+change was reviewed before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R14
+     - A three-stage multiplier that does its carry-propagate add in WB makes a vector operand taken from a product wait a second cycle in WB. Its vector instruction leaves six cycles after its bundle, not five, and a loop of such bundles across contexts enters one bundle every second cycle.
+     - serious
+     - Two stages, split at the carry-save point: radix-4 Booth rows and a 3:2 tree to two rows in EX, registered, then one 64-bit add and the high or low select in MEM. The product is complete at the end of MEM, as before.
+     - mul_result_latency (five cycles, products with operands from the bypass too) and mul_result_rate (24 bundles across three contexts at one a cycle, checked by ``@rate``); placed timing of both stages in run place-07.
+   * - R15
+     - Selects made in DE go stale when EX is held and MEM and WB move on. ``addi x6`` (context 0), a hit ``lw`` (context 1) held in MEM by a refill beat, then ``add x7, x6, x6`` (context 0): the addi leaves WB while the add waits in EX with a WB select, and the add reads a bubble.
+     - serious
+     - While EX is held, the operand multiplexer's output is loaded back into the EX operand registers every cycle, and the held bundle's selects are made again each cycle against where the producers will be next. The refill-write compare stays in EX.
+     - bypass_refill_beat, bypass_divider and bypass_wb_hold, each with the dependent bundle one to three places behind the producer.
+   * - R16
+     - A strap pitch of 12 um, given as the platform's, is not the installed platform's 5.4 um, and a pitch above about 7.8 um can leave an 8.36 um register-file macro without an M5 strap over its M4 pins.
+     - serious
+     - M5 and M6 straps stay at 5.4 um, and every macro has the macro grid's own M5 straps over its pins.
+     - The grid check of every sign-off run, the unconnected-supply check of CI, and the static IR estimate of the placed block (scripts/ir_placed.sh).
+   * - R17
+     - HB1xp67 to HB4xp67 drive 127 to 137 ps into 5.8 fF at the slow corner. A hold buffer on such a net passes A0's 150 ps limit and fails B0's 110 ps, and no resize keeps its delay, so B0 would need a new cell for each.
+     - minor
+     - The hold cells are freed for hold repair only, and every repair round reports the hold cells whose output transition is over 110 ps.
+     - The ``hold buffers:`` lines of the clock-tree and global-route logs, and the A0 run record's count of nets over 110 ps by driver.
+
+Review of the RTL against the changed plan
+------------------------------------------
+
+The RTL of commit 0e69968 was read against the changed plan, and the bench
+was run on copies with single terms of the bypass removed to find which test
+catches each. No functional fault was found. Where the RTL differs from the
+plan's words, the difference and its test are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - action
+     - test or run
+   * - F1
+     - The selects are made from the registered destinations and also from the MEM and WB stalls (``mem_ready``, ``wb_ready``), so the select and EX operand registers end the cache-hit stall path. The split had not been placed.
+     - serious
+     - Placed timing of the changed RTL is measured before freeze.
+     - Run place-07 and its successors in runs/.
+   * - F2
+     - No test held a bundle in EX by the miss scoreboard from its first EX cycle while its other operand's producer moves through MEM and WB. An RTL that skips the load-back during that hold passed every run.
+     - minor
+     - Directed case added.
+     - review_hold_behind_miss
+   * - F3
+     - No test put a faulting jump directly ahead of a reader of its link register, and a faulting load ahead of a reader was reached only by one random seed.
+     - minor
+     - Directed case added.
+     - review_faulting_producer
+   * - F4
+     - The load-back while a second miss holds MEM was reached only by random runs.
+     - minor
+     - Covered by the second half of the new case.
+     - review_hold_behind_miss
+   * - F5
+     - The Murphi cycle model still takes store data through a bypass made in EX, so the new select and load-back scheme is not model-checked.
+     - minor
+     - Not done. The directed cases above stand for it.
+     - Open.
+   * - F6
+     - A missing load is kept out of the WB select both by the scoreboard and by a ``~mem_missed`` term, which is redundant.
+     - note
+     - Kept, since it adds no logic depth.
+     - None needed.
+   * - F7
+     - The load-use hold is applied in EX, not in DE as the R1 row words it, and a second miss and a displaced store-hit write hold MEM rather than WB.
+     - minor
+     - The plan's stage table and hazard text were corrected.
+     - *Schwerin-SCP plan*, pipeline section.

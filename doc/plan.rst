@@ -43,13 +43,13 @@ cycle (IN, DE, EX, MEM, WB, then OUT).
      - a scoreboard hit
    * - EX
      - bypass, ALU and shifter, branch target, load and store address, valid-bit lookup and address compares for MEM, multiplier stage 1 (Booth partial products and a carry-save tree down to two rows, registered), generator instructions, operand selection
-     - a load or multiply result in MEM of the same context, a scoreboard hit, a second miss, a divide
+     - a load or multiply result in MEM of the same context, a scoreboard hit, a divide
    * - MEM
      - cache tag and data read, tag compare, way select, word extract, store-buffer forwarding, multiplier stage 2 (one carry-propagate add and the high or low select), assembly of the vector entry
-     - memory rules 1 to 5, the store bound, a write to the same macro
+     - memory rules 1 to 5, the store bound, a write to the same macro, a second miss, a store while a displaced store-hit write waits
    * - WB
      - register write, store-count tag, vector entry written to the queues or passed to the output register
-     - a full queue, a refill write to the same context, an operand from a missing load, a second displaced store-hit write
+     - a full queue, a refill write to the same context, an operand from a missing load
    * - OUT
      - output register at the east edge
      - no credit, or a vector load while the address queue is full
@@ -112,7 +112,7 @@ registered scoreboard is checked in EX as well as in DE. The rules are:
   held in EX, with the stages behind it, and takes the refilled value through
   the bypass in the cycle in which the refill writes it.
 * The WB result of a missing load is never forwarded.
-* A second miss holds EX until the first refill is written.
+* A second miss is held in MEM, and so holds EX behind it, until the first refill is written.
 * A vector operand that selects the result of a missing load holds WB until
   the refill.
 * The refill result takes its context's write port for one cycle. WB waits
