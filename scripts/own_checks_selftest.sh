@@ -52,6 +52,15 @@ head -c 200000 "$db" >"$truncated"
 python_db=(openroad -python -exit -no_splash -threads 4)
 
 expect_failure scan_broken_chain 900 python3 scripts/scan_shift.py "$netlist" "$chains" "$work/scan" --break-chain 3
+swapped=$work/swapped_chains.json
+python3 - "$chains" "$swapped" <<'SWAP'
+import json, sys
+record = json.load(open(sys.argv[1]))
+flops = record[4]["flops"]
+flops[3], flops[5] = flops[5], flops[3]
+json.dump(record, open(sys.argv[2], "w"))
+SWAP
+expect_failure scan_swapped_record 900 python3 scripts/scan_shift.py "$netlist" "$swapped" "$work/scan_swapped"
 expect_failure scan_missing_netlist 60 python3 scripts/scan_shift.py "$work/missing.v" "$chains" "$work/scan_missing"
 expect_failure reset_forced_x 300 python3 scripts/reset_check.py "$work/reset_forced" --force-x
 expect_failure reset_unreset_flop 300 python3 scripts/reset_check.py "$work/reset_dropped" --drop-reset

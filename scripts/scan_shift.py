@@ -98,6 +98,44 @@ def instances(netlist):
     return found
 
 
+def chain_order(netlist, cells, record):
+    """Compare the recorded order of every chain with the netlist's SI connections."""
+    drivers = {}
+    for name, (cell, pins, _, _) in cells.items():
+        for pin in ("QN", "Y"):
+            if pin in pins and pins[pin].strip():
+                drivers.setdefault(pins[pin].strip(), []).append((name, cell))
+    aliases = dict((target.strip(), source.strip()) for target, source in
+                   re.findall(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]]+)\s*;", netlist, re.M))
+
+    # back from a net through buffers and inverters to a scan flop or a port
+    def source(net):
+        for _ in range(len(cells)):
+            if len(drivers.get(net, [])) + (net in aliases) > 1:
+                return f"{net} with several drivers"
+            net = aliases.get(net, net)
+            if net not in drivers:
+                return net
+            name, cell = drivers[net][0]
+            if cell.startswith("SDFH"):
+                return name
+            if not re.match(r"(BUF|HB|INV|CKINV)", cell):
+                return f"{name} ({cell})"
+            net = cells[name][1].get("A", "").strip()
+        return net
+
+    for entry in record:
+        flops = entry["flops"]
+        expected = [entry["scan_in"]] + flops
+        for position, name in enumerate(flops + [entry["scan_out"]]):
+            if position < len(flops):
+                found = source(cells[name][1].get("SI", "").strip())
+            else:
+                found = source(name)
+            if found != expected[position]:
+                fail(f"chain {entry['chain']} feeds {name} from {found}, the record from {expected[position]}")
+
+
 def break_chain(netlist, cells, flops):
     """Bypass one flop in the middle of the chain: its successor takes the bypassed flop's scan input."""
     middle = len(flops) // 2
@@ -232,6 +270,8 @@ def main():
     for entry in record:
         if entry["length"] != len(entry["flops"]):
             fail(f"chain {entry['chain']} records length {entry['length']} for {len(entry['flops'])} flops")
+
+    chain_order(netlist, cells, record)
 
     if broken is not None:
         netlist = break_chain(netlist, cells, record[broken]["flops"])
