@@ -40,6 +40,12 @@ export PDN_TCL = $(project)/flow/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# The placer's routability mode estimated 1.02 against its 1.01 target on the
+# split multiplier, inflated cells in eleven rounds and spread the intake,
+# decode and stall logic over the die: placed WNS -300 ps (run place-07)
+# against +10 ps without it (run place-08). Congestion is judged at global
+# routing instead, with the layer adjustments set there.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(plan)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(hooks)/global_place.tcl
 export SCP_SCAN_REPORT = $(WORK_HOME)/reports/scan
@@ -47,15 +53,24 @@ export SCP_SCAN_REPORT = $(WORK_HOME)/reports/scan
 # clock tree: port budgets follow the tree, so the constraints are read again
 # before timing repair
 export PRE_CTS_TCL = $(hooks)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The tree builder hangs the clock gates on a tree of their own, which it
+# clustered four to a buffer over up to 84 um, and balances it against the
+# register tree only at the root; smaller gate clusters and larger register
+# clusters took the spread of the leaf arrivals from 41 to 35 ps at placement
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 25 \
+  -buf_list BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(hooks)/cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(hooks)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(hooks)/global_route_repair.tcl
 # timing repair after global routing takes the worst 5% of the failing
 # endpoints; repairing all of them ran on without moving the worst slack
 export TNS_END_PERCENT = 5
@@ -72,5 +87,5 @@ $(results)/2_3_floorplan_tapcell.odb: $(hooks)/tapcell.tcl
 $(results)/2_4_floorplan_pdn.odb: $(project)/flow/pdn.tcl
 $(results)/3_2_place_iop.odb: $(plan)/pins.tcl
 $(results)/3_3_place_gp.odb: $(hooks)/global_place.tcl $(project)/flow/scan_stitch.tcl
-$(results)/4_1_cts.odb: $(hooks)/pre_cts.tcl $(hooks)/cts.tcl
-$(results)/5_1_grt.odb: $(hooks)/global_route.tcl
+$(results)/4_1_cts.odb: $(hooks)/pre_cts.tcl $(hooks)/cts.tcl $(project)/flow/clock_balance.tcl $(project)/flow/scan_order.tcl $(project)/flow/hold_repair.tcl $(project)/flow/hold_buffer_slew.tcl
+$(results)/5_1_grt.odb: $(hooks)/global_route.tcl $(hooks)/global_route_repair.tcl $(project)/flow/hold_repair.tcl $(project)/flow/hold_buffer_slew.tcl

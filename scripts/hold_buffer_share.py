@@ -37,6 +37,7 @@ if block is None:
 units = block.getDbUnitsPerMicron() ** 2
 area = hold_area = 0
 buffers = 0
+hold_cells = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or master.getType().startswith(PHYSICAL):
@@ -47,12 +48,13 @@ for inst in block.getInsts():
         if not master.getName().startswith(("BUF", "HB", "DLY")):
             fail(f"{inst.getName()} is a {master.getName()}, not a buffer")
         buffers += 1
+        hold_cells += master.getName().startswith("HB")
         hold_area += size
 if not area:
     fail(f"{path} holds no standard cells")
 
 share = hold_area / area
-figure = (f"{buffers} hold buffers, {hold_area:.1f} of {area:.1f} um2 of cell area "
+figure = (f"{buffers} hold buffers ({hold_cells} of them HB cells), {hold_area:.1f} of {area:.1f} um2 of cell area "
           f"({share:.2%}, limit {limit:.0%})")
 print(f"{'PASS' if share < limit else 'FAIL'} hold_buffer_share: {figure}")
 sys.exit(0 if share < limit else 1)

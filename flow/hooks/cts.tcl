@@ -69,9 +69,16 @@ source $::env(SCP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source $::env(SCP_FLOW)/clock_balance.tcl
+detailed_placement
+
+# scan chains by leaf buffer
+source $::env(SCP_FLOW)/scan_order.tcl
+estimate_parasitics -placement
+
 # setup repair makes one pass over the failing endpoints, because further
 # passes only traded the same paths back and forth; hold repair follows
 repair_timing_helper -setup -max_passes 1
-repair_timing_helper -hold
+source $::env(SCP_FLOW)/hold_repair.tcl
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,22 @@
+# timing repair after global routing
+# The flow's own repair (skipped by SKIP_INCREMENTAL_REPAIR) would repair hold
+# with ordinary buffers only, so the same steps are run here with the hold
+# cells freed for the hold pass, and the guides are written again.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+source $::env(SCP_FLOW)/hold_repair.tcl
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
