@@ -11,8 +11,13 @@ import sys
 
 import odb
 
+# The outline was fixed at RTL freeze: 7,174.9 um2 of synthesized cells and
+# 4,340.5 um2 of macros (commit 0e69968, run place-08) at 54% utilization,
+# with the core 1.6 times as wide as tall on the site and row grid.
 UTILIZATION = 0.54
 ASPECT = 1.6
+CORE_WIDTH = 184.68
+CORE_HEIGHT = 115.56
 PLAN_WIDTH = 179.0
 PLAN_HEIGHT = 112.0
 
@@ -64,10 +69,9 @@ def find_macro(block, master_name, pattern):
 
 
 def outline(cells, macros):
-    core_area = (cells + macros) / UTILIZATION
-    width = snap(math.sqrt(core_area * ASPECT), 2 * SITE_WIDTH)
-    height = snap(width / ASPECT, 2 * ROW_HEIGHT)
-    return width, height
+    utilization = (cells + macros) / (CORE_WIDTH * CORE_HEIGHT)
+    print(f"floorplan: fixed core {CORE_WIDTH} x {CORE_HEIGHT} um, {100 * utilization:.2f}% of it synthesized cells and macros")
+    return CORE_WIDTH, CORE_HEIGHT
 
 
 def macro_places(block, width, height):
