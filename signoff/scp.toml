@@ -1,10 +1,15 @@
 include = ["signoff/scp.limits.toml", "signoff/scp_a0.limits.toml", "signoff/scp_power.toml"]
 design = "design.json"
 
+# the static IR analysis of a placed block runs with -D stage=3_place
+[vars]
+results = "build/flow/results/asap7/scp/base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/scp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scp/base/6_final.odb"
-gds = "build/flow/results/asap7/scp/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
