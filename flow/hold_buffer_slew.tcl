@@ -15,3 +15,11 @@ puts "hold buffers: $hold_buffers HB cells, [llength $hold_over] with output tra
 foreach entry $hold_over {
   puts "hold buffers: [lindex $entry 0] ([lindex $entry 1]) [format %.1f [lindex $entry 2]] ps"
 }
+
+# each such hold cell gets a BUFx2 after it, which takes its load and adds
+# delay on the same path
+foreach entry $hold_over {
+  set name [lindex $entry 0]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects [get_pins $name/Y]]] \
+    -buffer_name ${name}_drive -net_name ${name}_drive_net
+}

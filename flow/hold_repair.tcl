@@ -12,5 +12,5 @@ set_dont_use $hold_cells
 # hold buffers over 110 ps
 # An HB cell that drives more than about 4.4 fF passes the 150 ps transition
 # limit and fails the 110 ps one, with no resize that keeps its delay, so each
-# such net is counted here and repaired by resizing the hold buffer.
+# such net is counted here and given a buffer of its own.
 source $::env(SCP_FLOW)/hold_buffer_slew.tcl
