@@ -8,3 +8,5 @@ place-06,2026-12-20,e34e7c9,detailed placement,-117.8,-10869,-7.5,not read,not r
 route-02,2026-12-20,5aa71b0 (flow 0412b31),detailed route (first pass),-112.3,-8675,+15.0 (repaired),0,24509 after the first pass,,"clock tree with macro taps, one setup pass then hold; 9,458 hold buffers; clock skew 151 ps"
 cts-trial-01,2026-12-20,e34e7c9 (placement of place-06),clock tree (no repair),,,,,,,"macro clock pins through own BUFx12f one stage above the leaf: flop skew 51.7 ps against 149.8 ps in route-02"
 route-03,2026-12-20,e34e7c9 (flow 5df1136),global route,-69.5,-6053,+15.0 (repaired at the tree),0,not run,,"macro clock buffers: skew 51.8 ps, insertion 295.4 ps; M2 demand -22% with adjustment 0.5"
+place-07,2026-12-20,0e69968,detailed placement,-300.0,-56126,-7.0,not read,not run,,"carry-save multiplier and DE bypass selects; 57,142 cells at synthesis; the placer's routability mode inflated cells in 11 rounds and spread the stall, intake and decode logic"
+place-08,2026-12-20,0e69968 (routability mode off),detailed placement,+10.0,0,-5.0,not read,not run,,"goal of -55 ps met; RTL freeze; outline fixed at 184.68 x 115.56 um"
