@@ -10,3 +10,5 @@ cts-trial-01,2026-12-20,e34e7c9 (placement of place-06),clock tree (no repair),,
 route-03,2026-12-20,e34e7c9 (flow 5df1136),global route,-69.5,-6053,+15.0 (repaired at the tree),0,not run,,"macro clock buffers: skew 51.8 ps, insertion 295.4 ps; M2 demand -22% with adjustment 0.5"
 place-07,2026-12-20,0e69968,detailed placement,-300.0,-56126,-7.0,not read,not run,,"carry-save multiplier and DE bypass selects; 57,142 cells at synthesis; the placer's routability mode inflated cells in 11 rounds and spread the stall, intake and decode logic"
 place-08,2026-12-20,0e69968 (routability mode off),detailed placement,+10.0,0,-5.0,not read,not run,,"goal of -55 ps met; RTL freeze; outline fixed at 184.68 x 115.56 um"
+hold-01,2026-12-20,7dab7a1 (placement of place-06),clock tree (hold repair only),,,,,,,"hold buffers by cause on one tree: 6,674 old flow; 1,592 with leaf-ordered chains; 4,331 with a 10 ps margin; 599 with all three fixes"
+cts-trial-02,2026-12-20,7dab7a1 (placement of place-06),clock tree (no repair),,,,,,,"gate tree clustered 4 per buffer over 84 um: smaller gate clusters, larger register clusters and the leaf balance take the skew from 41.1 to 20.6 ps on the bare tree"
