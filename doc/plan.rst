@@ -638,9 +638,11 @@ and M8 straps that are the block's supply pins. Macro grids reach the macros'
 M4 pins from M5. Signals route on M2 to M7, and over the macros on M5 to M7.
 In the IR analysis the grid is fed at the points where the vector core's M9
 straps would cross the M8 straps. The macros are taken at 1.4 mW for each
-256x64 macro and 0.7 mW for each other macro, 9.8 mW in all, which is 15.6 mA
-at 0.63 V. The limit of 3% per rail is 18.9 mV, and it is the block's own
-share, from its M8 pins down.
+256x64 macro and 0.7 mW for each other macro, 9.8 mW in all. The drop is
+taken at the typical corner, as sign-off takes it, so the limit of 3% per rail
+is 21 mV of 0.7 V. It is the block's own share, from its M8 pins down.
+Before routing, scripts/ir_placed.sh estimates it on a placed database from
+the workload's register activity.
 
 Clock tree
 ~~~~~~~~~~

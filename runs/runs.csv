@@ -12,3 +12,4 @@ place-07,2026-12-20,0e69968,detailed placement,-300.0,-56126,-7.0,not read,not r
 place-08,2026-12-20,0e69968 (routability mode off),detailed placement,+10.0,0,-5.0,not read,not run,,"goal of -55 ps met; RTL freeze; outline fixed at 184.68 x 115.56 um"
 hold-01,2026-12-20,7dab7a1 (placement of place-06),clock tree (hold repair only),,,,,,,"hold buffers by cause on one tree: 6,674 old flow; 1,592 with leaf-ordered chains; 4,331 with a 10 ps margin; 599 with all three fixes"
 cts-trial-02,2026-12-20,7dab7a1 (placement of place-06),clock tree (no repair),,,,,,,"gate tree clustered 4 per buffer over 84 um: smaller gate clusters, larger register clusters and the leaf balance take the skew from 41.1 to 20.6 ps on the bare tree"
+ir-place-01,2026-12-20,7dab7a1 (placement of place-06),placement and clock tree,,,,,,,"static IR estimate before routing: VDD 2.79%, VSS 2.57% of 0.7 V with the tree, worst at the queue register-file macros; grid kept at 5.4 um"
