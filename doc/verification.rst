@@ -178,6 +178,9 @@ runs, core resets, AHB accesses and reads of state. The reader
    * - collision_store_row.case
      - back-to-back store hits to the two words of one row, then loads of both
      - R2
+   * - cover_oldest_tag_queue_head.case
+     - a queue backlog behind kept credits that drains while vector instructions arrive every other cycle, so the oldest held tag is taken from the vector-queue head
+     -
    * - fault_causes.case
      - every cause in normal mode, first fault only, range before alignment, targets, illegal encodings and unused major opcodes, a faulting store or generator write that changes nothing, a bundle of context 3
      - R6
