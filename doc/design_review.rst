@@ -179,7 +179,7 @@ change was reviewed before its RTL was written.
      - A three-stage multiplier that does its carry-propagate add in WB makes a vector operand taken from a product wait a second cycle in WB. Its vector instruction leaves six cycles after its bundle, not five, and a loop of such bundles across contexts enters one bundle every second cycle.
      - serious
      - Two stages, split at the carry-save point: radix-4 Booth rows and a 3:2 tree to two rows in EX, registered, then one 64-bit add and the high or low select in MEM. The product is complete at the end of MEM, as before.
-     - mul_result_latency (five cycles, products with operands from the bypass too) and mul_result_rate (24 bundles across three contexts at one a cycle, checked by ``@rate``); placed timing of both stages in run place-07.
+     - mul_result_latency (five cycles, products with operands from the bypass too) and mul_result_rate (24 bundles across three contexts at one a cycle, checked by ``@rate``); placed timing of both stages in run place-08, where no multiplier register is among the 100 worst endpoints.
    * - R15
      - Selects made in DE go stale when EX is held and MEM and WB move on. ``addi x6`` (context 0), a hit ``lw`` (context 1) held in MEM by a refill beat, then ``add x7, x6, x6`` (context 0): the addi leaves WB while the add waits in EX with a WB select, and the add reads a bubble.
      - serious
@@ -217,7 +217,7 @@ plan's words, the difference and its test are listed below.
      - The selects are made from the registered destinations and also from the MEM and WB stalls (``mem_ready``, ``wb_ready``), so the select and EX operand registers end the cache-hit stall path. The split had not been placed.
      - serious
      - Placed timing of the changed RTL is measured before freeze.
-     - Run place-07 and its successors in runs/.
+     - Run place-08: placed WNS +10.0 ps at the slow corner; after global routing +0.7 ps (route-04)..
    * - F2
      - No test held a bundle in EX by the miss scoreboard from its first EX cycle while its other operand's producer moves through MEM and WB. An RTL that skips the load-back during that hold passed every run.
      - minor
