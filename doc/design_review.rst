@@ -217,7 +217,7 @@ plan's words, the difference and its test are listed below.
      - The selects are made from the registered destinations and also from the MEM and WB stalls (``mem_ready``, ``wb_ready``), so the select and EX operand registers end the cache-hit stall path. The split had not been placed.
      - serious
      - Placed timing of the changed RTL is measured before freeze.
-     - Run place-08: placed WNS +10.0 ps at the slow corner; after global routing +0.7 ps (route-04)..
+     - Run place-08: placed WNS +10.0 ps at the slow corner; after global routing +0.7 ps (route-04).
    * - F2
      - No test held a bundle in EX by the miss scoreboard from its first EX cycle while its other operand's producer moves through MEM and WB. An RTL that skips the load-back during that hold passed every run.
      - minor
