@@ -317,13 +317,13 @@ AHB and resets:
     if it completes with OKAY after the reset. If it completes with OKAY before
     the reset ends, or with ERROR, DEBUG must read 0 after the reset.
 
-Function run of commit b64f09f
+Function run of commit 0e69968
 ------------------------------
 
-The function step of CI ran ``signoff run signoff/scp.toml --only
-lock,design,bench,coverage,mutants`` on a clean checkout of commit b64f09f.
-Every group passed (lock is not applicable outside the project's workspace),
-and the verdict was SIGNOFF PARTIAL because the other groups were left out.
+``signoff run signoff/scp.toml --only design,bench`` and ``--only
+coverage,mutants`` ran on commit 0e69968, the frozen RTL with the directed
+cases of the execute-stage change. Every group passed, and the verdict was
+SIGNOFF PARTIAL because the other groups were left out.
 
 .. list-table::
    :header-rows: 1
@@ -339,20 +339,23 @@ and the verdict was SIGNOFF PARTIAL because the other groups were left out.
      - pass, every run ``BENCH PASS``, 1.0 bundles and 1.0 vector instructions a cycle
    * - coverage
      - 3 of 3
-     - 1,064 of 1,064 lines (100%) and 506 of 507 branches (99.80%), limits 90%
+     - 1,075 of 1,076 lines (99.91%) and 511 of 513 branches (99.61%), limits 90%
    * - mutants
      - 2 of 2
      - 27 of 30 caught in the draw ``all`` (90%, 2 more proved equivalent), 19 of 20 in the draw ``control`` (95%), limits 85% and 70%
 
-The branch that was not reached is the EX-compare choice for an access that
-enters MEM while a write row is held (rtl/scp_lsu.sv line 244): a write row is
-only held while MEM is stalled, so no access enters MEM then, and whether the
-case can occur at all has not been proved.
+The line and branch that the change left unreached, the oldest held tag taken
+from the vector-queue head (rtl/scp_vector_out.sv lines 229 and 232), are
+reached again by cover_oldest_tag_queue_head.case: with it the bench and
+coverage groups gave 1,076 of 1,076 lines and 512 of 513 branches (commit
+a6552ec). The branch still not reached is the EX-compare choice for an
+access that enters MEM while a write row is held (rtl/scp_lsu.sv line 244): a
+write row is only held while MEM is stalled, so no access enters MEM then,
+and whether the case can occur at all has not been proved.
 
-The earlier function run of commit e96f13d reached 966 of 967 lines and 476 of
-477 branches; its one miss, the oldest held tag taken from the vector-queue
-head in rtl/scp_vector_out.sv, is now reached. Its runs gave the counts
-below; later cases lengthened the directed run (150,696 cycles at b64f09f).
+The function run of commit e96f13d gave the counts below. Later cases
+lengthened the directed run (150,696 cycles at commit b64f09f, 190,158 with
+the cases of the execute-stage change).
 
 .. list-table::
    :header-rows: 1
@@ -438,13 +441,14 @@ states.
 Mutant survivors
 ----------------
 
-Five mutants survived the function run of commit 3dad54f. Mutant 3
-(rtl/scp_store_buffer.sv line 162) read the distance from entry 6 to entry 1
-as 3 instead of 2. With entry 1 the youngest, a load that overlapped both took
-the two entries ORed together. It is now caught by
-store_buffer_forward_youngest.case. The other four cannot be caught by the
-testbench. Mutants 28, 31 and 93 are the survivors 28, 30 and 93 of the
-run of commit e96f13d, and their line numbers are those of commit 3dad54f.
+Four mutants survive the draw of commit 0e69968. Mutants 23, 28 and 31 also
+survived the run of commit 3dad54f (28 and 31 were 28 and 30 in that of
+commit e96f13d). Mutant 92 is the divider survivor 93 of both runs,
+renumbered because the multiplier's RTL changed. In an earlier run a fifth survivor, mutant 3
+(rtl/scp_store_buffer.sv line 162), read the distance from entry 6 to entry 1
+as 3 instead of 2, so that a load overlapping both took the two entries ORed
+together. It is caught by store_buffer_forward_youngest.case. The four below
+cannot be caught by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +464,11 @@ run of commit e96f13d, and their line numbers are those of commit 3dad54f.
      - rtl/scp_sram_queue.sv line 11, ``vec_operand_a[4]`` (bit 4 of the vector-load address) stuck at 1 at the write data of the upper address-queue macro
      - The address queue stores context and address beside the tag but reads back only the tag (rtl/scp_address_queue.sv), so no output shows these bits. The stored context and address could be removed.
    * - 31 (all)
-     - rtl/scp_registers.sv line 203, the next value of ``counter_snapshot`` stuck at 0
+     - rtl/scp_registers.sv line 213, the next value of ``counter_snapshot`` stuck at 0
      - The snapshot holds counter bits 47:32, which need 2^32 events. Every run reads each HI register and expects 0, which is all a simulation can reach.
-   * - 93 (control)
+   * - 92 (control)
      - rtl/scp_divider.sv line 56, ``start`` stuck at 1 for ``negate_quotient`` only
-     - The register is then reloaded every cycle from the EX operands. These stay fixed while a divide is held in EX, because they are refreshed from the bypass and their producers are older, so the sign is the same at every reload. The result is read only while the divide is in EX (rtl/scp_core.sv line 763). No equivalence proof was obtained for it.
+     - The register is then reloaded every cycle from the EX operands. The divider takes them from the EX operand multiplexer, whose output is loaded back into the operand registers while the divide is held in EX. Their producers are older than the divide, so the operands, and the sign, are the same at every reload. The result is read only while the divide is in EX. No equivalence proof was obtained for it.
 
 The function run draws its mutants with the default seed. Other draws are not
 part of it.
