@@ -17,30 +17,34 @@ The picture is drawn from the placed database of run place-06 (macros red,
 flops dark blue, other cells light blue, buffers orange), at the RTL of
 commit e34e7c9.
 
+The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
+at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
+a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. The routed run route-02 is the flow of commit 0412b31,
-whose RTL equals that of commit 5aa71b0, with the global-route repair bound
-of commit b64f09f; the RTL of later commits changes one load-word multiplexer
-(place-06) and is not yet routed.
+commit given with each. Runs route-04 to route-06 are the frozen RTL of
+commit 0e69968 with the flow of commit a66a563 (route-05 with cell padding).
 
 | target | goal | result | run | commit |
 |---|---|---|---|---|
 | size at first synthesis, NUM_CONTEXTS | about 50,000 cells, 3 or 4 contexts | 53,049 cells with 3 contexts (60,991 with 4) | place-02, place-01 | 257e081, fd2e865 |
-| cells at synthesis now | at most 100,000 | 57,372 (place-03), 57,836 (route-02 netlist) | place-03, route-02 | 3dad54f, 5aa71b0 |
-| bundles and vector instructions per cycle | at least 0.99 each | 1.0 and 1.0 | CI function run | b64f09f |
-| coverage, lines and branches | at least 90% | 100% and 99.8% | CI function run | b64f09f |
-| mutants | signoff's bars | 90% (all) and 95% (control); 4 survivors, each explained in doc/verification.rst | CI function run | b64f09f |
-| placed setup WNS, slow corner | -55 ps or better | -117.8 ps (TNS -10,869 ps), not met | place-06 | e34e7c9 |
-| setup WNS after global route, slow corner | 0 ps | -69.5 ps (TNS -6,053 ps, 47 endpoints, all in the multiplier), flow estimate; route-02: -112.3 ps | route-03 | 5df1136 |
-| hold after global route, fast corner | 0 ps | repaired to +15 ps margin, 9,458 hold buffers (7.3% of cell area) | route-02 | 5aa71b0 |
-| global route overflow | 0 | 0 | route-02 | 5aa71b0 |
-| detailed route violations | 0 | 24,509 after the first pass; repair passes not finished | route-02 | 5aa71b0 |
-| IR drop | at most 3% | not yet run | | |
-| SLVT share of cells | at most 28% | 8.10% | route-02, global route | 5aa71b0 |
-| clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 295.4 ps max, 51.8 ps skew: skew not met (route-02: 380.7 and 149.8 ps) | route-03 | 5df1136 |
-| sign-off verdict | SIGNOFF PASS | full run not made, because routing did not finish; on the clock-tree database equiv, rtl, gatesim (20 of 20), structure and crossings pass | route-02 | 5aa71b0 |
+| cells at synthesis, frozen RTL | at most 100,000 | 57,142 (7,174.9 um2 of cells, 4,340.5 um2 of macros) | place-08 | 0e69968 |
+| bundles and vector instructions per cycle | at least 0.99 each | 1.0 and 1.0 | function run | 0e69968 |
+| coverage, lines and branches | at least 90% | 100% and 99.8% (1,076 of 1,076 lines, 512 of 513 branches) | bench and coverage run | a6552ec |
+| mutants | signoff's bars | 90% (all) and 95% (control); 4 survivors, each explained in doc/verification.rst | function run | 0e69968 |
+| placed setup WNS, slow corner | -55 ps or better | +10.0 ps, TNS 0 | place-08 | 0e69968 |
+| setup WNS after global route, slow corner | within about 20 ps of 0 | -46.1 ps before the repair, +0.7 ps after it (flow estimate) | route-04 | 0e69968 |
+| global route overflow | 0 | 0 on every layer | route-04 | 0e69968 |
+| hold buffers | under 4% of cell area at A0 | 626 (617 of them HB cells), 0.75% of cell area; route-02 had 9,458 (7.3%) | route-04, hold-01 | 0e69968 |
+| static IR drop before routing | at most 3% per rail | VDD 2.79%, VSS 2.57% of 0.7 V (estimate on a placed block with its tree) | ir-place-01 | 7dab7a1 |
+| SLVT share of cells | at most 28% | 7.40% | route-04, global route | 0e69968 |
+| utilization after global route | recorded | 60.45% of the core (cells and macros) | route-04 | 0e69968 |
+| clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 316.4 ps, 45.0 ps: not met (fast corner 188.9 ps, 35.3 ps) | route-04 | 0e69968 |
+| registers on port paths around the mean arrival | within 30 ps | -10.2 to +26.8 ps (slow), -7.8 to +18.3 ps (fast) | route-04 | 0e69968 |
+| detailed route violations | 0 | route-04: 20,369 after the first pass, stopped; route-06: 2,905 after the second pass | route-04, route-06 | 0e69968 |
+| sign-off verdict | SIGNOFF PASS | no full run of a routed block yet; on route-04's global-route database size, structure, equiv, crossings, rtl and gatesim (20 of 20) pass | route-04 | 0e69968 |
 
 ## Closed and open
 
@@ -48,42 +52,42 @@ Closed:
 
 - The specification in doc/: the plan with its sizes and margins, the
   interface manual, the integration notes, and the review table with every
-  finding R1 to R13, the two counterexamples of the Murphi models and the four
-  cases of a second review of the plan, each with its covering test or run.
+  finding R1 to R17, the two counterexamples of the Murphi models, the four
+  cases of a second review of the plan and the review of the execute-stage
+  RTL against the changed plan (F1 to F7), each with its covering test or
+  run.
 - The Murphi models of the store-ordering protocol (`make model`), the Python
   reference model and the self-checking testbench with ten runs, which pass,
   with coverage and mutants in CI.
-- The RTL at full size with NUM_CONTEXTS = 3, all ten macros behind wrappers,
-  and own models of fakeregfile_64x64 and fakeram7_128x64.
+- The RTL at full size with NUM_CONTEXTS = 3, frozen at commit 0e69968: the
+  multiplier split at its carry-save point (radix-4 Booth rows and a 3:2 tree
+  in EX, one 64-bit add in MEM) and the EX operands taken by one-hot selects
+  registered in DE. Placed timing meets its goal (+10.0 ps, place-08).
 - Constraints by mode (func, shift) and the flow scripts from synthesis to
-  GDS with scan, a designed floorplan, the power grid, macro clock taps and a
-  database for each stage; they have run through global routing and the
-  first detailed-routing pass (route-02). CI runs through global placement
-  (commit b387b3e: 5 passed, 0 failed, 18 minutes).
-- The project's own checks (scripts/own_checks.sh, run by `make signoff`),
-  each seen to fail on a bad input by scripts/own_checks_selftest.sh.
+  GDS with scan chains ordered by clock leaf, the kit's hold cells freed for
+  hold repair, a leaf balance of the clock tree, a fixed outline, the power
+  grid and macro clock taps. CI runs through global placement.
+- The static IR estimate of a placed block (scripts/ir_placed.sh) and the
+  project's own checks (scripts/own_checks.sh, run by `make signoff`), each
+  seen to fail on a bad input.
 
 Open:
 
-- Placed timing misses its goal of -55 ps: the best placement (place-06,
-  commit e34e7c9) has -117.8 ps, in the two multiplier stages and the EX
-  bypass compare. runs/place-06.rst gives the next step.
-- The block does not meet timing after global routing: -69.5 ps in
-  route-03 (-112.3 ps in route-02), all in the multiplier. With a clock
-  buffer per macro (route-03) the clock skew is
-  51.8 ps against 30 ps, and some 6,000 hold buffers remain on the scan
-  paths. Its detailed
-  routing ended the first pass with 24,509 violations, mostly on a crowded
-  M2, and did not finish, so there is no GDS and no full sign-off run yet.
-  runs/route-02.rst gives the next step.
-- There is no signoff/pending yet: every sign-off check run so far passes
-  (function and the early checks in CI; structure, crossings, equiv, rtl and
-  gatesim on the clock-tree database of route-02), and the checks of the
-  routed layout have not been run.
-- RTL freeze is not declared and the outline is not fixed, because the
-  timing above still calls for RTL changes.
-- The B0 change (more hold uncertainty, a tighter transition limit) is not
-  started.
+- Detailed routing does not converge within a session at this density: the
+  first pass of route-04 left 20,369 violations, 12,744 on M2 at the pins,
+  and one site of cell padding (route-05) left the global route with
+  overflow. Route-06 runs the router on route-04's database for three passes.
+- No GDS and no full sign-off run of the routed block exist yet, so there is
+  no signoff/pending: its rows come from the first full run.
+- The clock tree misses the plan's targets: skew 45.0 ps against 30 ps and
+  insertion 316.4 ps against 300 ps at the slow corner (route-04), with one
+  quadrant of the register tree some 20 ps late behind the root's delay
+  buffers (runs/cts-trial-02.rst). The registers on port paths stay within
+  30 ps of the mean arrival.
+- The hold margin of 10 ps is not yet derived from a routed database in the
+  plan.
+- Closure of A0, the B0 change, the hand-off views and the release are not
+  started; the B0 limits are copied from the lock.
 
 ## Tools
 
