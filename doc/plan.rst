@@ -826,3 +826,13 @@ uncertainty, and A0's run record counts the endpoints under 5 ps of hold
 slack and the data nets over 110 ps, which size the ECO against its allowance
 of about 1,600 cells. Most transitions are fixed by resizing, which adds no
 cells. A0 also leaves whitespace for the added cells.
+
+The flow's hold margin (``HOLD_SLACK_MARGIN``) is 10 ps on top of the SDC's
+5 ps. It is the 5 ps that B0 adds, plus the difference between the flow's
+estimate and the extracted slack at the fast corner. On route-06, of the
+8,109 endpoints with under 30 ps of estimated hold slack, the extracted slack
+was lower by 3.9 ps at the 1st percentile and 1.4 ps at the 5th (median 0.1
+ps, worst 18.4 ps). 5 ps plus about 4 ps gives 10 ps, so an A0 endpoint
+repaired to its target keeps about 5 ps at sign-off, and the rare endpoints
+that lose more are left to B0's repair. The old margin of 15 ps made nearly
+every scan link a repair target.
