@@ -13,9 +13,10 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from the placed database of run place-06 (macros red,
-flops dark blue, other cells light blue, buffers orange), at the RTL of
-commit e34e7c9.
+The picture is drawn from the final database of run route-06 (macros red,
+flops dark blue, other cells and fill light blue, buffers orange), at the
+frozen RTL of commit 0e69968. The block is not signed off: its first full
+sign-off run gave SIGNOFF FAIL, with every miss in signoff/pending.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -43,8 +44,15 @@ commit 0e69968 with the flow of commit a66a563 (route-05 with cell padding).
 | utilization after global route | recorded | 60.45% of the core (cells and macros) | route-04 | 0e69968 |
 | clock insertion, skew (slow corner) | under 300 ps, under 30 ps | 316.4 ps, 45.0 ps: not met (fast corner 188.9 ps, 35.3 ps) | route-04 | 0e69968 |
 | registers on port paths around the mean arrival | within 30 ps | -10.2 to +26.8 ps (slow), -7.8 to +18.3 ps (fast) | route-04 | 0e69968 |
-| detailed route violations | 0 | route-04: 20,369 after the first pass, stopped; route-06: 2,905 after the second pass | route-04, route-06 | 0e69968 |
-| sign-off verdict | SIGNOFF PASS | no full run of a routed block yet; on route-04's global-route database size, structure, equiv, crossings, rtl and gatesim (20 of 20) pass | route-04 | 0e69968 |
+| die and core | core 1.6 times as wide as tall at 54% | die 186.84 x 117.72 um (21,994.8 um2), core 184.68 x 115.56 um (21,341.6 um2), 53.96% at synthesis, 60.45% after routing | route-06 | 0e69968 |
+| detailed route violations | 0 | 2,376 after three passes (20,369 after the first); the router was bounded, not finished | route-06 | 0e69968 |
+| setup, func, slow corner, extracted | WNS 0 or better | -2.2 ps at 3 of 17,491 endpoints (TNS -2.6 ps) | route-06 | 0e69968 |
+| hold, fast corner, func and shift, extracted | 0 or better | -5.1 ps at one scan link in each mode; slow corner met | route-06 | 0e69968 |
+| static IR drop (sign-off) | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.4 mW on the workload | route-06 | 0e69968 |
+| hold buffers, routed | under 4% of cell area at A0 | 626 (617 HB cells), 0.75% | route-06 | 0e69968 |
+| clock insertion and skew, routed, slow / fast | under 300 ps, under 30 ps | 309.9 / 189.5 ps and 53.6 / 39.8 ps: not met | route-06 | 0e69968 |
+| data nets over 110 ps, hold endpoints under 5 ps (sizing B0) | recorded | 253 nets (worst 185.0 ps), 1 endpoint | route-06 | 0e69968 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; routing, drc, lvs, slack, clocks and electrical fail (signoff/pending) | route-06 | 0e69968 |
 
 ## Closed and open
 
@@ -73,19 +81,23 @@ Closed:
 
 Open:
 
-- Detailed routing does not converge within a session at this density: the
-  first pass of route-04 left 20,369 violations, 12,744 on M2 at the pins,
-  and one site of cell padding (route-05) left the global route with
-  overflow. Route-06 runs the router on route-04's database for three passes.
-- No GDS and no full sign-off run of the routed block exist yet, so there is
-  no signoff/pending: its rows come from the first full run.
-- The clock tree misses the plan's targets: skew 45.0 ps against 30 ps and
-  insertion 316.4 ps against 300 ps at the slow corner (route-04), with one
-  quadrant of the register tree some 20 ps late behind the root's delay
-  buffers (runs/cts-trial-02.rst). The registers on port paths stay within
-  30 ps of the mean arrival.
-- The hold margin of 10 ps is not yet derived from a routed database in the
-  plan.
+- The block is not signed off. Its first full sign-off run (route-06) gave
+  SIGNOFF FAIL: setup -2.2 ps at three endpoints, hold -5.1 ps at one scan
+  link, 25 pins over 150 ps of transition and four scan outputs without a port
+  buffer, two clock pins at 74 ps of slew at the typical corner, and the
+  detailed router's 2,376 violations, which give 47 deck errors and 82 LVS
+  shorts. Each stands in signoff/pending with its figure.
+- Detailed routing takes about an hour a pass at this density, so route-06
+  bounded the router at three passes on the command line; the committed flow
+  runs it to its end, which `make signoff` has not yet done in one session.
+  One site of cell padding (route-05) left the global route with overflow.
+- The clock tree misses the plan's targets: skew 53.6 ps and insertion 309.9
+  ps at the slow corner after routing, with one quadrant of the register tree
+  about 20 ps late behind the root's delay buffers (runs/cts-trial-02.rst).
+  The registers on port paths stay within 30 ps of the mean arrival, which
+  sign-off checks and passes.
+- The Murphi cycle model still takes store data through a bypass made in EX
+  (review finding F5); the directed cases stand for the new select scheme.
 - Closure of A0, the B0 change, the hand-off views and the release are not
   started; the B0 limits are copied from the lock.
 
@@ -110,7 +122,8 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | the whole flow from an empty build/, the full `signoff run` and the project's own checks |
 
-The flow runs on 8 threads (`NUM_CORES`), so its results repeat.
+The flow runs on 8 threads (`NUM_CORES`), so its results repeat. Route-04 to
+route-06 placed at 4 threads and routed in detail at 14.
 
 ## Repository
 
