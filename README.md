@@ -123,7 +123,8 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make signoff` | the whole flow from an empty build/, the full `signoff run` and the project's own checks |
 
 The flow runs on 8 threads (`NUM_CORES`), so its results repeat. Route-04 to
-route-06 placed at 4 threads and routed in detail at 14.
+route-06 were placed at 4 threads, built their tree and global route at 8 and
+routed in detail at 14.
 
 ## Repository
 
