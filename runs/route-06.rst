@@ -96,7 +96,7 @@ both corners. Every miss is listed in signoff/pending, one row each:
 - lvs: 82 shorts, from the router's unfinished passes.
 - clocks: two register clock pins at 74.1 ps of slew at the typical corner
   against 60 ps (the refill beat counter).
-- routing: the router's 2,376 violations; drc: 47 deck errors of M4 to M6
+- routing: the router's 2,376 violations; drc: 49 deck errors of M4 to M6
   and V4 to V6 spacing at the same places.
 - The own check of the clock tree: skew 53.6 ps and insertion 309.9 ps at
   the slow corner, against 30 and 300 ps.

@@ -15,4 +15,4 @@ cts-trial-02,2026-12-20,7dab7a1 (placement of place-06),clock tree (no repair),,
 ir-place-01,2026-12-20,7dab7a1 (placement of place-06),placement and clock tree,,,,,,,"static IR estimate before routing: VDD 2.79%, VSS 2.57% of 0.7 V with the tree, worst at the queue register-file macros; grid kept at 5.4 um"
 route-04,2026-12-20,0e69968 (flow a66a563),detailed route (stopped in the second pass),+0.7,0,+10.1 (repaired),0,"20,369 after the first pass",,"626 hold buffers (0.75%); skew 45.0 ps, port registers within 26.8 ps; 12,744 violations on M2; stopped for cell padding and higher M2/M3 adjustments"
 route-05,2026-12-20,0e69968 (flow a66a563 with cell padding 1),global route (stopped),-1.8,-4.7,+11.0,"overflow left after three rounds",not run,,"cell padding spread the tiles to 48-58% but global routing could not clear its overflow, with M2/M3 adjustments 0.6/0.45 or 0.5/0.35; not kept"
-route-06,2026-12-20,0e69968 (flow a66a563; router bounded at three passes),final database and GDS; full sign-off run,-2.2,-2.6,-5.1,0,"2,376 router violations; 47 deck errors",8457,"SIGNOFF FAIL: 22 passed, failed routing, drc, lvs, slack, clocks, electrical; IR VDD 2.90% VSS 2.63%; 626 hold buffers (0.75%); skew 53.6 ps"
+route-06,2026-12-20,0e69968 (flow a66a563; router bounded at three passes),final database and GDS; full sign-off run,-2.2,-2.6,-5.1,0,"2,376 router violations; 49 deck errors",8457,"SIGNOFF FAIL: 22 passed, failed routing, drc, lvs, slack, clocks, electrical; IR VDD 2.90% VSS 2.63%; 626 hold buffers (0.75%); skew 53.6 ps"

@@ -85,7 +85,7 @@ Open:
   SIGNOFF FAIL: setup -2.2 ps at three endpoints, hold -5.1 ps at one scan
   link, 25 pins over 150 ps of transition and four scan outputs without a port
   buffer, two clock pins at 74 ps of slew at the typical corner, and the
-  detailed router's 2,376 violations, which give 47 deck errors and 82 LVS
+  detailed router's 2,376 violations, which give 49 deck errors and 82 LVS
   shorts. Each stands in signoff/pending with its figure.
 - Detailed routing takes about an hour a pass at this density, so route-06
   bounded the router at three passes on the command line; the committed flow
