@@ -9,7 +9,8 @@ says it is planned.
 
 The testbench runs are selected with ``+test=NAME``, and the case files are in
 tests/cases/. Both are described in *Schwerin-SCP verification*. Every bench
-run named below passed in the function run of commit e96f13d. The Murphi
+run named below passed in the function run of commit 0e69968 and in the full
+sign-off run of route-06. The Murphi
 models are in model/murphi/ and are run by ``make model``, outside CI. Their
 results are given in *Store-ordering protocol models*.
 

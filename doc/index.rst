@@ -21,7 +21,7 @@ Documents:
 * protocol_model.rst, *Store-ordering protocol models*: the Murphi models of
   the store buffer, refill and ordering unit, and the decisions they fixed.
 * verification.rst, *Schwerin-SCP verification*: the reference model, the
-  testbench runs and directed cases, and the function run of commit e96f13d.
+  testbench runs and directed cases, and the function run of commit 0e69968.
 * integration.rst, *Schwerin-SCP integration notes*: what the vector core
   provides and meets around the block, and the hand-off views.
 * design_review.rst, *Schwerin-SCP design review*: the faults found in the
