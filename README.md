@@ -33,8 +33,8 @@ commit 0e69968 with the flow of commit a66a563 (route-05 with cell padding).
 | size at first synthesis, NUM_CONTEXTS | about 50,000 cells, 3 or 4 contexts | 53,049 cells with 3 contexts (60,991 with 4) | place-02, place-01 | 257e081, fd2e865 |
 | cells at synthesis, frozen RTL | at most 100,000 | 57,142 (7,174.9 um2 of cells, 4,340.5 um2 of macros) | place-08 | 0e69968 |
 | bundles and vector instructions per cycle | at least 0.99 each | 1.0 and 1.0 | function run | 0e69968 |
-| coverage, lines and branches | at least 90% | 100% and 99.8% (1,076 of 1,076 lines, 512 of 513 branches) | bench and coverage run | a6552ec |
-| mutants | signoff's bars | 90% (all) and 95% (control); 4 survivors, each explained in doc/verification.rst | function run | 0e69968 |
+| coverage, lines and branches | at least 90% | 100% and 99.8% (1,076 of 1,076 lines, 512 of 513 branches) | CI function run | 5d4e72f |
+| mutants | signoff's bars | 90% (all) and 95% (control); 4 survivors, each explained in doc/verification.rst | CI function run | 5d4e72f |
 | placed setup WNS, slow corner | -55 ps or better | +10.0 ps, TNS 0 | place-08 | 0e69968 |
 | setup WNS after global route, slow corner | within about 20 ps of 0 | -46.1 ps before the repair, +0.7 ps after it (flow estimate) | route-04 | 0e69968 |
 | global route overflow | 0 | 0 on every layer | route-04 | 0e69968 |
@@ -74,7 +74,8 @@ Closed:
 - Constraints by mode (func, shift) and the flow scripts from synthesis to
   GDS with scan chains ordered by clock leaf, the kit's hold cells freed for
   hold repair, a leaf balance of the clock tree, a fixed outline, the power
-  grid and macro clock taps. CI runs through global placement.
+  grid and macro clock taps. CI runs through global placement: `.ci/run` on
+  a clean clone of commit 5d4e72f gave 5 passed, 0 failed in 21 minutes.
 - The static IR estimate of a placed block (scripts/ir_placed.sh) and the
   project's own checks (scripts/own_checks.sh, run by `make signoff`), each
   seen to fail on a bad input.
