@@ -44,6 +44,6 @@ Commit e34e7c9 picks each macro's word with a one-hot register loaded with
 the MEM address, four flops of fanout 64, and keeps the row multiplexer only
 for a forwarded write row.
 
-The routed pass of this milestone (route-02) starts from this placement,
+The first routed pass (route-02) starts from this placement,
 because a new placement and route would not finish in the time left. Its
 figures are those of commit 5aa71b0's RTL.
