@@ -96,3 +96,10 @@ min = 0.99
 [[goal]]
 figure = "bench_vec_per_cycle"
 min = 0.99
+
+# outline fixed at RTL freeze: core 184.68 x 115.56 um (1.6 times as wide as
+# tall, 54% of it synthesized cells and macros), die 186.84 x 117.72 um
+[[goal]]
+figure = "die_area_um2"
+min = 21990.0
+max = 22000.0
