@@ -237,8 +237,8 @@ plan's words, the difference and its test are listed below.
    * - F5
      - The Murphi cycle model still takes store data through a bypass made in EX, so the new select and load-back scheme is not model-checked.
      - minor
-     - Not done. The directed cases above stand for it.
-     - Open.
+     - The cycle model now holds the registered selects and the operand register of the store in EX. It makes them in DE, makes the selects again and loads the operand back while EX is held, and checks in every state that the operand equals the program-order value of the register. A planted fault for each half of the hold gives a counterexample.
+     - The model run of this change (``make model``), where the cycle model passes with 1,226,684 states in 260 s on two cores, and counterexamples CE12 and CE13 of *Store-ordering protocol models*.
    * - F6
      - A missing load is kept out of the WB select both by the scoreboard and by a ``~mem_missed`` term, which is redundant.
      - note

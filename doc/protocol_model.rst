@@ -1,7 +1,7 @@
 Store-ordering protocol models
 ==============================
 
-The store buffer, the cache refill and the ordering unit are checked in two Murphi models, run with rumur. The message model (``model/murphi/message.m``) treats each unit as a process that exchanges requests, refill beats and acknowledges, and it checks the protocol rules of the plan (section Scalar memory path) without timing. The cycle model (``model/murphi/pipeline.m``) steps the EX, MEM and WB stages clock by clock around the single-port data macros and checks the stalls, holds and bypasses of the plan (sections Bundle and pipeline, Scalar memory path). The decisions below were made where the plan is silent. They are part of the specification, and the load/store RTL must implement them.
+The store buffer, the cache refill and the ordering unit are checked in two Murphi models, run with rumur. The message model (``model/murphi/message.m``) treats each unit as a process that exchanges requests, refill beats and acknowledges, and it checks the protocol rules of the plan (section Scalar memory path) without timing. The cycle model (``model/murphi/pipeline.m``) steps the EX, MEM and WB stages clock by clock around the single-port data macros and checks the stalls, holds and bypasses of the plan (sections Pipeline, Hazards and bypasses, Scalar memory path). The decisions below were made where the plan is silent. They are part of the specification, and the load/store RTL must implement them.
 
 ``make -C model/murphi`` generates, compiles (``cc -O2 -mcx16``) and runs every configuration on four threads, prints the verdict and state count of each, and fails on an error, a compile failure or a run over 300 s. ``make -C model/murphi faults`` builds each planted fault from the same sources and fails unless every fault gives a counterexample.
 
@@ -81,6 +81,8 @@ The model holds EX, MEM and WB, the one-entry write register, one cache way with
 
 Lines 0 and 1 share set 0, and line 2 sits alone in set 1. Line 0 offers three positions: the two words of the beat-0 low row and a word of the beat-1 low row. Lines 1 and 2 offer one. A refill beat writes both halves of its row. The decode check is modelled as a filter on the bundle leaving DE, using the scoreboard of that cycle.
 
+The store in EX has its operand selects (register, MEM or WB) and its operand register in the model state, as the RTL registers them. They are loaded as the store leaves DE. The selects are made against the bundles that will be in MEM and WB in the next cycle, and the register read takes the WB result or the refill write of that cycle. While the store is held in EX, its selects are made again every cycle against the next places of its producers, and the multiplexer output is loaded back into the operand register. A refill write is compared in EX in its own cycle and replaces the operand register, and the multiplexer is AND-OR, so a refill that met a MEM or WB select would be ORed into the operand. A load in MEM holds its address there and a missing load writes nothing, so a store that selects either gets the wrong value.
+
 .. list-table::
    :header-rows: 1
 
@@ -113,6 +115,8 @@ Checks
      - Every valid line's rows (with the WB row and the write register overlaid) are owned by that line and equal local memory with the buffered store applied. Loads read a row of their own line and return the latest store. Refill results return the latest store. Store data equals the program-order register value.
    * - order
      - Every register with no write in flight and no pending refill equals its program-order value. With the pipeline and store buffer empty, local memory equals program-order memory.
+   * - operand
+     - In every state, the operand of a store in EX (the multiplexer output from its registered selects) equals the program-order value of its register, unless a load of its context is in MEM or a refill for its context is pending (invariant). Both of those hold the store in EX.
    * - deadlock
      - rumur's stuttering deadlock detection.
 
@@ -124,19 +128,23 @@ Size
 
    * - run
      - states
+     - rules fired
      - time
      - verdict
    * - pipeline
-     - 1,201,784
-     - 98 s
+     - 1,226,684
+     - 51,817,560
+     - 260 s
      - pass
+
+The figures are from the model run of this change, with the four rumur threads on two cores (*Schwerin-SCP verification*, section Cycle model of the operand selects).
 
 The first versions with two registers per context, four positions and stores from both contexts ran past 300 s and were cut to this size. One way is enough for every collision of a write with a read on one macro. With two ways a load or store reads both ways' half macros, so a write to either way holds it, which only adds stalls.
 
 Left out
 ~~~~~~~~
 
-The second way, byte lanes, the multiplier, the divider, vector operands, the output queues, store-count tags, stores from context 1, a second register per context, and the one-cycle cost of the intake. Loads use x0 as base, so address bypasses are not modelled.
+The second way, byte lanes, the multiplier, the divider, vector operands, the output queues, store-count tags, stores from context 1, a second register per context, and the one-cycle cost of the intake. Loads use x0 as base and ``add_immediate`` writes a constant, so the store data is the only operand that goes through the selects. Address bypasses, chains of forwarded ALU results and faulting producers are not modelled.
 
 Decisions
 ---------
@@ -159,7 +167,7 @@ These choices were needed to write the models. Both models pass with them.
      - A new miss is taken only when the refill is idle (last beat written). A load that misses earlier stays in MEM, holds EX and repeats its tag and data read once the refill is finished.
      - One refill engine, and the finished refill may have brought the line.
    * - M4
-     - The missing load's register is written in the cycle of the beat that carries its word. The scoreboard clears in that cycle, and a bundle held in EX takes the value through the bypass in the same cycle.
+     - The missing load's register is written in the cycle of the beat that carries its word. The scoreboard clears in that cycle, and a bundle held in EX takes the value in place of its operand register in the same cycle.
      - The plan's bypass on refill write.
    * - M5
      - A bundle in EX that reads or writes the destination of a load in MEM of the same context is held for one cycle, which extends the load-use cycle to overwrites.
@@ -177,7 +185,7 @@ These choices were needed to write the models. Both models pass with them.
      - The tag and valid bit are written at the edge of the last beat. That edge holds every MEM access, because every access reads the tag macro. The refill keeps the tag row read by the missing load and writes it back with the victim's tag replaced, because the tag macro has no write mask.
      - Single-port tag macro holding both ways.
    * - M10
-     - Store data is taken through the EX bypass, and the load-use cycle applies to it.
+     - Store data is taken through the EX operand multiplexer with selects made in DE, and the load-use cycle applies to it.
      - Same rule as any source operand.
    * - M11
      - Every vector-instruction entry carries the entered store count, not only vector loads, and the distance bound compares with the oldest entry held (address-queue head, else output register, else vector-queue head).
@@ -196,6 +204,8 @@ Counterexamples
 
 CE1 and CE2 were found while the models were developed and led to decisions M5 and M6. The others come from the planted faults of ``make -C model/murphi faults``, each made by setting one of the model's rule constants to false. Every one also stands as a directed test in ``tests/cases``.
 
+The cycle-model rows (CE1, CE2 and CE7 to CE13) are from the model run of this change, and the message-model rows from the earlier run. The state count at a counterexample, and for some faults the check that fails first, change from run to run, because the four threads search in parallel.
+
 .. list-table::
    :header-rows: 1
 
@@ -207,12 +217,12 @@ CE1 and CE2 were found while the models were developed and led to decisions M5 a
    * - CE1
      - no load-overwrite hold (``LOAD_OVERWRITE_HOLD``)
      - register file follows program order
-     - 6,465
+     - 16,688
      - miss_overwrite_d1
    * - CE2
      - no wait for a victim store write (``REFILL_WAITS_FOR_VICTIM_WRITE``)
      - valid line equals local memory
-     - 810,321
+     - 658,346
      - collision_refill_victim
    * - CE3
      - no refill wait for the store buffer (rule 2), message model
@@ -237,7 +247,7 @@ CE1 and CE2 were found while the models were developed and led to decisions M5 a
    * - CE7
      - no scoreboard check in EX (R1)
      - store data
-     - 2,692
+     - 11,062
      - miss_use_d1, miss_use_d2
    * - CE8
      - a macro write does not hold MEM accesses
@@ -247,18 +257,28 @@ CE1 and CE2 were found while the models were developed and led to decisions M5 a
    * - CE9
      - no write register
      - two users of one macro port
-     - 53,463
+     - 49,302
      - collision_refill_write_register
    * - CE10
      - no merged-row bypass from WB (R2)
      - valid line equals local memory
-     - 142,789
+     - 108,300
      - collision_store_row
    * - CE11
      - no refill wait for the store buffer (rule 2), cycle model
      - refill returns the latest store
-     - 312,685
+     - 335,816
      - miss_store_buffer_line
+   * - CE12
+     - the selects of a store held in EX are not made again (``HELD_SELECTS_REMADE``)
+     - ex operand is the latest register value (read of an undefined value)
+     - 3,748
+     - bypass_refill_beat
+   * - CE13
+     - the multiplexer output is not loaded back while the store is held (``HELD_OPERAND_LOADED_BACK``)
+     - ex operand is the latest register value
+     - 16,651
+     - review_hold_behind_miss
 
 Traces
 ~~~~~~
@@ -275,7 +295,7 @@ CE5. Line 0 is cached in way 0. A load of line 2 misses, and its request chooses
 
 CE6. A non-load and then a vector load wait at the output. With no bound, four more stores are entered and committed. The committed count is then 4 past the load's tag, which the compare modulo 8 reads as "not reached", so the token never comes.
 
-CE7. ``lw`` misses in MEM while ``sw`` of the same register waits one cycle for the load-use rule. In the next cycle the scoreboard is set but not checked in EX, so ``sw`` takes the missing load's result from the WB bypass and stores a wrong value.
+CE7. ``lw`` waits in MEM for a refill while ``sw`` of the same register enters EX with the MEM select. The load misses and leaves MEM, and ``sw``, held for the load-use rule, loads back the multiplexer output, which is the load's address. The scoreboard is then set but not checked in EX, so ``sw`` leaves EX with that value and stores it.
 
 CE8. A load of line 0 misses and its request is sent. A load in context 1 launches its read into MEM in the cycle of the first refill beat, on the macro that the beat writes.
 
@@ -284,3 +304,7 @@ CE9. After line 0 is refilled, a load of line 2 in context 1 misses. A store hit
 CE10. Line 0 is refilled. A store to word 0 of a row hits and is followed at once by a store to word 1 of the same row. The second store read the row before the first wrote it, and without the bypass it writes back the old word 0.
 
 CE11. As CE3, on the cycle model: a store to the watched word misses and is buffered, a load of that word misses, and the refill is requested and answered before the acknowledge, so the beat returns the old value.
+
+CE12. ``lw`` in context 0 misses, and ``addi`` of the same register leaves EX in the cycle of the beat that carries the load's word. ``sw`` of that register enters EX behind it with the MEM select. The second beat holds ``sw`` in EX while ``addi`` moves on to WB, and the kept select names the empty MEM stage.
+
+CE13. As CE12, but ``sw`` enters EX one cycle later, with the WB select on ``addi`` and the refilled value 0 in its operand register. The second beat holds ``sw`` while ``addi`` writes 1 to the register file. The remade select names the operand register, which still holds 0.

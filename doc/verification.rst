@@ -6,9 +6,9 @@ The block is checked at its ports against a reference model written from
 instructions and predicts what the block must send and answer. A
 self-checking testbench plays the same stimulus into the RTL with its own
 timing for local memory, credits and AHB traffic, and compares everything
-that leaves the block with the prediction. The store-ordering protocol is
-checked apart from this in the Murphi models of *Store-ordering protocol
-models*.
+that leaves the block with the prediction. The store-ordering protocol and
+the operand selects of EX are checked apart from this in the Murphi models of
+*Store-ordering protocol models*.
 
 Reference model and vectors
 ---------------------------
@@ -437,6 +437,75 @@ and ``ahb_reset``. In ``release`` 128 vector loads waited at once. In
 ``core_reset`` 8 transfers completed with ERROR and 5 with OKAY after a fall
 of ``core_rst_n``, and in ``ahb_reset`` 12 resets cut a transfer in its wait
 states.
+
+Cycle model of the operand selects
+----------------------------------
+
+The cycle model of *Store-ordering protocol models* (section Cycle model)
+holds the operand selects and the operand register of the store in EX, as the
+RTL registers them. The selects are made as the store leaves DE and made again
+every cycle while it is held, and the multiplexer output is loaded back into
+the operand register. An invariant checks in every state that the operand
+equals the program-order value of the register, unless a load of the same
+context is in MEM or a refill for that context is pending. Store data is the
+only operand that the model passes through the selects. ALU chains, address
+operands, the multiplier, the divider and faulting producers are covered by
+the directed cases alone (bypass_divider, bypass_refill_beat, bypass_wb_hold,
+review_faulting_producer and review_hold_behind_miss).
+
+The model run of this change was ``taskset -c 12,13 make model``, with rumur
+2025.02.02 and its four threads on two cores (log ``build/murphi/make.log``).
+Every configuration passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - verdict
+   * - message_data
+     - 1,431,936
+     - 5,798,672
+     - 31 s
+     - pass
+   * - message_order
+     - 6,263,808
+     - 28,882,112
+     - 113 s
+     - pass
+   * - pipeline
+     - 1,226,684
+     - 51,817,560
+     - 260 s
+     - pass
+
+The cycle model before the change explored 1,201,784 states in 223 s on the
+same two cores, against 98 s on four in the earlier run. On two cores the
+pipeline run is thus within 40 s of the 300 s limit of the model script.
+
+``taskset -c 12,13 make -C model/murphi faults`` then gave a counterexample
+for each of the 13 planted faults (log ``build/murphi/faults.log``). The two
+faults of the new mechanism fail on the new invariant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - line of the run
+   * - fault_held_selects
+     - the held store keeps its selects
+     - ``fault_held_selects: fail, 3748 states, 1 s, .../fault_held_selects.m:177.14-27: read of undefined value in stage.expected within property "ex operand is the latest register value"``
+   * - fault_held_load_back
+     - the multiplexer output is not loaded back
+     - ``fault_held_load_back: fail, 16651 states, 0 s, invariant "ex operand is the latest register value" failed``
+
+In the first, the kept MEM select names a stage that a result has left, and
+the model reads the empty stage. Each fault is made by setting its constant
+(``HELD_SELECTS_REMADE``, ``HELD_OPERAND_LOADED_BACK``) to false in a copy of
+the model under build/murphi.
 
 Mutant survivors
 ----------------

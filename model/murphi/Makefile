@@ -29,3 +29,5 @@ faults:
 	$(RUN) fault_row_bypass pipeline.m fail $(call fault,WB_ROW_BYPASS)
 	$(RUN) fault_pipeline_refill_waits pipeline.m fail $(call fault,REFILL_WAITS_FOR_STORE_BUFFER)
 	$(RUN) fault_victim_write pipeline.m fail $(call fault,REFILL_WAITS_FOR_VICTIM_WRITE)
+	$(RUN) fault_held_selects pipeline.m fail $(call fault,HELD_SELECTS_REMADE)
+	$(RUN) fault_held_load_back pipeline.m fail $(call fault,HELD_OPERAND_LOADED_BACK)

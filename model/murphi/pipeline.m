@@ -23,6 +23,8 @@ const
   WB_ROW_BYPASS: true;
   REFILL_WAITS_FOR_STORE_BUFFER: true;
   REFILL_WAITS_FOR_VICTIM_WRITE: true;
+  HELD_SELECTS_REMADE: true;
+  HELD_OPERAND_LOADED_BACK: true;
 
 type
   line_t: 0..LINE_COUNT-1;
@@ -33,6 +35,7 @@ type
   beat_t: 0..1;
   half_t: 0..1;
   kind_t: enum { bubble, load, store, add_immediate };
+  source_t: enum { from_register, from_mem, from_wb };
 
   row_t: record
     owner: line_t;
@@ -66,6 +69,11 @@ var
   mem: stage_t;
   wb: stage_t;
   write_register: write_register_t;
+
+  -- operand selects and register of the store in ex, loaded from de; the
+  -- other kinds read only x0
+  ex_source: source_t;
+  ex_operand: bit_t;
 
   -- set-0 rows by beat and half; set 1 holds only line 2, so its rows carry no state
   macro: array [beat_t] of array [half_t] of row_t;
@@ -144,6 +152,65 @@ begin
   return stage.kind = load | stage.kind = add_immediate;
 end;
 
+function reads_register(kind: kind_t): boolean;
+begin
+  return kind = store;
+end;
+
+function mem_writes_to(context: context_t): boolean;
+begin
+  return writes_register(mem) & mem.context = context;
+end;
+
+function wb_writes_to(context: context_t): boolean;
+begin
+  return writes_register(wb) & !wb.miss & wb.context = context;
+end;
+
+-- a load in mem holds its address there and a missing load writes nothing,
+-- so a reader that selects either gets the wrong value
+function mem_result(stage: stage_t): bit_t;
+begin
+  if stage.kind = add_immediate then
+    return stage.value;
+  end;
+  return 1 - stage.expected;
+end;
+
+function wb_result(stage: stage_t): bit_t;
+begin
+  if stage.kind = add_immediate | stage.kind = load & !stage.miss then
+    return stage.value;
+  end;
+  return 1 - stage.expected;
+end;
+
+-- ex operand without the refill write
+function ex_bypass(): bit_t;
+begin
+  if ex_source = from_mem then
+    return mem_result(mem);
+  elsif ex_source = from_wb then
+    return wb_result(wb);
+  end;
+  return ex_operand;
+end;
+
+-- selects for the next cycle. the bundle now in ex can be the mem source
+-- only of the bundle entering from de, and a load never is.
+function next_source(context: context_t; entering, mem_ready, wb_ready, mem_passes: boolean): source_t;
+begin
+  if entering & mem_ready & ex.kind = add_immediate & ex.context = context
+     | !mem_ready & mem_writes_to(context) then
+    return from_mem;
+  end;
+  if wb_ready & mem_passes & mem.context = context
+     | !wb_ready & wb_writes_to(context) then
+    return from_wb;
+  end;
+  return from_register;
+end;
+
 procedure clear_stage(var stage: stage_t);
 begin
   undefine stage;
@@ -157,6 +224,8 @@ begin
   clear_stage(wb);
   undefine write_register;
   write_register.valid := false;
+  ex_source := from_register;
+  undefine ex_operand;
   for beat: beat_t do
     for half: half_t do
       macro[beat][half].owner := 0;
@@ -215,7 +284,14 @@ ruleset instruction: 0..INSTRUCTION_COUNT-1; beat_arrives: boolean; acknowledge:
     mem_hit: boolean;
     result: bit_t;
     ex_hold: boolean;
-    ex_value: bit_t;
+    mem_ready: boolean;
+    wb_ready: boolean;
+    mem_passes: boolean;
+    operand: bit_t;
+    entering_source: source_t;
+    entering_value: bit_t;
+    next_ex_source: source_t;
+    next_ex_operand: bit_t;
     next_ex: stage_t;
     next_mem: stage_t;
     next_wb: stage_t;
@@ -365,17 +441,44 @@ ruleset instruction: 0..INSTRUCTION_COUNT-1; beat_arrives: boolean; acknowledge:
       assert port_users[half] <= 1 "two users of one macro port";
     end;
 
-    -- store data through the bypass
-    if ex.kind = store & !ex_hold then
-      ex_value := register_file[ex.context];
+    -- operand multiplexer
+    mem_ready := mem.kind = bubble | mem_leaves;
+    wb_ready := wb.kind = bubble | !wb_stall;
+    mem_passes := mem_leaves & (mem.kind = add_immediate | mem.kind = load & mem_hit);
+    if reads_register(ex.kind) then
+      operand := ex_bypass();
+      -- the refill write is compared in ex, in its own cycle. the multiplexer
+      -- is and-or, so a refill that met a bypass select would be ored in.
       if refill_writes & pending_context = ex.context then
-        ex_value := refill_value;
+        if ex_source = from_register then
+          operand := refill_value;
+        elsif refill_value = 1 then
+          operand := 1;
+        end;
       end;
-      if writes_register(wb) & wb.context = ex.context then
-        ex_value := (wb.miss ? 1 - wb.expected : wb.value);
+    end;
+
+    -- selects and register read in de
+    if reads_register(kind) then
+      entering_source := next_source(context, true, mem_ready, wb_ready, mem_passes);
+      entering_value := register_file[context];
+      if wb_writes_to(context) then
+        entering_value := wb_result(wb);
+      elsif refill_writes & pending_context = context then
+        entering_value := refill_value;
       end;
-      if mem.kind = add_immediate & mem.context = ex.context then
-        ex_value := mem.value;
+    end;
+
+    -- held reader remakes its selects and loads the operand back
+    next_ex_source := from_register;
+    if reads_register(ex.kind) & ex_hold then
+      next_ex_source := ex_source;
+      if HELD_SELECTS_REMADE then
+        next_ex_source := next_source(ex.context, false, mem_ready, wb_ready, mem_passes);
+      end;
+      next_ex_operand := ex_operand;
+      if HELD_OPERAND_LOADED_BACK then
+        next_ex_operand := operand;
       end;
     end;
 
@@ -474,7 +577,7 @@ ruleset instruction: 0..INSTRUCTION_COUNT-1; beat_arrives: boolean; acknowledge:
         next_mem.row := macro_row(ex.line, ex.position);
       end;
       if ex.kind = store then
-        next_mem.value := ex_value;
+        next_mem.value := operand;
       end;
       clear_stage(next_ex);
     end;
@@ -492,6 +595,8 @@ ruleset instruction: 0..INSTRUCTION_COUNT-1; beat_arrives: boolean; acknowledge:
         next_ex.expected := (watched(line, position) ? program_memory : 0);
         program_register[context] := next_ex.expected;
       elsif kind = store then
+        next_ex_source := entering_source;
+        next_ex_operand := entering_value;
         next_ex.expected := program_register[context];
         if watched(line, position) then
           program_memory := program_register[context];
@@ -548,6 +653,12 @@ ruleset instruction: 0..INSTRUCTION_COUNT-1; beat_arrives: boolean; acknowledge:
     end;
 
     ex := next_ex;
+    ex_source := next_ex_source;
+    if reads_register(ex.kind) then
+      ex_operand := next_ex_operand;
+    else
+      undefine ex_operand;
+    end;
     mem := next_mem;
     wb := next_wb;
     write_register := next_write_register;
@@ -615,3 +726,11 @@ invariant "register file follows program order"
      & !(writes_register(wb) & wb.context = context))
     -> register_file[context] = program_register[context]
   end;
+
+-- operand
+
+invariant "ex operand is the latest register value"
+  (reads_register(ex.kind)
+   & !(mem.kind = load & mem.context = ex.context)
+   & !(pending & pending_context = ex.context))
+  -> ex_bypass() = ex.expected;

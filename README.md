@@ -97,8 +97,6 @@ Open:
   about 20 ps late behind the root's delay buffers (runs/cts-trial-02.rst).
   The registers on port paths stay within 30 ps of the mean arrival, which
   sign-off checks and passes.
-- The Murphi cycle model still takes store data through a bypass made in EX
-  (review finding F5); the directed cases stand for the new select scheme.
 - Closure of A0, the B0 change, the hand-off views and the release are not
   started; the B0 limits are copied from the lock.
 
