@@ -19,45 +19,78 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL))" \
 	DONT_USE_CELLS="$(dont_use)"
 
-.PHONY: synth floorplan global-place place cts route final check-floorplan clean-flow
+include flow/stages.mk
 
-synth: $(work)/synth_units.txt
-
-$(results)/1_synth.odb: $(RTL) constraints/flow.sdc constraints/common.sdc flow/config.mk
-	$(orfs) synth
+# Stages call the do- targets of the stock flow, which do not compare dates,
+# because a fresh checkout looks newer than every result. Each call makes one
+# target, so that make -j cannot run two steps of a stage at once.
+define synth_steps
+$(orfs) do-yosys-canonicalize
+$(orfs) do-yosys
+$(orfs) do-1_synth
+endef
 
 # cell count by unit, from a hierarchical mapping of its own
-$(work)/synth_units.txt: $(results)/1_synth.odb flow/synth_units.tcl flow/synth_units.py
+synth: $(work)/synth_units.txt
+
+$(work)/synth_units.txt: $(stamps)/units.sha $(stamps)/synth.done
 	SCP_RTL="$(abspath $(RTL))" SCP_DONT_USE="$(dont_use)" \
 	SCP_ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script \
 	SCP_LIBS="$$($(orfs) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 		python3 flow/synth_units.py $@
 
-$(plan)/outline.mk: $(results)/1_synth.odb flow/floorplan.py
-	mkdir -p $(plan)
-	openroad -python -exit flow/floorplan.py $(results)/1_synth.odb $(plan)
+define floorplan_steps
+mkdir -p $(plan)
+openroad -python -exit flow/floorplan.py $(results)/1_synth.odb $(plan)
+$(orfs) do-floorplan
+endef
 
-floorplan: $(results)/1_synth.odb $(plan)/outline.mk
-	$(orfs) floorplan
+# The flow stops after global placement on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+# Global placement shares the stamp of the place stage.
+.PHONY: global-place
 
-# the flow stops after global placement on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or an unconnected supply
-global-place: floorplan
-	$(orfs) 3_3_place_gp
+global-place: $(stamps)/global-place.done
+
+$(stamps)/global-place.done: $(stamps)/place.sha $(stamps)/floorplan.done
+	@rm -f $@ $(stamps)/place.done
+	$(orfs) do-3_1_place_gp_skip_io
+	$(orfs) do-3_2_place_iop
+	$(orfs) do-3_3_place_gp
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_3_checks
+	cp $< $@
 
-place: global-place
-	$(orfs) place
-	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+$(stamps)/place.done: $(stamps)/global-place.done
 
-cts: place
-	$(orfs) cts
+define place_steps
+$(orfs) do-3_4_place_resized
+$(orfs) do-3_5_place_dp
+$(orfs) do-3_place
+$(orfs) do-3_place.sdc
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+endef
 
-route: cts
-	$(orfs) route
+define cts_steps
+$(orfs) do-cts
+endef
 
-final: route
-	$(orfs) finish
+define grt_steps
+$(orfs) do-5_1_grt
+endef
+
+define route_steps
+$(orfs) do-5_2_route
+$(orfs) do-5_3_fillcell
+$(orfs) do-5_route
+$(orfs) do-5_route.sdc
+endef
+
+define final_steps
+$(orfs) do-finish
+$(orfs) do-gds
+endef
+
+.PHONY: check-floorplan clean-flow
 
 check-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(work)

@@ -76,16 +76,3 @@ export POST_GLOBAL_ROUTE_TCL = $(hooks)/global_route_repair.tcl
 export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(hooks)/final_report.tcl
-
-# the stock flow does not know these scripts, so they are named here to
-# restart a stage when one of them changes
-results := $(WORK_HOME)/results/asap7/scp/base
-$(results)/1_synth.odb: $(project)/constraints/common.sdc
-$(results)/2_1_floorplan.odb: $(plan)/outline.mk $(hooks)/floorplan.tcl $(project)/flow/scan_replace.tcl
-$(results)/2_2_floorplan_macro.odb: $(plan)/macros.tcl
-$(results)/2_3_floorplan_tapcell.odb: $(hooks)/tapcell.tcl
-$(results)/2_4_floorplan_pdn.odb: $(project)/flow/pdn.tcl
-$(results)/3_2_place_iop.odb: $(plan)/pins.tcl
-$(results)/3_3_place_gp.odb: $(hooks)/global_place.tcl $(project)/flow/scan_stitch.tcl
-$(results)/4_1_cts.odb: $(hooks)/pre_cts.tcl $(hooks)/cts.tcl $(project)/flow/clock_balance.tcl $(project)/flow/scan_order.tcl $(project)/flow/hold_repair.tcl $(project)/flow/hold_buffer_slew.tcl
-$(results)/5_1_grt.odb: $(hooks)/global_route.tcl $(hooks)/global_route_repair.tcl $(project)/flow/hold_repair.tcl $(project)/flow/hold_buffer_slew.tcl

@@ -117,13 +117,40 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make vectors` | regenerates tb/vectors from model/ and tests/cases |
 | `make model` | runs the Murphi models of the store-ordering protocol |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, under build/flow |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and the final database, netlist and GDS |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree, global and detailed routing, and the final database, netlist and GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | the whole flow from an empty build/, the full `signoff run` and the project's own checks |
 
 The flow runs on 8 threads (`NUM_CORES`), so its results repeat. Route-04 to
 route-06 were placed at 4 threads, built their tree and global route at 8 and
 routed in detail at 14.
+
+Each stage of the flow (synth, floorplan, place, cts, grt, route, final) is
+restarted by the content of its inputs, not by their dates. The stamp of a
+stage, build/flow/stamps/STAGE.sha, is a SHA-256 hash of its input files, of
+the settings it reads as the stock flow prints them, and of the stamp of the
+stage before it. A stamp file is replaced only when its hash changes, and a
+stage runs when its stamp is newer than the marker STAGE.done that the stage
+writes at its end. A fresh checkout or a touched file therefore restarts
+nothing, and an edit restarts its stage and every stage after it. After a
+routing hook is edited, for example, `make route` runs global and detailed
+routing only. Make prints what changed in each stamp, and STAGE.inputs lists
+what was hashed. To run a stage again with unchanged inputs, its marker is
+removed, as in `rm build/flow/stamps/cts.done` followed by `make route`.
+
+flow/stages.mk declares the stages with their files and settings, and the
+Makefile holds the commands of each stage in a variable STAGE_steps. A new
+stage takes one line, `$(eval $(call stage,NAME,PREVIOUS,FILES,SETTINGS))`,
+next to its NAME_steps. A PREVIOUS of `route final` places it between route
+and final. A script that a hook sources must be named in the files of its stage
+(as `place_inputs += flow/padding.tcl`), and a setting that flow/config.mk
+exports but no stage names is counted as a synthesis setting.
+
+The thread count (`NUM_CORES`), the stock flow, the PDK and settings given on
+the command line that flow/config.mk does not export are not part of any
+stamp. Note that `make -n` brings the stamps up to date as well. An edit that
+is undone after a dry run puts back the stamp of the last build with its
+date, so it restarts nothing.
 
 ## Repository
 
@@ -134,7 +161,7 @@ routed in detail at 14.
 | model/ | the Python reference model and vector generator; Murphi models in model/murphi |
 | tests/cases/ | directed test cases |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
-| flow/ | flow configuration, hooks, floorplan generator, power grid and scan scripts |
+| flow/ | flow configuration, stages and their stamps, hooks, floorplan generator, power grid and scan scripts |
 | scripts/ | own checks, the layout picture and the CI script |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | the plan, the interface manual, integration notes, the review table and the protocol model |
