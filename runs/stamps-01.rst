@@ -107,6 +107,7 @@ Not checked
 
 No stage ran on the real tools, so the do- targets were seen only in dry runs
 of the stock flow. CI, which runs the flow through global placement, was not
-run. A build made before this change has no done markers and is rebuilt from
+run. ``make test NUM_CORES=2`` on the changed Makefile passed its five groups
+(lock, design, bench, coverage, mutants). A build made before this change has no done markers and is rebuilt from
 synthesis once. The stock flow, the PDK and settings on the command line that
 flow/config.mk does not export are outside every stamp.
