@@ -836,3 +836,11 @@ ps, worst 18.4 ps). 5 ps plus about 4 ps gives 10 ps, so an A0 endpoint
 repaired to its target keeps about 5 ps at sign-off, and the rare endpoints
 that lose more are left to B0's repair. The old margin of 15 ps made nearly
 every scan link a repair target.
+
+The one hold miss of route-06 (-5.1 ps at the fast corner, a scan link
+between two gated branches) was not such a gap. The flow's own estimate read
+-9.1 ps on that link at the end of global routing, because the incremental
+route after the hold repair moved the capture branch's balance buffer 19 ps
+later. The allowance above therefore stands, the global-route step repairs
+hold once more after its last incremental route, and the closing stage on
+the routed database repairs what is left on extracted parasitics.
