@@ -511,13 +511,36 @@ leaves the core running.
 Scan
 ----
 
-Every flop is a scan flop (SDFH). The flops form 16 chains stitched in
-placement order, chains 0 to 14 balanced across the ``core_clk`` flops and
-chain 15 holding the ``hclk`` flops, so no chain crosses a clock domain and
-none needs a lockup latch. The first stage of a synchronizer never ends a
-chain. The SDFH cells have only a QN output, so every stage inverts, and a bit leaves
-a chain inverted when the chain length is odd. Clock gates are ICGx1 cells
-with their test enable on ``scan_en``, so gated registers shift.
+Every flop is a scan flop (SDFH). The flops form 16 chains, chains 0 to 14
+balanced to one flop across the ``core_clk`` flops and chain 15 holding the
+``hclk`` flops, so no chain crosses a clock domain and none needs a lockup
+latch. The first stage of a synchronizer never ends a chain. The SDFH cells
+have only a QN output, so every stage inverts, and a bit leaves a chain
+inverted when the chain length is odd. Clock gates are ICGx1 cells with their
+test enable on ``scan_en``, so gated registers shift.
+
+The chains are stitched in placement order at global placement and ordered
+again by clock leaf once the clock tree is built, because a link between
+flops on different leaf buffers sees their skew and needs hold buffers. The
+leaves are dealt by centroid into one vertical strip a chain, and a leaf that
+straddles a strip boundary is split there. Each chain runs down the east half
+of its strip and up the west half, so both of its ends lie at the north edge
+next to the scan ports, with ``scan_in`` east of ``scan_out``. Within a half,
+the leaves behind one clock gate are kept together and visited nearest
+first, and the flops of a leaf are ordered nearest first and then untangled
+by 2-opt. Every ``scan_in`` and ``scan_out`` port has a BUFx2 of its own
+placed next to it.
+
+The leaf order makes the shift wiring longer than the placement order (about
+31 mm against 19 mm), and a long link fails the transition limit at its scan
+input. A link longer than 17 um is therefore cut by BUFx2 repeaters into
+pieces of at most 17 um, and a shift net still estimated over 120 ps at the
+slow corner gets one more repeater at its middle. The bound follows from the
+SDFHx1 output at the slow corner, which is about 48 ps on a short net and
+rises by about 2 ps per um of link in the placement estimate. After routing
+the steepest rise seen was 5.8 ps per um (route-06, a 23.6 um link estimated
+at 86 ps and extracted at 185 ps), and at that rate a link reaches the 150 ps
+limit at (150 - 48) / 5.8 = 17.6 um.
 
 With the 7,418 listed ``core_clk`` flops alone, each of the 15 core chains
 holds at least 495 flops, and one load takes at least 4.95 us at 100 MHz. At
