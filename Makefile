@@ -130,3 +130,5 @@ signoff:
 
 own-checks:
 	scripts/own_checks.sh
+
+include flow/views.mk

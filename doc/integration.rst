@@ -224,31 +224,271 @@ each other macro.
 Hand-off views
 --------------
 
-Both revisions, A0 and B0, are delivered with the same set of views. The
-Makefile builds them from the checkout and the installed tools.
+Both revisions, A0 and B0, are delivered with the same set of views, built
+from the revision's routed database. ``make views-a0`` reads the flow's final
+database and GDS (``6_final.odb``, ``6_final.gds``), ``make views-b0`` reads
+the database and GDS of the B0 change (``build/b0/scp_b0.odb``,
+``scp_b0.gds``), and ``make views`` builds both. The views are written to
+``build/views/a0`` and ``build/views/b0`` and are not kept in the repository.
+Each view is written in an OpenROAD session of its own, with the platform
+files of the installed flow. The sessions that write a SPEF, a Liberty model
+or a timing report load the Liberty of one corner only. The SS corner is the
+kit's 0.63 V and 100 C, and the FF corner its 0.77 V and 0 C.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - use
-   * - GDS
-     - the layout, merged with the macros
-   * - LEF
-     - the abstract for placement and routing of the vector core
-   * - Liberty, SS and FF
-     - the timing model of each corner, each written in a session of its own and from an SDC without a driving cell on the clock
-   * - netlist (Verilog)
-     - the final gate-level netlist, for equivalence and simulation
-   * - SPEF, SS and FF
-     - parasitics of the routed block
-   * - SDC, ``func`` and ``shift``
-     - the constraints of each mode, with the port budgets above
+   * - file
+     - corner
+     - mode
+     - contents
+   * - ``scp.gds``
+     -
+     -
+     - the final layout, merged with the cells and macros
+   * - ``scp.lef``
+     -
+     -
+     - abstract of 186.84 x 117.72 um, with the signal pins on M4 and M5,
+       ``VDD`` and ``VSS`` on M8, and M1 to M8 obstructed over the whole
+       block
+   * - ``scp.v``
+     -
+     -
+     - gate-level netlist without tap, fill and decap cells
+   * - ``scp_power.v``
+     -
+     -
+     - gate-level netlist with supply pins and every physical cell
+   * - ``scp_slow.spef``, ``scp_fast.spef``
+     - SS, FF
+     -
+     - parasitics extracted by OpenRCX with the platform's rules
+   * - ``scp_func.sdc``, ``scp_shift.sdc``
+     - SS and FF
+     - func, shift
+     - clocks and port constraints at the block's ports
+   * - ``scp_slow.lib``, ``scp_fast.lib``
+     - SS, FF
+     - func
+     - timing model of the block
+   * - ``timing/MODE_CORNER.rpt``
+     - SS, FF
+     - func, shift
+     - mean clock arrival, clock latency and skew, worst and total slack,
+       and the worst port paths (setup at SS, hold at both corners)
+   * - ``timing/context_CORNER.rpt``
+     - SS, FF
+     - func
+     - the model's port paths timed against ``scp_func.sdc``
+   * - ``models.txt``
+     - SS, FF
+     - func
+     - the check of the two models against each other
 
-The timing reports and the run record of each revision go with the views.
+Using the views
+~~~~~~~~~~~~~~~
 
-The kit's SRAM macros have typical timing views only. Sign-off applies a 10%
-derate to them, but every figure that rests on them is an estimate. This
-covers the cache hit path, the queue read and write paths, the hold at the
-macro inputs and the macros' share of the IR drop. No macro drives a port, so
-the Liberty arcs at the ports do not pass through a macro.
+The LEF places the block as a hard macro. Only M9 is free for routing over
+it, and the vector core's M9 straps connect to the ``VDD`` and ``VSS`` straps
+on M8 where they cross. The GDS replaces the abstract when the core's layout
+is streamed out.
+
+The Liberty models are read by the vector core's implementation flow, the
+slow model for the SS corner and the fast model for the FF corner. For each
+input, a model gives setup and hold constraints against the rising edge of
+its clock at the block's pin. For each output, it gives the clock-to-output
+delay as a table over the load (1.44 to 92 fF). For ``core_clk`` and
+``hclk`` it gives the earliest and latest clock path to the registers
+(``min_clock_tree_path``, ``max_clock_tree_path``). The block has no
+unregistered path from an input to an output, so the models contain no
+combinational arcs. The models were written in func mode from the
+constraints without ``set_driving_cell``, because the model would otherwise
+count the driver in front of the clock pin into every arc. The following pins
+have no setup or hold arc: ``scan_en`` (held at 0 in func mode),
+``ahb_htrans[0]`` (not read), ``core_rst_n`` and ``hresetn`` (only the
+1.111 ns bound, as a setup arc). The models list ``VDD`` and ``VSS`` as inputs
+without arcs, and they must be connected as supplies only. ``models.txt``
+records the check that every other input has both arcs, that every output
+has a clock-to-output arc, and that each FF delay lies below the SS one
+(``vec_valid`` at 1.44 fF: 452.9 ps at SS, 264.4 ps at FF, in route-06). A
+failed check stops ``make``.
+
+``write_timing_model`` leaves the derates out of the models. The top's
+``set_timing_derate`` scales the block's clock-to-output arcs, but not its
+setup and hold constraints, so a model reads the input paths better than flat
+timing of the block. Timed against ``scp_func.sdc`` with derates of 5%, the
+route-06 models gave these port slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - ports
+     - flat block (ps)
+     - model (ps)
+   * - setup
+     - SS
+     - ``core_clk`` inputs
+     - -0.2
+     - 49.6
+   * - setup
+     - SS
+     - ``core_clk`` outputs
+     - 232.1
+     - 221.3
+   * - hold
+     - FF
+     - ``core_clk`` inputs
+     - 12.3
+     - 34.4
+   * - hold
+     - FF
+     - ``hclk`` inputs
+     - 11.5
+     - 18.1
+   * - hold
+     - FF
+     - ``core_clk`` outputs
+     - 42.5
+     - 37.1
+
+The vector core must therefore repair its paths into the block with margins
+of about 50 ps for setup and 25 ps for hold (route-06), and it must be signed
+off flat. For flat timing, ``scp.v`` is read with the core's netlist, and each
+SPEF with ``read_spef -corner CORNER -path INSTANCE``. ASAP7 has one set of
+extraction rules, so the two SPEF files hold the same parasitics, which are
+those of the flow's ``6_final.spef``. ``scp_power.v`` serves LVS of the
+vector core.
+
+The SDC files hold the block's clocks with their uncertainty (33 ps for
+setup, 5 ps for hold), the port delays, the BUFx4 driver and 4 fF load,
+``scan_en`` at 0 in func mode, and the bounds on the resets and on the clock
+crossings. They serve to time a model by itself and to check the vector
+core's budgets. The budgets of *Port timing* count from the mean clock
+arrival at the block's registers, which a port constraint cannot name. Each
+SDC file therefore adds the mean insertion delay to every input delay and
+subtracts it from every output delay. Late (``-max``) delays use the SS
+insertion, and early (``-min``) delays the FF insertion. The insertion delays
+are listed at the head of the file. Because of this, hold must be judged
+against the SDC at the FF corner and setup at the SS corner. Derates and
+every constraint on the block's own cells or pins are left out, which in
+shift mode includes the bounds on the crossings.
+
+Clock latency and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the route-06 database, whose detailed routing
+was not finished. The figures of each revision are in the timing reports of
+its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the registers (ps)
+     - earliest and latest register (ps)
+     - model's clock tree path (ps)
+   * - ``core_clk``
+     - SS
+     - 258.2
+     - 208.8 to 309.9
+     - 187.9 to 270.0
+   * - ``core_clk``
+     - FF
+     - 154.8
+     - 122.5 to 189.5
+     - 117.0 to 175.5
+   * - ``hclk``
+     - SS
+     - 67.2
+     - 59.5 to 76.2
+     - 47.6 to 57.4
+   * - ``hclk``
+     - FF
+     - 39.2
+     - 34.5 to 44.8
+     - 29.8 to 36.2
+
+The mean arrival and the register latencies count from the clock edge at the
+input of the BUFx4 that drives the clock port, with the derates applied. The
+model's clock tree paths start at the pin and carry no derate, so they are up
+to 40 ps shorter at SS. The earliest clock pins are those of the SRAM macros,
+which are clocked ahead of the flops. The vector core must clock the
+neighbouring registers of every ``core_clk`` and ``hclk`` port later than
+the clock at the block's pin by the mean arrival, at both corners. The
+difference between the corners (103 ps for ``core_clk``) must be matched by
+the core's own tree, or it is taken from the budgets.
+
+Against the budgets of *Port timing*, the port paths of route-06 had these
+worst slacks. A positive slack is margin that the block keeps, and the
+vector core cannot use it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - ports
+     - worst slack (ps)
+     - port
+   * - setup
+     - SS
+     - ``core_clk`` inputs
+     - -0.2
+     - ``bundle_valid``
+   * - setup
+     - SS
+     - ``hclk`` inputs
+     - 1069.4
+     - ``ahb_hsel``
+   * - setup
+     - SS
+     - ``core_clk`` outputs
+     - 232.1
+     - ``bundle_ready``
+   * - setup
+     - SS
+     - ``hclk`` outputs
+     - 1116.5
+     - ``ahb_hresp``
+   * - hold
+     - FF
+     - ``core_clk`` inputs
+     - 12.3
+     - ``scan_in[4]``
+   * - hold
+     - FF
+     - ``hclk`` inputs
+     - 11.5
+     - ``ahb_haddr[7]``
+   * - hold
+     - FF
+     - ``core_clk`` outputs
+     - 42.5
+     - ``lmem_req_wdata[17]``
+   * - hold
+     - FF
+     - ``hclk`` outputs
+     - 46.5
+     - ``scan_out[15]``
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* There is no typical corner, and only NLDM models are written.
+* There is no power view. The models carry no leakage or internal power.
+* The shift mode has no model. Scan shift is timed flat or against
+  ``scp_shift.sdc``.
+* The LEF pins carry no antenna areas, so the vector core's antenna check
+  does not see the gates behind the block's inputs.
+* The SPEF holds coupling capacitance, but no crosstalk delay, glitch or
+  electromigration analysis was made.
+* The kit's SRAM macros have typical timing views only, and the same view is
+  read at both corners. Sign-off applies a 10% derate to them, but every
+  figure that rests on them is an estimate. This covers the cache hit path,
+  the queue read and write paths, the hold at the macro inputs and the
+  macros' share of the IR drop. No macro drives a port, so the models' arcs
+  at the ports do not pass through a macro.

@@ -120,6 +120,7 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global and detailed routing, and the final database, netlist and GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | the whole flow from an empty build/, the full `signoff run` and the project's own checks |
+| `make views-a0`, `make views-b0`, `make views` | the hand-off views of each revision from its final database, under build/views |
 
 The flow runs on 8 threads (`NUM_CORES`), so its results repeat. Route-04 to
 route-06 were placed at 4 threads, built their tree and global route at 8 and
@@ -161,7 +162,7 @@ date, so it restarts nothing.
 | model/ | the Python reference model and vector generator; Murphi models in model/murphi |
 | tests/cases/ | directed test cases |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
-| flow/ | flow configuration, stages and their stamps, hooks, floorplan generator, power grid and scan scripts |
+| flow/ | flow configuration, stages and their stamps, hooks, floorplan generator, power grid and scan scripts; the hand-off views in flow/views.mk and flow/views/ |
 | scripts/ | own checks, the layout picture and the CI script |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | the plan, the interface manual, integration notes, the review table and the protocol model |
