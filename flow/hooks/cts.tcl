@@ -2,9 +2,11 @@ set block [ord::get_db_block]
 
 # macro clock pins on the register tree
 # Each macro gets a BUFx12f of its own, fed from the net one stage above the
-# nearest leaf buffer of the register tree, so that it is clocked some 25 to
-# 45 ps ahead of the flops without loading the register tree with the
-# macros' 25 fF clock pins.
+# nearest leaf buffer of the register tree, so that it is clocked some 10 to
+# 35 ps ahead of the flops without loading the register tree with the
+# macros' 25 fF clock pins. The macro buffers of a branch hang on a feed
+# buffer beside the branch buffer, because their wires of up to 55 um on the
+# branch net itself made that quadrant of the register tree 7 ps late.
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set feeds {}
 foreach inst [$block getInsts] {
@@ -30,6 +32,7 @@ foreach entry $::scp_macro_clocks {
 }
 
 set index 0
+set macro_feeds {}
 dict for {macro pin_names} $macro_pins {
   set inst [$block findInst $macro]
   set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
@@ -45,6 +48,20 @@ dict for {macro pin_names} $macro_pins {
       set best_distance $distance
     }
   }
+
+  if {![dict exists $macro_feeds [$best getName]]} {
+    set branch [[$best getFirstOutput] getInst]
+    set feed_buffer [odb::dbInst_create $block $master macro_clkfeed_[dict size $macro_feeds]]
+    set feed_net [odb::dbNet_create $block macro_clkfeed_net_[dict size $macro_feeds]]
+    $feed_net setSigType CLOCK
+    [$feed_buffer findITerm A] connect [[$branch findITerm A] getNet]
+    [$feed_buffer findITerm Y] connect $feed_net
+    set branch_box [$branch getBBox]
+    $feed_buffer setLocation [$branch_box xMin] [$branch_box yMin]
+    $feed_buffer setPlacementStatus PLACED
+    dict set macro_feeds [$best getName] $feed_net
+  }
+  set best [dict get $macro_feeds [$best getName]]
 
   set buffer [odb::dbInst_create $block $master macro_clkbuf_$index]
   set net [odb::dbNet_create $block macro_clk_$index]
