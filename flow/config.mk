@@ -47,6 +47,8 @@ export PLACE_DENSITY = 0.62
 # routing instead, with the layer adjustments set there.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(plan)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(project)/flow/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(project)/flow/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(hooks)/global_place.tcl
 export SCP_SCAN_REPORT = $(WORK_HOME)/reports/scan
 

@@ -30,17 +30,17 @@ $(eval $(call stage,floorplan,synth, \
 	MAX_ROUTING_LAYER SKIP_REPORT_METRICS))
 
 $(eval $(call stage,place,floorplan, \
-	flow/hooks/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl \
+	flow/hooks/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/padding.tcl \
 	flow/report_place.tcl $(constraint_files) constraints/func.sdc constraints/shift.sdc, \
-	GPL_ROUTABILITY_DRIVEN PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL SCP_SCAN_REPORT))
+	PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL GPL_ROUTABILITY_DRIVEN PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL SCP_SCAN_REPORT))
 
 $(eval $(call stage,cts,place, \
-	flow/hooks/pre_cts.tcl flow/hooks/cts.tcl flow/clock_balance.tcl \
+	flow/hooks/pre_cts.tcl flow/hooks/cts.tcl flow/clock_balance.tcl flow/padding.tcl \
 	flow/scan_order.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl $(constraint_files), \
 	SCP_FLOW_SDC PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL))
 
 $(eval $(call stage,grt,cts, \
-	flow/hooks/global_route.tcl flow/hooks/global_route_repair.tcl \
+	flow/hooks/global_route.tcl flow/hooks/global_route_repair.tcl flow/padding.tcl \
 	flow/hold_repair.tcl flow/hold_buffer_slew.tcl, \
 	PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR POST_GLOBAL_ROUTE_TCL))
 
