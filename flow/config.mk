@@ -73,6 +73,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(hooks)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(hooks)/global_route_repair.tcl
+export DETAILED_ROUTE_END_ITERATION = 1
+export POST_DETAIL_ROUTE_TCL = $(hooks)/detail_route.tcl
 # timing repair after global routing takes the worst 5% of the failing
 # endpoints; repairing all of them ran on without moving the worst slack
 export TNS_END_PERCENT = 5

@@ -44,7 +44,7 @@ $(eval $(call stage,grt,cts, \
 	flow/hold_repair.tcl flow/hold_buffer_slew.tcl, \
 	PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR POST_GLOBAL_ROUTE_TCL))
 
-$(eval $(call stage,route,grt))
+$(eval $(call stage,route,grt,flow/hooks/detail_route.tcl,DETAILED_ROUTE_END_ITERATION POST_DETAIL_ROUTE_TCL))
 
 $(eval $(call stage,final,route,flow/hooks/final_report.tcl,PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY))
 
