@@ -79,6 +79,12 @@ Closed:
 - The static IR estimate of a placed block (scripts/ir_placed.sh) and the
   project's own checks (scripts/own_checks.sh, run by `make signoff`), each
   seen to fail on a bad input.
+- The Murphi cycle model takes store data through the one-hot selects
+  registered in DE (review finding F5), with an invariant on the EX operand
+  that two planted faults break (doc/verification.rst).
+- Flow stages restart by a stamp of their inputs' content (runs/stamps-01.rst),
+  and `make views-a0` and `make views-b0` build the hand-off views of each
+  revision from its final database (doc/integration.rst).
 
 Open:
 
@@ -97,8 +103,14 @@ Open:
   about 20 ps late behind the root's delay buffers (runs/cts-trial-02.rst).
   The registers on port paths stay within 30 ps of the mean arrival, which
   sign-off checks and passes.
-- Closure of A0, the B0 change, the hand-off views and the release are not
-  started; the B0 limits are copied from the lock.
+- Closure of A0 is under way with the flow of commit 2edfd49 (run route-08):
+  padded pin-access masters, global-route capacity moved from M2 and M3 to M5
+  to M7 (runs/route-07.rst), the router restarted on its own result after two
+  passes, scan chains ordered with port buffers and repeaters
+  (runs/scan-order-01.rst), and the clock tree's late quadrant and weak leaf
+  fixed at the tree step (runs/cts-trial-03.rst). The B0 change and the
+  release are not finished. CI of commit 2edfd49 (`.ci/run` on a clean clone)
+  gave 5 passed, 0 failed in 20 minutes.
 
 ## Tools
 
