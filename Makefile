@@ -80,12 +80,20 @@ endef
 
 define route_steps
 $(orfs) do-5_2_route
-$(orfs) do-5_3_fillcell
-$(orfs) do-5_route
-$(orfs) do-5_route.sdc
+cp $(results)/5_2_route.odb $(results)/5_2_route_pre_eco.odb
+endef
+
+# The closing stage reads the router's result as it was kept above, so that
+# it can run again without stacking its edits, and writes 5_2_route.odb for
+# fill.
+define route-eco_steps
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 endef
 
 define final_steps
+$(orfs) do-5_3_fillcell
+$(orfs) do-5_route
+$(orfs) do-5_route.sdc
 $(orfs) do-finish
 $(orfs) do-gds
 endef

@@ -46,7 +46,9 @@ $(eval $(call stage,grt,cts, \
 
 $(eval $(call stage,route,grt,flow/hooks/detail_route.tcl,DETAILED_ROUTE_END_ITERATION POST_DETAIL_ROUTE_TCL))
 
-$(eval $(call stage,final,route,flow/hooks/final_report.tcl,PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY))
+$(eval $(call stage,route-eco,route,flow/route_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
+
+$(eval $(call stage,final,route-eco,flow/hooks/final_report.tcl,PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY))
 
 # the cell count by unit has a stamp of its own
 units_inputs := flow/synth_units.tcl flow/synth_units.py

@@ -1,0 +1,438 @@
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# worst and total slack in ps, and the failing endpoints
+proc eco_slack {corner kind} {
+  set failing [find_timing_paths -scenes $corner -path_delay $kind -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set total 0.0
+  foreach end $failing {
+    set total [expr {$total + [$end slack]}]
+  }
+  set worst {}
+  foreach end [find_timing_paths -scenes $corner -path_delay $kind -group_path_count 1] {
+    lappend worst [$end slack]
+  }
+  set worst [expr {[llength $worst] ? [tcl::mathfunc::min {*}$worst] : 0.0}]
+  return [list [expr {$worst * 1e12}] [expr {$total * 1e12}] [llength $failing]]
+}
+
+proc eco_slew_limit {} {
+  return [sta::max_slew_check_limit]
+}
+
+# pins and output ports over the transition limit, with their slew in ps
+proc eco_slew_misses {} {
+  set limit [eco_slew_limit]
+  set misses {}
+  foreach pin [concat [get_pins -hierarchical *] [get_ports -quiet *]] {
+    if {[eco_slew $pin] > $limit} {
+      lappend misses [list $pin [eco_slew $pin]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $misses]
+}
+
+# a port's net has the port's name
+proc eco_pin_net {pin} {
+  if {[catch {get_nets -quiet -of_objects $pin} net]} {
+    set net [get_nets -quiet [get_full_name $pin]]
+  }
+  return $net
+}
+
+proc eco_clock_net {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_figures {stage} {
+  set figures {}
+  foreach {name corner kind} {setup_slow slow max hold_slow slow min hold_fast fast min} {
+    lassign [eco_slack $corner $kind] worst total count
+    dict set figures $name [list $worst $total $count]
+    puts [format "eco %s: %-10s WNS %7.1f ps, TNS %8.1f ps, %d failing endpoints" \
+      $stage $name $worst $total $count]
+  }
+  set misses [eco_slew_misses]
+  set worst [expr {[llength $misses] ? [lindex $misses 0 1] : 0.0}]
+  set data_nets {}
+  set clock_pins 0
+  foreach miss $misses {
+    set pin [lindex $miss 0]
+    set net [eco_pin_net $pin]
+    if {$net ne "" && [eco_clock_net $net]} {
+      incr clock_pins
+    } elseif {$net ne ""} {
+      dict set data_nets [get_full_name $net] 1
+    }
+  }
+  dict set figures slew [list $worst [llength $misses] [dict size $data_nets] $clock_pins]
+  puts [format "eco %s: %d pins over %.0f ps of transition (%d data nets, %d pins on clock nets), worst %.1f ps" \
+    $stage [llength $misses] [eco_slew_limit] [dict size $data_nets] $clock_pins $worst]
+  foreach miss [lrange $misses 0 9] {
+    puts [format "eco %s:   %s %.1f ps" $stage [get_full_name [lindex $miss 0]] [lindex $miss 1]]
+  }
+  return $figures
+}
+
+proc eco_snapshot {block} {
+  set snapshot {}
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+# a Vt swap keeps the cell's size and pins, so its wires can stay
+proc eco_vt_swap {old new} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
+
+proc eco_changes {block snapshot} {
+  set changes [dict create added {} removed {} resized {} swapped {} moved {}]
+  set present {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $snapshot $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    lassign [dict get $snapshot $name] master x y
+    set new_master [[$inst getMaster] getName]
+    if {$new_master ne $master} {
+      dict lappend changes [expr {[eco_vt_swap $master $new_master] ? "swapped" : "resized"}] $name
+    }
+    if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+      dict lappend changes moved $name
+    }
+  }
+  foreach name [dict keys $snapshot] {
+    if {![dict exists $present $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+# only added and resized cells may move
+proc eco_legalize {block changes} {
+  set free {}
+  foreach key {added resized swapped} {
+    foreach name [dict get $changes $key] {
+      dict set free $name 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# wires of every net on a cell that is new, has other pins or has moved
+proc eco_destroy_wires {block changes} {
+  set names {}
+  foreach key {added resized moved} {
+    foreach name [dict get $changes $key] {
+      dict set names $name 1
+    }
+  }
+  set nets {}
+  foreach name [dict keys $names] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  set clock_nets 0
+  dict for {name net} $nets {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed of [dict size $nets] nets destroyed, $clock_nets of them clock nets"
+}
+
+# max transition by resizing each failing net's driver
+# A driver keeps its Vt and moves up within its own function, until its net is
+# 5% under the limit, because the rerouted net can come out longer. Nets that no
+# size fixes (sequential or port drivers, the largest size reached) get a
+# buffer after the driver instead, and are counted in the log.
+proc eco_resize_slew {{rounds 3}} {
+  set buffered 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set misses [eco_slew_misses]
+    if {![llength $misses]} {
+      break
+    }
+    set limit [eco_slew_limit]
+    set target [expr {0.95 * $limit}]
+    set nets {}
+    foreach miss $misses {
+      set net [eco_pin_net [lindex $miss 0]]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+    set resized 0
+    set unresolved {}
+    dict for {name net} $nets {
+      if {[eco_net_slew $net] <= $limit} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [eco_clock_net $net]} {
+        lappend unresolved $net
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {[[$db_inst getMaster] isSequential] || [$db_inst isDoNotTouch]} {
+        lappend unresolved $net
+        continue
+      }
+      set master [get_property $inst ref_name]
+      set old_master $master
+      foreach candidate [eco_larger_cells $master] {
+        replace_cell $inst $candidate
+        set master $candidate
+        if {[eco_net_slew $net] <= $target} {
+          break
+        }
+      }
+      if {$master ne $old_master} {
+        incr resized
+      }
+      if {[eco_net_slew $net] > $limit} {
+        lappend unresolved $net
+      }
+    }
+    puts "eco: transition round $round, [llength $misses] pins on [dict size $nets] nets,\
+      $resized drivers resized, [llength $unresolved] nets left"
+    if {$round == $rounds || !$resized} {
+      foreach net $unresolved {
+        if {[eco_clock_net $net]} {
+          puts "eco: [get_full_name $net] is a clock net and stays as it is"
+          continue
+        }
+        set name [get_full_name $net]
+        if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name \
+                      -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered} message]} {
+          puts "eco: $name not buffered: $message"
+          continue
+        }
+        set buffer [lindex [get_cells eco_slew_buffer_$buffered*] 0]
+        set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+        puts "eco: $name buffered by [get_full_name $buffer], [format %.1f [eco_net_slew $net]] and\
+          [format %.1f [eco_net_slew $output]] ps"
+        incr buffered
+      }
+      break
+    }
+  }
+  puts "eco: [llength [eco_slew_misses]] transition misses left, $buffered buffers added"
+}
+
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach pin [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    set worst [expr {max($worst, [eco_slew $pin])}]
+  }
+  return $worst
+}
+
+# some sessions refuse slew_max on a port (STA-0100), which then counts as 0
+proc eco_slew {pin} {
+  if {[catch {get_property $pin slew_max} slew]} {
+    return 0.0
+  }
+  return $slew
+}
+
+# equivalent cells of the same library with more area, smallest first
+proc eco_larger_cells {master} {
+  set cell [lindex [get_lib_cells */$master] 0]
+  set library [get_name [get_property $cell library]]
+  set area [get_property $cell area]
+  set found {}
+  foreach candidate [get_lib_cells $library/*] {
+    if {[get_property $candidate area] > $area && ![eco_dont_use [get_name $candidate]]
+        && [sta::equiv_cells $cell $candidate]} {
+      lappend found [list [get_name $candidate] [get_property $candidate area]]
+    }
+  }
+  return [lmap entry [lsort -real -index 1 $found] { lindex $entry 0 }]
+}
+
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_summary {before after changes} {
+  puts "eco: figure             before      after"
+  foreach name {setup_slow hold_slow hold_fast} {
+    lassign [dict get $before $name] worst_before total_before count_before
+    lassign [dict get $after $name] worst_after total_after count_after
+    puts [format "eco: %-10s WNS  %8.1f   %8.1f ps" $name $worst_before $worst_after]
+    puts [format "eco: %-10s TNS  %8.1f   %8.1f ps" $name $total_before $total_after]
+    puts [format "eco: %-10s ends %8d   %8d" $name $count_before $count_after]
+  }
+  lassign [dict get $before slew] worst_before pins_before nets_before
+  lassign [dict get $after slew] worst_after pins_after nets_after
+  puts [format "eco: slew pins      %8d   %8d" $pins_before $pins_after]
+  puts [format "eco: slew data nets %8d   %8d" $nets_before $nets_after]
+  puts [format "eco: worst slew     %8.1f   %8.1f ps" $worst_before $worst_after]
+  foreach key {added removed resized swapped moved} {
+    puts [format "eco: cells %-8s %d" $key [llength [dict get $changes $key]]]
+  }
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match CORE_* [$master getType]] || [string match ENDCAP* [$master getType]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "eco: SLVT cells %d of %d (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# flops, clock gates, clock buffers and clock nets are kept from every repair
+proc eco_freeze {block} {
+  set frozen {}
+  foreach inst [$block getInsts] {
+    set keep [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set keep 1
+      }
+    }
+    if {$keep && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend frozen $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend frozen $net
+    }
+  }
+  return $frozen
+}
+
+proc eco_thaw {frozen} {
+  foreach object $frozen {
+    $object setDoNotTouch 0
+  }
+}
+
+# The router takes up every net that has wires, which costs as much as the
+# first full routing pass. The wires of the nets that the ECO left alone are
+# therefore detached and stand in as special wires while the router runs, so
+# that only the changed nets are routed around them. Their guides are put
+# aside too, since the router rejects a guide on a special net (DRT-0218).
+# The access points of the last routing are removed first, because the router
+# then finds new ones only for the pins it routes, and with the old ones left
+# in place it crashed while writing its own (dbITerm::setAccessPoint).
+proc eco_hold_wires {block} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+
+  set held {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getVia]
+          }
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire $guides]
+  }
+  puts "eco: wires of [llength $held] nets held"
+  return $held
+}
+
+proc eco_release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+    foreach entry $guides {
+      lassign $entry layer via_layer box congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+}

@@ -1,0 +1,60 @@
+set_thread_count $::env(NUM_CORES)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SCP_FLOW)/eco_procs.tcl
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# extracted parasitics, read into each corner
+define_process_corner -ext_model_index 0 X
+eco_extract $::env(OBJECTS_DIR)/5_2_route_pre_eco.spef
+set before [eco_figures before]
+set snapshot [eco_snapshot $block]
+
+# the global router follows every edit from here on
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# setup: failing paths only, by sizing and Vt swap
+# Endpoints within 3 ps of failing are taken too, because the rerouted nets of
+# resized cells can move a path by that much.
+repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence sizeup,vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+
+# max transition
+eco_resize_slew
+
+# hold with the kit's hold cells
+# The flow's margin also covers its parasitic estimate, which extraction has
+# replaced here, so only 2 ps are kept for the rerouted nets.
+set ::env(HOLD_SLACK_MARGIN) 2
+source $::env(SCP_FLOW)/hold_repair.tcl
+
+# legalize, with every unchanged cell locked
+set changes [eco_changes $block $snapshot]
+eco_legalize $block $changes
+set changes [eco_changes $block $snapshot]
+eco_destroy_wires $block $changes
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+set routing_started [clock seconds]
+set held [eco_hold_wires $block]
+detailed_route {*}$route_args
+eco_release_wires $held
+puts "eco: detailed route took [expr {([clock seconds] - $routing_started) / 60}] min"
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+eco_extract $::env(OBJECTS_DIR)/5_2_route_eco.spef
+set after [eco_figures after]
+eco_summary $before $after $changes
+puts "eco: took [expr {([clock seconds] - $started) / 60}] min"
