@@ -333,26 +333,30 @@ proc eco_summary {before after changes} {
   puts [format "eco: SLVT cells %d of %d (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }
 
-# flops, clock gates, clock buffers and clock nets are kept from every repair
-proc eco_freeze {block} {
+# the clock tree (every cell that drives a clock net, and the clock nets), or
+# the flops, set don't-touch for the repairs
+proc eco_freeze {block kind} {
   set frozen {}
   foreach inst [$block getInsts] {
-    set keep [[$inst getMaster] isSequential]
+    set drives_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set keep 1
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
       }
     }
+    set keep [expr {$kind eq "clock" ? $drives_clock : [[$inst getMaster] isSequential] && !$drives_clock}]
     if {$keep && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend frozen $inst
     }
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend frozen $net
+  if {$kind eq "clock"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend frozen $net
+      }
     }
   }
   return $frozen
@@ -435,4 +439,42 @@ proc eco_release_wires {held} {
       $guide setIsConnectedToTerm $connected
     }
   }
+}
+
+# signal and clock nets named in a router report, whose wires are destroyed
+# A report names a net with its brackets escaped, as the database may or may
+# not.
+proc eco_destroy_violation_wires {block report} {
+  if {![file exists $report]} {
+    error "eco: no router report $report"
+  }
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets in the router's violations destroyed"
 }

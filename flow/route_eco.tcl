@@ -38,6 +38,11 @@ eco_legalize $block $changes
 set changes [eco_changes $block $snapshot]
 eco_destroy_wires $block $changes
 
+# nets in the router's violations
+# The router's first run stops after two passes. The nets named in its
+# remaining violations are routed again here, with every other wire held.
+eco_destroy_violation_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]

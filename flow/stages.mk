@@ -44,7 +44,7 @@ $(eval $(call stage,grt,cts, \
 	flow/hold_repair.tcl flow/hold_buffer_slew.tcl, \
 	PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR POST_GLOBAL_ROUTE_TCL))
 
-$(eval $(call stage,route,grt,flow/hooks/detail_route.tcl,DETAILED_ROUTE_END_ITERATION POST_DETAIL_ROUTE_TCL))
+$(eval $(call stage,route,grt,,DETAILED_ROUTE_END_ITERATION))
 
 $(eval $(call stage,route-eco,route,flow/route_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
 

@@ -95,13 +95,13 @@ from, with the tree of the clock and scan steps before cts-trial-03 and
 scan-order-01, and was stopped before detailed routing to free the cores for
 route-08.
 
-One more measurement decided the schedule of the router. The router's first
-passes reroute every net of each window, and in route-06 the third pass took
-47 minutes and removed 18% of the violations. The router started once more on
-route-06's routed database (the closing stage's test run, at 2 threads) took
-the 2,376 violations to 121 in one pass of ten minutes. The flow therefore
-stops the first run of the router after two passes and starts it again on
-its own result (flow/hooks/detail_route.tcl).
+The router's first passes reroute every net of each window, and in route-06
+the third pass took 47 minutes and removed only 18% of what was left. The
+flow therefore stops the router after two passes, and the closing stage on
+the routed database reroutes the nets named in the violations left, with
+every other wire held (route-08). A plain second run of the router on a
+routed database reroutes every net again, as the closing stage's first test
+showed.
 
 Not done: the first pass of padA, a pass with lower placement density into
 the empty channels, and a first detailed pass of adj on its own. The
