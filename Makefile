@@ -139,4 +139,5 @@ signoff:
 own-checks:
 	scripts/own_checks.sh
 
+include flow/eco.mk
 include flow/views.mk

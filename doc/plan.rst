@@ -867,3 +867,40 @@ route after the hold repair moved the capture branch's balance buffer 19 ps
 later. The allowance above therefore stands, the global-route step repairs
 hold once more after its last incremental route, and the closing stage on
 the routed database repairs what is left on extracted parasitics.
+
+ECO stages
+~~~~~~~~~~
+
+A0 has a closing stage between detailed routing and fill (flow/route_eco.tcl,
+stage ``route-eco``), and B0 is built by eco/b0.tcl (target ``b0`` in
+flow/eco.mk). Both work on extracted parasitics, which ASAP7 gives from one rule
+set, read into the slow and the fast corner alike. Both make the same three
+repairs in this order:
+
+* setup, by sizing and Vt swap on the endpoints within 3 ps of failing, with
+  no buffering, cloning or pin swap;
+* transition, by giving each failing net's driver a larger cell of the same
+  function and Vt until the net is 5% under the limit, and a BUFx4 after the
+  driver only where no size meets the limit (a flop drives the net, or the
+  largest size falls short);
+* hold, with the hold cells as in the flow, to a margin of 2 ps over the SDC,
+  since extraction has replaced the estimate that the flow's 10 ps cover.
+
+Hold comes last because sizing for setup and transition speeds up paths.
+Cells that no repair changed are locked while the legalizer runs, so only new
+and resized cells move. The wires of every net on a new, resized or moved
+cell are removed and routed again. All other nets keep their wires, which
+stand in as special wires while the detailed router runs, because the router
+would otherwise take up every routed net in its first pass, which cost as much
+as the first full routing pass. A0's closing stage also removes the wires of
+every net named in a violation that the router's two passes left, so that
+the router clears them around the held wires.
+
+For B0 the clock nets and every cell that drives one are set don't-touch for
+the whole ECO, and the flops for setup repair. The flops are then freed,
+because the resizer puts no buffer on a pin of a don't-touch cell, and the
+later repairs only add buffers at their pins. Its constraints are each mode's own file
+followed by constraints/b0.sdc, which raises the hold uncertainty to 10 ps and
+sets the 110 ps transition limit. scripts/eco_count.py counts the cells added,
+removed, resized and moved against A0 and the hold buffers, and fails above
+3% added or 2% moved, or at 8% of cell area in hold buffers.

@@ -49,6 +49,7 @@ endef
 # the final databases come from their stages, whose stamps decide whether
 # they run again
 $(a0_db) $(a0_gds): | final
+$(b0_gds): $(b0_db)
 
 $(foreach revision,a0 b0,$(eval $(call revision_views,$(revision))))
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks.sh [--db ODB] [--netlist V] [--spef SPEF]
 #          [--chains JSON] [--work DIR] [--hold-limit FRACTION]
+#          [--eco-base ODB]
 #
 # Defaults are the flow's final results. For another database the netlist is
 # written from it unless --netlist is given. Without --spef the flow's
 # 6_final.spef is read where it exists, and parasitics are extracted or
-# estimated otherwise.
+# estimated otherwise. With --eco-base, the database is also counted as an
+# ECO on that start database.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,6 +18,7 @@ spef=
 chains=build/flow/reports/scan/chains.json
 work=build/own/checks
 hold_limit=0.08
+eco_base=
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2 ;;
@@ -24,6 +27,7 @@ while [ $# -gt 0 ]; do
     --chains) chains=$2 ;;
     --work) work=$2 ;;
     --hold-limit) hold_limit=$2 ;;
+    --eco-base) eco_base=$2 ;;
     *) echo "own_checks: unknown argument $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -76,6 +80,9 @@ check reset_check 300 python3 scripts/reset_check.py "$work/reset_check"
 check slvt_share 300 "${python_db[@]}" scripts/slvt_share.py "$db"
 check hold_buffer_share 300 "${python_db[@]}" scripts/hold_buffer_share.py "$db" "$hold_limit"
 check utilization 300 "${python_db[@]}" scripts/utilization.py "$db"
+if [ -n "$eco_base" ]; then
+  check eco_count 300 "${python_db[@]}" scripts/eco_count.py "$eco_base" "$db"
+fi
 
 # one corner per session
 for script in clock_tree eco_figures; do

@@ -68,6 +68,23 @@ expect_failure slvt_limit_zero 300 "${python_db[@]}" scripts/slvt_share.py "$db"
 expect_failure slvt_truncated_db 300 "${python_db[@]}" scripts/slvt_share.py "$truncated"
 expect_failure hold_buffer_limit_zero 300 "${python_db[@]}" scripts/hold_buffer_share.py "$db" 0
 expect_failure hold_buffer_truncated_db 300 "${python_db[@]}" scripts/hold_buffer_share.py "$truncated"
+# every 40th cell one site aside, 2.5% against the limit of 2%
+moved=$work/moved.odb
+cat >"$work/move_cells.py" <<'MOVE'
+import sys
+import odb
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE" and not inst.isFixed()]
+for inst in cells[::40]:
+    x, y = inst.getLocation()
+    inst.setLocation(x + 54, y)
+odb.write_db(database, sys.argv[2])
+MOVE
+"${python_db[@]}" "$work/move_cells.py" "$db" "$moved" >"$work/move_cells.log" 2>&1
+expect_failure eco_count_moved 300 "${python_db[@]}" scripts/eco_count.py "$db" "$moved"
+expect_failure eco_count_truncated_db 300 "${python_db[@]}" scripts/eco_count.py "$db" "$truncated"
 expect_failure utilization_limit_low 300 "${python_db[@]}" scripts/utilization.py "$db" 0.1
 expect_failure utilization_truncated_db 300 "${python_db[@]}" scripts/utilization.py "$truncated"
 expect_failure clock_tree_limits_zero 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_INSERTION=0 OWN_SKEW=0 \

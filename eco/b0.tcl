@@ -1,0 +1,75 @@
+set_thread_count $::env(NUM_CORES)
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(SCP_ECO_BASE)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+source constraints/b0.sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SCP_FLOW)/eco_procs.tcl
+set block [ord::get_db_block]
+set started [clock seconds]
+
+set before [eco_figures "b0 before"]
+set clock_tree [eco_freeze $block clock]
+set flops [eco_freeze $block flops]
+remove_fillers
+set snapshot [eco_snapshot $block]
+
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# setup at 900 MHz: failing paths only, by sizing and Vt swap
+repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence sizeup,vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+
+# data-net transition
+# The flops are freed once setup repair is done, because the resizer puts no
+# buffer on a pin of a don't-touch cell (RSZ-3003), and transition and hold
+# repair add buffers on flop pins without changing the flops.
+eco_thaw $flops
+eco_resize_slew
+
+# hold at 10 ps of uncertainty
+set ::env(HOLD_SLACK_MARGIN) 2
+source $::env(SCP_FLOW)/hold_repair.tcl
+
+# legalize, with every unchanged cell locked
+set changes [eco_changes $block $snapshot]
+eco_legalize $block $changes
+set changes [eco_changes $block $snapshot]
+eco_destroy_wires $block $changes
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+set routing_started [clock seconds]
+set held [eco_hold_wires $block]
+detailed_route {*}$route_args
+eco_release_wires $held
+puts "eco: detailed route took [expr {([clock seconds] - $routing_started) / 60}] min"
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+eco_thaw $clock_tree
+
+# written as the fill stage of the b0 variant, from which the flow's final
+# report and GDS merge continue
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+define_process_corner -ext_model_index 0 X
+eco_extract $::env(OBJECTS_DIR)/b0.spef
+set after [eco_figures "b0 after"]
+eco_summary $before $after $changes
+puts "eco: took [expr {([clock seconds] - $started) / 60}] min"
