@@ -121,20 +121,34 @@ test:
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
-# sign-off from an empty build: the whole flow, the sign-off command with its
-# figures recorded, and the project's own checks
+# sign-off from an empty build: A0 through its closing stage, its sign-off run
+# beside the B0 ECO, then B0's run, the own checks of both, the views and the
+# release runs; each part's wall time goes to build/signoff/times.txt
 .PHONY: signoff own-checks
 
+timed = start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> build/signoff/times.txt; \
+	[ $$status -eq 0 ]
+
 signoff:
-	rm -rf $(work)
-	$(MAKE) final
+	rm -rf $(work) build/b0 build/views build/signoff build/own
+	mkdir -p build/signoff
+	$(call timed,flow,$(MAKE) final)
 	openroad -python -exit scripts/power_sources.py $(results)/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/scp_power.toml
-	signoff run signoff/scp.toml --record --out build/signoff/scp -j $(NUM_CORES); \
-	verdict=$$?; \
-	scripts/own_checks.sh; \
-	own=$$?; \
-	exit $$((verdict | own))
+	( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j 8) ) \
+		> build/signoff/scp.log 2>&1 & a0=$$!; \
+	$(call timed,b0,$(MAKE) b0 NUM_CORES=6); b0=$$?; \
+	wait $$a0; a0=$$?; \
+	$(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(NUM_CORES)); b0_verdict=$$?; \
+	$(call timed,own-a0,scripts/own_checks.sh --work build/own/a0); own_a0=$$?; \
+	$(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
+		--work build/own/b0 --eco-base $(results)/6_final.odb); own_b0=$$?; \
+	$(call timed,views,$(MAKE) views); views=$$?; \
+	$(call timed,release-a0,signoff run signoff/scp.toml --release --out build/signoff/scp-release -j $(NUM_CORES)); \
+	$(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(NUM_CORES)); \
+	cat build/signoff/scp.log; cat build/signoff/times.txt; \
+	exit $$((a0 | b0 | b0_verdict | own_a0 | own_b0 | views))
 
 own-checks:
 	scripts/own_checks.sh
