@@ -244,6 +244,11 @@ proc eco_resize_slew {{rounds 3}} {
           continue
         }
         set name [get_full_name $net]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 12} {
+          eco_split_loads $net $buffered
+          incr buffered
+          continue
+        }
         if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name \
                       -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered} message]} {
           puts "eco: $name not buffered: $message"
@@ -477,4 +482,40 @@ proc eco_destroy_violation_wires {block report} {
     }
   }
   puts "eco: wires of $destroyed nets in the router's violations destroyed"
+}
+
+# loads of a wide net split among buffers at the centres of their groups
+# One buffer at the driver leaves the wire and the load behind it, so a net
+# with more than 12 loads gets a buffer for each group of up to 12 loads,
+# taken in order along the longer side of the loads' bounding box.
+proc eco_split_loads {net index} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [$inst getBBox]
+    lappend loads [list [get_full_name $pin] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set groups [expr {([llength $loads] + 11) / 12}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set name [get_full_name $net]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach load $members {
+      set x [expr {$x + [lindex $load 1] / [llength $members]}]
+      set y [expr {$y + [lindex $load 2] / [llength $members]}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $members { lindex $load 0 }] \
+      -location [list $x $y] -buffer_name eco_split_buffer_${index}_$group -net_name eco_split_net_${index}_$group
+  }
+  puts "eco: $name split over $groups buffers, [format %.1f [eco_net_slew $net]] ps at the driver's net"
 }
