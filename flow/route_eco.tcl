@@ -48,6 +48,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
+# Past its eighth pass the router turned to stubborn-tile passes of 12
+# minutes and 42 GB each at 14 threads, which stalled at 17 violations
+# (route-08), so the stage stops after eight passes.
+lappend route_args -droute_end_iter 7
 set routing_started [clock seconds]
 set held [eco_hold_wires $block]
 detailed_route {*}$route_args
