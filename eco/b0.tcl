@@ -50,6 +50,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
+# bounded as in A0's closing stage, whose stubborn-tile passes stalled
+lappend route_args -droute_end_iter 7
 set routing_started [clock seconds]
 set held [eco_hold_wires $block]
 detailed_route {*}$route_args
