@@ -514,8 +514,11 @@ proc eco_split_loads {net index} {
       set x [expr {$x + [lindex $load 1] / [llength $members]}]
       set y [expr {$y + [lindex $load 2] / [llength $members]}]
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $members { lindex $load 0 }] \
-      -location [list $x $y] -buffer_name eco_split_buffer_${index}_$group -net_name eco_split_net_${index}_$group
+    if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $members { lindex $load 0 }] \
+                  -location [list $x $y] -buffer_name eco_split_buffer_${index}_$group \
+                  -net_name eco_split_net_${index}_$group} message]} {
+      puts "eco: $name group $group not buffered: $message"
+    }
   }
   puts "eco: $name split over $groups buffers, [format %.1f [eco_net_slew $net]] ps at the driver's net"
 }
