@@ -109,8 +109,8 @@ Open:
   passes, scan chains ordered with port buffers and repeaters
   (runs/scan-order-01.rst), and the clock tree's late quadrant and weak leaf
   fixed at the tree step (runs/cts-trial-03.rst). The B0 change and the
-  release are not finished. CI of commit 2edfd49 (`.ci/run` on a clean clone)
-  gave 5 passed, 0 failed in 20 minutes.
+  release are not finished. CI of commit 621b6e8 (`.ci/run` on a clean clone,
+  at 3 threads beside a routing run) gave 5 passed, 0 failed in 24 minutes.
 
 ## Tools
 
