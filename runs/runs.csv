@@ -16,3 +16,5 @@ ir-place-01,2026-12-20,7dab7a1 (placement of place-06),placement and clock tree,
 route-04,2026-12-20,0e69968 (flow a66a563),detailed route (stopped in the second pass),+0.7,0,+10.1 (repaired),0,"20,369 after the first pass",,"626 hold buffers (0.75%); skew 45.0 ps, port registers within 26.8 ps; 12,744 violations on M2; stopped for cell padding and higher M2/M3 adjustments"
 route-05,2026-12-20,0e69968 (flow a66a563 with cell padding 1),global route (stopped),-1.8,-4.7,+11.0,"overflow left after three rounds",not run,,"cell padding spread the tiles to 48-58% but global routing could not clear its overflow, with M2/M3 adjustments 0.6/0.45 or 0.5/0.35; not kept"
 route-06,2026-12-20,0e69968 (flow a66a563; router bounded at three passes),final database and GDS; full sign-off run,-2.2,-2.6,-5.1,0,"2,376 router violations; 49 deck errors",8457,"SIGNOFF FAIL: 22 passed, failed routing, drc, lvs, slack, clocks, electrical; IR VDD 2.90% VSS 2.63%; 626 hold buffers (0.75%); skew 53.6 ps"
+route-07,2026-12-20,0e69968 (flow 6ad6247 with trial settings),first detailed pass (padB); global route (adj),,,,0,"20,466 after the first pass (padB)",,"padding of the pin-access masters leaves the first pass at route-04's count; moving global-route capacity from M2/M3 to M5-M7 takes a third of the M2 demand up with no overflow; padA stopped in global routing"
+route-08,2026-12-20,0e69968 (flow c881e7f; closing stage of b827a07 and 621b6e8),final database and GDS; full sign-off run,+1.9,0,+5.9,0,"router 2,207 after two passes, 18 after the closing stage; sign-off 21,249 router-rule and 16,021 deck violations",8475,"SIGNOFF FAIL: 22 passed, failed slack (an empty pending row), open routing, drc, lvs, clocks, electrical; IR VDD 2.90% VSS 2.63%; 43 pins over 150 ps; clock pin slew 68.7 ps at TT"
