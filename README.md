@@ -13,10 +13,12 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from the final database of run route-06 (macros red,
+The picture is drawn from the final database of run route-08 (macros red,
 flops dark blue, other cells and fill light blue, buffers orange), at the
-frozen RTL of commit 0e69968. The block is not signed off: its first full
-sign-off run gave SIGNOFF FAIL, with every miss in signoff/pending.
+frozen RTL of commit 0e69968 with the flow of commit c881e7f. The block is
+not signed off: route-08's sign-off run gave SIGNOFF FAIL, with every miss in
+signoff/pending. Setup and hold are met at every corner in both modes, and
+routing, DRC and LVS are not clean.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -27,6 +29,24 @@ a reason from a report, a review or a failing test.
 Figures come from the runs named in the table (records in runs/) and the
 commit given with each. Runs route-04 to route-06 are the frozen RTL of
 commit 0e69968 with the flow of commit a66a563 (route-05 with cell padding).
+Route-08, the A0 database of the table's first rows, is the same RTL with the
+flow of commit c881e7f and the closing-stage scripts of commit b827a07.
+
+| target (A0, route-08) | goal | result | run | commit |
+|---|---|---|---|---|
+| setup, slow corner, extracted, func / shift | WNS 0 or better | +1.9 ps / +777.9 ps | route-08 | c881e7f |
+| hold, fast and slow corners, func and shift | 0 or better | +5.9 ps fast, +23.5 ps slow, in both modes | route-08 | c881e7f |
+| data-net transition, slow corner | at most 150 ps | 43 pins over on 8 nets, worst 164.6 ps: not met | route-08 | c881e7f |
+| clock-pin slew, typical corner | at most 60 ps | 2 pins at 68.7 ps: not met (route-06: 74.1 ps) | route-08 | c881e7f |
+| detailed routing | 0 violations | router: 2,207 after two passes (89 min), 18 after the closing stage; sign-off's check: 21,249 (13,445 M2 minimum area, 5,858 corner spacing): not met | route-08 | c881e7f |
+| DRC deck, LVS | clean | 16,021 deck errors (14,954 V1 enclosure), 17 shorts, 4 M2 wires missing from the GDS: not met | route-08 | c881e7f |
+| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-08 | c881e7f |
+| SLVT share | at most 28% | 7.52% | route-08 | c881e7f |
+| utilization after routing | recorded | 60.53% (8,475.1 um2 of cells) | route-08 | c881e7f |
+| clock skew and mean insertion, slow corner (sign-off) | under 30 ps, under 300 ps | 57.0 ps, 259.7 ps: skew not met | route-08 | c881e7f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; open routing, drc, lvs, clocks, electrical; slack fails only on its emptied pending row | route-08 | c881e7f |
+
+The rows below are earlier runs.
 
 | target | goal | result | run | commit |
 |---|---|---|---|---|
