@@ -127,3 +127,49 @@ SLVT share                                         7.52%
 The stage took 56 minutes, 52 of them in the router. The 1,254 rerouted nets
 came out longer on average, and eight of them now drive 43 pins over the
 limit (worst 164.6 ps), which the repair before routing could not foresee.
+
+Sign-off
+--------
+
+Fill, the final report and the GDS followed at 14 threads (6.5 minutes).
+``signoff run signoff/scp.toml --record`` then ran at 8 jobs on a checkout of
+commit 0523135 beside the B0 ECO (22.5 minutes).
+
+::
+
+   SIGNOFF FAIL scp (not signed off): 22 passed; failed: slack; open: routing, drc, lvs, clocks, electrical
+
+=======================================  ===================  ===================
+figure                                   route-06             route-08
+=======================================  ===================  ===================
+setup, func, slow corner                 -2.2 ps (3 ends)     +1.9 ps
+hold, func and shift, fast corner        -5.1 ps (1 end)      +5.9 ps
+hold, slow corner                        +18.4 ps             +23.5 ps
+pins over 150 ps, slow corner            25 (worst 185 ps)    43 (worst 164.6 ps)
+scan outputs without a port buffer       4                    0
+clock-pin slew, typical corner           74.1 ps (2 pins)     68.7 ps (2 pins)
+sign-off router-rule violations          1,981                21,249
+deck errors                              49                   16,021
+LVS shorts                               82 (140 at rules)    17
+static IR drop, VDD / VSS                2.90% / 2.63%        2.90% / 2.63%
+cells                                    8,456.8 um2          8,475.1 um2
+clock skew (sign-off), mean insertion    51.9 ps, 258.2 ps    57.0 ps, 259.7 ps
+=======================================  ===================  ===================
+
+Slack failed only because the pending row of route-06's misses had nothing
+left to fail, so the row was removed. Timing is met at every corner in both
+modes for the first time.
+
+The routing and DRC figures are a regression, and they come from the closing
+stage. Its router counted 18 violations, while sign-off's rule check of the
+final database found 13,445 M2 minimum-area and 5,858 corner-spacing
+violations, and the deck 14,954 V1 enclosures by M2 and 1,065 corner
+spacings, with 4 M2 wires of the database missing from the GDS. Route-06,
+routed without the closing stage, had none of these classes. The held wires
+are turned into special wires for the router and back afterwards, and the
+router does not check minimum area, corner spacing or via enclosure against
+special wires, so shapes on both sides of that boundary went unchecked. Which
+of the held and rerouted shapes carry the errors was not yet traced. The
+next run judges the closing stage's output with the rule check before fill,
+and the held-wire method is not used for more than the cells that an ECO
+changes until then.
