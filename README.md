@@ -106,31 +106,40 @@ Closed:
   and `make views-a0` and `make views-b0` build the hand-off views of each
   revision from its final database (doc/integration.rst).
 
+- Closure flow of A0 (route-08): the pin-access masters padded, global-route
+  capacity moved from M2 and M3 to M5 to M7 (runs/route-07.rst), hold
+  repaired again after the last incremental global route, scan chains with
+  port buffers and repeaters (runs/scan-order-01.rst), the clock tree's late
+  quadrant and weak leaf fixed at the tree step (runs/cts-trial-03.rst), and a
+  closing stage on the routed database (`make route-eco`). Setup and hold
+  are met at every corner in both modes at sign-off.
+- The B0 ECO (`make b0`, eco/b0.tcl), its sign-off configuration
+  (signoff/scp_b0.toml, with a frozen table on A0's final database) and the
+  own check of its cells added and moved (scripts/eco_count.py). `make
+  signoff` runs A0, B0, their sign-off runs, own checks, views and release
+  runs. CI of commit 621b6e8 (`.ci/run` on a clean clone, at 3 threads beside
+  a routing run) gave 5 passed, 0 failed in 24 minutes.
+
 Open:
 
-- The block is not signed off. Its first full sign-off run (route-06) gave
-  SIGNOFF FAIL: setup -2.2 ps at three endpoints, hold -5.1 ps at one scan
-  link, 25 pins over 150 ps of transition and four scan outputs without a port
-  buffer, two clock pins at 74 ps of slew at the typical corner, and the
-  detailed router's 2,376 violations, which give 49 deck errors and 82 LVS
-  shorts. Each stands in signoff/pending with its figure.
-- Detailed routing takes about an hour a pass at this density, so route-06
-  bounded the router at three passes on the command line; the committed flow
-  runs it to its end, which `make signoff` has not yet done in one session.
-  One site of cell padding (route-05) left the global route with overflow.
-- The clock tree misses the plan's targets: skew 53.6 ps and insertion 309.9
-  ps at the slow corner after routing, with one quadrant of the register tree
-  about 20 ps late behind the root's delay buffers (runs/cts-trial-02.rst).
-  The registers on port paths stay within 30 ps of the mean arrival, which
-  sign-off checks and passes.
-- Closure of A0 is under way with the flow of commit 2edfd49 (run route-08):
-  padded pin-access masters, global-route capacity moved from M2 and M3 to M5
-  to M7 (runs/route-07.rst), the router restarted on its own result after two
-  passes, scan chains ordered with port buffers and repeaters
-  (runs/scan-order-01.rst), and the clock tree's late quadrant and weak leaf
-  fixed at the tree step (runs/cts-trial-03.rst). The B0 change and the
-  release are not finished. CI of commit 621b6e8 (`.ci/run` on a clean clone,
-  at 3 threads beside a routing run) gave 5 passed, 0 failed in 24 minutes.
+- A0 is not signed off. Route-08's sign-off run gave SIGNOFF FAIL with
+  routing, DRC, LVS, clock-pin slew and data-net transition open, each in
+  signoff/pending with its figure. The routing and DRC errors (21,249
+  router-rule violations, 16,021 deck errors) come from the closing stage,
+  which reroutes the nets of the router's last violations around held wires
+  turned into special wires, against which the router checks no minimum
+  area, corner spacing or via enclosure (runs/route-08.rst). Route-06 without
+  that stage had 1,981 and 49.
+- The detailed router still needs two passes of 36 and 53 minutes at 14
+  threads, and does not finish inside 2.5 hours without the closing stage.
+  `make signoff` from an empty build/ has not been run end to end.
+- The clock tree misses the plan's skew of 30 ps at the slow corner after
+  routing (sign-off's figure 57.0 ps on route-08, 51.9 ps on route-06). This
+  was the second attempt (cts-trial-02, cts-trial-03). The registers on port
+  paths stay within 30 ps of the mean arrival, which sign-off checks and
+  passes.
+- B0 is being built on route-08's final database. Release 1.0 is not made,
+  since neither revision is signed off.
 
 ## Tools
 
