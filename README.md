@@ -105,7 +105,6 @@ Closed:
 - Flow stages restart by a stamp of their inputs' content (runs/stamps-01.rst),
   and `make views-a0` and `make views-b0` build the hand-off views of each
   revision from its final database (doc/integration.rst).
-
 - Closure flow of A0 (route-08): the pin-access masters padded, global-route
   capacity moved from M2 and M3 to M5 to M7 (runs/route-07.rst), hold
   repaired again after the last incremental global route, scan chains with
