@@ -43,7 +43,9 @@ flow of commit c881e7f and the closing-stage scripts of commit b827a07.
 | static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-08 | c881e7f |
 | SLVT share | at most 28% | 7.52% | route-08 | c881e7f |
 | utilization after routing | recorded | 60.53% (8,475.1 um2 of cells) | route-08 | c881e7f |
-| clock skew and mean insertion, slow corner (sign-off) | under 30 ps, under 300 ps | 57.0 ps, 259.7 ps: skew not met | route-08 | c881e7f |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 60.5 / 45.2 ps and 320.8 / 197.6 ps: not met (route-06: 53.6 ps, 309.9 ps slow) | route-08 | c881e7f |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization | pass | pass; 630 hold buffers, 0.76% of cell area | route-08 | c881e7f |
+| data nets over 110 ps, for B0 | recorded | 249 (worst 164.6 ps) | route-08 | c881e7f |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; open routing, drc, lvs, clocks, electrical; slack fails only on its emptied pending row | route-08 | c881e7f |
 
 The rows below are earlier runs.
@@ -132,9 +134,10 @@ Open:
 - The detailed router still needs two passes of 36 and 53 minutes at 14
   threads, and does not finish inside 2.5 hours without the closing stage.
   `make signoff` from an empty build/ has not been run end to end.
-- The clock tree misses the plan's skew of 30 ps at the slow corner after
-  routing (sign-off's figure 57.0 ps on route-08, 51.9 ps on route-06). This
-  was the second attempt (cts-trial-02, cts-trial-03). The registers on port
+- The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
+  the slow corner after routing: 60.5 and 320.8 ps on route-08 (53.6 and
+  309.9 ps on route-06), although the tree step read 35.1 and 306.5 ps in
+  cts-trial-03. This was the second attempt (cts-trial-02, cts-trial-03). The registers on port
   paths stay within 30 ps of the mean arrival, which sign-off checks and
   passes.
 - B0 is being built on route-08's final database. Release 1.0 is not made,
