@@ -173,3 +173,26 @@ of the held and rerouted shapes carry the errors was not yet traced. The
 next run judges the closing stage's output with the rule check before fill,
 and the held-wire method is not used for more than the cells that an ECO
 changes until then.
+
+Own checks (scripts/own_checks.sh on the final database, after the sign-off
+run):
+
+::
+
+   PASS scan_shift: 8335 flops in 16 chains of 107 to 549, 97 to 539 bits checked a chain, no mismatch
+   PASS reset_check: 0 unknown of 135 core_clk and 58 hclk samples, ID read 0x53430103 response 0
+   PASS slvt_share: 4576 of 61319 cells SLVT (7.46%, limit 28%), 6.43% of cell area
+   PASS hold_buffer_share: 630 hold buffers (630 of them HB cells), 64.3 of 8475.1 um2 of cell area (0.76%, limit 8%)
+   PASS utilization: 8578.1 um2 of cells and 4340.5 um2 of macros in 21341.6 um2 of core (60.53%, limit 75%)
+   FAIL clock_tree slow: core_clk 8228 sinks insertion max 320.8 mean 282.1 skew 60.5 ps, ...
+   FAIL clock_tree fast: core_clk 8228 sinks insertion max 197.6 mean 166.6 skew 45.2 ps, ...
+   PASS eco_figures slow: 249 of 60586 data nets over 110 ps of transition (worst 164.6 ps, SPEF 6_final.spef)
+
+The tree step had read 35.1 ps of skew and 306.5 ps of insertion with
+placement parasitics (cts-trial-03); routed, the tree spread to 60.5 ps,
+more than route-06's 53.6 ps. The difference between estimate and extraction
+on the gated branches, which cts-trial-03 measured at 0 to 12.5 ps, was not
+corrected in the tree step, and is the next cause to take up.
+
+The views of A0 (``make views-a0``, at 2 threads) were built from this
+database in 16.9 minutes.
