@@ -48,6 +48,14 @@ flow of commit c881e7f and the closing-stage scripts of commit b827a07.
 | data nets over 110 ps, for B0 | recorded | 249 (worst 164.6 ps) | route-08 | c881e7f |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; open routing, drc, lvs, clocks, electrical; slack fails only on its emptied pending row | route-08 | c881e7f |
 
+| target (B0, b0-01, on route-08's database) | goal | result | run | commit |
+|---|---|---|---|---|
+| hold at 10 ps of uncertainty, both corners and modes | 0 or better | +2.1 ps fast, +19.0 ps slow (ECO figures); no A0 endpoint failed at 10 ps | b0-01 | b827a07 |
+| data-net transition | at most 110 ps | 88 pins over at the slow corner, worst 214.3 ps (A0: 249 nets over 110 ps): not met | b0-01 | b827a07 |
+| setup at 900 MHz, slow corner | WNS 0 or better | -36.5 ps at 51 endpoints (sign-off): not met | b0-01 | b827a07 |
+| cells added and moved against A0 | at most 3% and 2% | 85 added, 82 moved (ECO's count), about 0.14% each | b0-01 | b827a07 |
+| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-01 | b827a07 |
+
 The rows below are earlier runs.
 
 | target | goal | result | run | commit |
@@ -140,8 +148,10 @@ Open:
   cts-trial-03. This was the second attempt (cts-trial-02, cts-trial-03). The registers on port
   paths stay within 30 ps of the mean arrival, which sign-off checks and
   passes.
-- B0 is being built on route-08's final database. Release 1.0 is not made,
-  since neither revision is signed off.
+- B0 (b0-01, on route-08's database) misses setup by 36.5 ps and the 110 ps
+  transition limit on 88 pins: its transition repair came after its setup
+  repair and was never timed for setup (runs/b0-01.rst). Release 1.0 is not
+  made, since neither revision is signed off.
 
 ## Tools
 
