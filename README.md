@@ -126,8 +126,10 @@ Closed:
   (signoff/scp_b0.toml, with a frozen table on A0's final database) and the
   own check of its cells added and moved (scripts/eco_count.py). `make
   signoff` runs A0, B0, their sign-off runs, own checks, views and release
-  runs. CI of commit 621b6e8 (`.ci/run` on a clean clone, at 3 threads beside
-  a routing run) gave 5 passed, 0 failed in 24 minutes.
+  runs. CI of commit 9bb0137 (`.ci/run` on a clean clone, at 4 threads beside
+  the B0 run) gave 5 passed, 0 failed in 22 minutes.
+- The views of both revisions were built from their final databases (A0 in
+  16.9 minutes and B0 in 18.1 minutes at 2 threads).
 
 Open:
 
