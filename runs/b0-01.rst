@@ -44,3 +44,25 @@ came out worse on 25 rerouted nets, as in A0's closing stage. The script's
 order must end with a setup repair on extracted parasitics after the
 transition repair, and judge transitions after routing. That run was not
 made in this session.
+
+Sign-off
+--------
+
+``signoff run signoff/scp_b0.toml`` ran at 8 jobs on a checkout of commit
+0523135 (27.6 minutes), and scripts/own_checks.sh with ``--eco-base`` on
+A0's final database:
+
+::
+
+   SIGNOFF FAIL scp_b0 (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
+   PASS eco_count: 0.14% added, 0.13% moved, hold buffers 0.76% of cell area (limits 3%, 2%, 8%)
+   PASS hold_buffer_share: 631 hold buffers (631 of them HB cells), 64.4 of 8492.2 um2 of cell area (0.76%, limit 8%)
+   PASS slvt_share: 4577 of 61404 cells SLVT (7.45%, limit 28%), 6.42% of cell area
+
+The frozen group passed: ports, pins and their order, the outline, the clock
+tree and the logic are A0's. Setup failed at -36.5 ps (51 endpoints), 88
+pins are over 110 ps (worst 214.3 ps), two clock pins at 69.4 ps (the frozen
+tree of A0), and routing, DRC and LVS carry A0's held-wire errors with 6 more
+shorts (23). The run was made without ``--record``, so the record group
+found no row for scp_b0. The views of B0 were built from this database in
+18.1 minutes at 2 threads. The release runs (``--release``) were not made.
