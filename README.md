@@ -55,6 +55,15 @@ flow of commit c881e7f and the closing-stage scripts of commit b827a07.
 | setup at 900 MHz, slow corner | WNS 0 or better | -36.5 ps at 51 endpoints (sign-off): not met | b0-01 | b827a07 |
 | cells added and moved against A0 | at most 3% and 2% | 85 added, 82 moved (ECO's count), about 0.14% each | b0-01 | b827a07 |
 | frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-01 | b827a07 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 631 (0.76% of cell area), 7.45% | b0-01 | b827a07 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc, lvs, slack, clocks, electrical and record fail (signoff/pending) | b0-01 | b827a07 |
+
+Wall times of the parts, from route-08 and b0-01 (not one `make signoff`,
+which has not been run end to end): placement 12.2 min, clock tree 6.2,
+global route 28.3, detailed route 91.7 at 14 threads, closing stage 56, fill
+and final 6.5, A0's sign-off run 22.5 (8 jobs), B0's ECO with its final
+report 44 (6 threads, beside A0's run), B0's sign-off run 27.6, own checks
+6.5, views 16.9 and 18.1 (2 threads). Synthesis and floorplan were route-04's.
 
 The rows below are earlier runs.
 
