@@ -182,13 +182,16 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make model` | runs the Murphi models of the store-ordering protocol |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, under build/flow |
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global and detailed routing, and the final database, netlist and GDS |
+| `make route-eco` | the closing stage on the routed database, between detailed routing and fill |
+| `make b0` | the B0 ECO on A0's final database, under build/b0 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | the whole flow from an empty build/, the full `signoff run` and the project's own checks |
+| `make signoff` | from an empty build/: A0 through its closing stage, A0's sign-off run beside the B0 ECO, B0's run, the own checks of both, the views and the release runs, with each part's wall time in build/signoff/times.txt |
 | `make views-a0`, `make views-b0`, `make views` | the hand-off views of each revision from its final database, under build/views |
 
-The flow runs on 8 threads (`NUM_CORES`), so its results repeat. Route-04 to
-route-06 were placed at 4 threads, built their tree and global route at 8 and
-routed in detail at 14.
+The flow runs on 8 threads (`NUM_CORES`), so its results repeat; the
+detailed route is meant for 14 (`make signoff NUM_CORES=14`). Route-08 was
+placed at 8 threads, built its tree at 3 and its global route at 4, and was
+routed in detail and closed at 14.
 
 Each stage of the flow (synth, floorplan, place, cts, grt, route, final) is
 restarted by the content of its inputs, not by their dates. The stamp of a
