@@ -87,6 +87,7 @@ endef
 # it can run again without stacking its edits, and writes 5_2_route.odb for
 # fill.
 define route-eco_steps
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 endef
 

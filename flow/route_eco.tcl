@@ -6,9 +6,12 @@ source $::env(SCP_FLOW)/eco_procs.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 
-# extracted parasitics, read into each corner
-define_process_corner -ext_model_index 0 X
-eco_extract $::env(OBJECTS_DIR)/5_2_route_pre_eco.spef
+# extracted parasitics from a session of their own (flow/route_eco_extract.tcl),
+# read into each corner: extracting here would drop the router's patch
+# rectangles from every wire that this stage writes
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_pre_eco.spef
+}
 set before [eco_figures before]
 set snapshot [eco_snapshot $block]
 
@@ -63,6 +66,8 @@ if {![design_is_routed]} {
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
+# only after the database is written: extraction drops the patch rectangles
+define_process_corner -ext_model_index 0 X
 eco_extract $::env(OBJECTS_DIR)/5_2_route_eco.spef
 set after [eco_figures after]
 eco_summary $before $after $changes
