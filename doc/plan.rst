@@ -874,15 +874,16 @@ ECO stages
 A0 has a closing stage between detailed routing and fill (flow/route_eco.tcl,
 stage ``route-eco``), and B0 is built by eco/b0.tcl (target ``b0`` in
 flow/eco.mk). Both work on extracted parasitics, which ASAP7 gives from one rule
-set, read into the slow and the fast corner alike. Both make the same three
-repairs in this order:
+set, read into the slow and the fast corner alike. A0's closing stage makes
+three repairs in this order:
 
 * setup, by sizing and Vt swap on the endpoints within 3 ps of failing, with
   no buffering, cloning or pin swap;
 * transition, by giving each failing net's driver a larger cell of the same
   function and Vt until the net is 5% under the limit, and a BUFx4 after the
   driver only where no size meets the limit (a flop drives the net, or the
-  largest size falls short);
+  largest size falls short), or a buffer for each group of up to 12 loads on
+  a wider net;
 * hold, with the hold cells as in the flow, to a margin of 2 ps over the SDC,
   since extraction has replaced the estimate that the flow's 10 ps cover.
 
@@ -896,10 +897,24 @@ as the first full routing pass. A0's closing stage also removes the wires of
 every net named in a violation that the router's two passes left, so that
 the router clears them around the held wires.
 
-For B0 the clock nets and every cell that drives one are set don't-touch for
-the whole ECO, and the flops for setup repair. The flops are then freed,
-because the resizer puts no buffer on a pin of a don't-touch cell, and the
-later repairs only add buffers at their pins. Its constraints are each mode's own file
+OpenROAD's extract_parasitics re-encodes every wire of the database in the
+session and drops the patch rectangles that the detailed router adds for
+minimum area (on route-08's routed database 116,023 of them fell to 584,
+runs/extract-patches-01.rst). Parasitics are therefore extracted in a session
+of their own before the closing stage, and every ECO script writes its
+database before it extracts again.
+
+B0's first run (b0-01) repaired setup first and missed it by 42.1 ps after
+routing, because the transition and hold buffers came after it and the new
+nets had no parasitics. B0 therefore repairs transition first, to 85% of its
+110 ps limit, then hold, then setup with a margin of 5 ps. Once routed and
+extracted, eco/b0_vt.tcl swaps cells to a faster Vt where setup or a
+transition still fails. A swap keeps the footprint and pins, so no wire
+changes. For B0 the clock nets and every cell that drives one are set
+don't-touch for the whole ECO, and the flops for setup repair. The flops are
+free for the other repairs, because the resizer puts no buffer on a pin of a
+don't-touch cell, and those repairs only add buffers at their pins. Its
+constraints are each mode's own file
 followed by constraints/b0.sdc, which raises the hold uncertainty to 10 ps and
 sets the 110 ps transition limit. scripts/eco_count.py counts the cells added,
 removed, resized and moved against A0 and the hold buffers, and fails above

@@ -16,7 +16,6 @@ set started [clock seconds]
 
 set before [eco_figures "b0 before"]
 set clock_tree [eco_freeze $block clock]
-set flops [eco_freeze $block flops]
 remove_fillers
 set snapshot [eco_snapshot $block]
 
@@ -24,20 +23,23 @@ source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
-# setup at 900 MHz: failing paths only, by sizing and Vt swap
-repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence sizeup,vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-
 # data-net transition
-# The flops are freed once setup repair is done, because the resizer puts no
-# buffer on a pin of a don't-touch cell (RSZ-3003), and transition and hold
-# repair add buffers on flop pins without changing the flops.
-eco_thaw $flops
-eco_resize_slew
+# Nets are taken to 85% of the limit, because the new and rerouted nets have
+# no parasitics until the database is extracted again, and B0's first run
+# (b0-01) came out of routing with 88 pins over 110 ps. The flops stay free,
+# since the resizer puts no buffer on a pin of a don't-touch cell (RSZ-3003).
+eco_resize_slew 3 0.85
 
 # hold at 10 ps of uncertainty
 set ::env(HOLD_SLACK_MARGIN) 2
 source $::env(SCP_FLOW)/hold_repair.tcl
+
+# setup at 900 MHz, after the buffers above, on failing paths only
+# The flops are frozen here, so that they keep their masters.
+set flops [eco_freeze $block flops]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence sizeup,vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+eco_thaw $flops
 
 # legalize, with every unchanged cell locked
 set changes [eco_changes $block $snapshot]

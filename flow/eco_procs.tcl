@@ -183,10 +183,11 @@ proc eco_destroy_wires {block changes} {
 
 # max transition by resizing each failing net's driver
 # A driver keeps its Vt and moves up within its own function, until its net is
-# 5% under the limit, because the rerouted net can come out longer. Nets that no
+# under the headroom (95% of the limit by default), because the rerouted net
+# can come out longer. Nets that no
 # size fixes (sequential or port drivers, the largest size reached) get a
 # buffer after the driver instead, and are counted in the log.
-proc eco_resize_slew {{rounds 3}} {
+proc eco_resize_slew {{rounds 3} {headroom 0.95}} {
   set buffered 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set misses [eco_slew_misses]
@@ -194,7 +195,7 @@ proc eco_resize_slew {{rounds 3}} {
       break
     }
     set limit [eco_slew_limit]
-    set target [expr {0.95 * $limit}]
+    set target [expr {$headroom * $limit}]
     set nets {}
     foreach miss $misses {
       set net [eco_pin_net [lindex $miss 0]]
@@ -280,6 +281,53 @@ proc eco_slew {pin} {
     return 0.0
   }
   return $slew
+}
+
+# faster threshold flavours of a cell, RVT to LVT to SLVT, which keep its
+# footprint and pins, so a swap on a routed database needs no new wires
+proc eco_faster_vt {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return {}
+  }
+  set order {R L SL}
+  set found {}
+  foreach faster [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
+    if {[llength [get_lib_cells -quiet */$base$faster]] && ![eco_dont_use $base$faster]} {
+      lappend found $base$faster
+    }
+  }
+  return $found
+}
+
+# drivers of data nets over the transition limit swapped to a faster flavour
+proc eco_vt_slew {} {
+  set limit [eco_slew_limit]
+  set swapped 0
+  set nets {}
+  foreach miss [eco_slew_misses] {
+    set net [eco_pin_net [lindex $miss 0]]
+    if {$net ne "" && ![eco_clock_net $net]} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
+    foreach candidate [eco_faster_vt [get_property $inst ref_name]] {
+      replace_cell $inst $candidate
+      incr swapped
+      if {[eco_net_slew $net] <= $limit} {
+        break
+      }
+    }
+  }
+  puts "eco: [dict size $nets] data nets over the limit, $swapped Vt swaps"
 }
 
 # equivalent cells of the same library with more area, smallest first

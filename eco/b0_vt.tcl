@@ -1,0 +1,36 @@
+# Setup and transition of B0 on its own extracted parasitics, by Vt swaps only.
+# A swap keeps the cell's footprint and pins, so the routed wires stand. The
+# parasitics are read from the B0 script's extraction rather than extracted
+# here, because extract_parasitics drops the router's patch rectangles from
+# the wires of the database that this script writes.
+set_thread_count $::env(NUM_CORES)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/b0.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SCP_FLOW)/eco_procs.tcl
+set block [ord::get_db_block]
+
+set before [eco_figures "b0 routed"]
+set clock_tree [eco_freeze $block clock]
+set flops [eco_freeze $block flops]
+set snapshot [eco_snapshot $block]
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+eco_vt_slew
+
+set changes [eco_changes $block $snapshot]
+foreach key {added removed resized moved} {
+  if {[llength [dict get $changes $key]]} {
+    error "b0 Vt swaps: [llength [dict get $changes $key]] cells $key"
+  }
+}
+eco_thaw $flops
+eco_thaw $clock_tree
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+set after [eco_figures "b0 swapped"]
+eco_summary $before $after $changes
