@@ -89,6 +89,10 @@ endef
 define route-eco_steps
 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_clock_eco.tcl RUN_LOG_NAME_STEM=5_2_route_clock_eco
+SCP_EXTRACT_DB=5_2_route SCP_EXTRACT_SPEF=5_2_route_clock \
+  $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_clock_extract
+SCP_ECO_ROUND=2 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
 endef
 
 define final_steps

@@ -1,6 +1,21 @@
+# The stage runs this script twice. The first round reads the router's result
+# and also reroutes the nets in the router's last violations. The second reads
+# the first round's result after the clock-tree edits of flow/route_clock_eco.tcl
+# and repairs what those edits left.
+set round [expr {[info exists ::env(SCP_ECO_ROUND)] ? $::env(SCP_ECO_ROUND) : 1}]
+if {$round == 1} {
+  set input 5_2_route_pre_eco
+  set parasitics 5_2_route_pre_eco
+  set output 5_2_route_eco
+} else {
+  set input 5_2_route
+  set parasitics 5_2_route_clock
+  set output 5_2_route_eco$round
+}
+
 set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+load_design $input.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SCP_FLOW)/eco_procs.tcl
 set block [ord::get_db_block]
@@ -10,7 +25,7 @@ set started [clock seconds]
 # read into each corner: extracting here would drop the router's patch
 # rectangles from every wire that this stage writes
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_2_route_pre_eco.spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/$parasitics.spef
 }
 set before [eco_figures before]
 set snapshot [eco_snapshot $block]
@@ -44,11 +59,13 @@ eco_destroy_wires $block $changes
 # nets in the router's violations
 # The router's first run stops after two passes. The nets named in its
 # remaining violations are routed again here, with every other wire held.
-eco_destroy_violation_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt
+if {$round == 1} {
+  eco_destroy_violation_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt
+}
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$output.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 # Past its eighth pass the router turned to stubborn-tile passes of 12
@@ -68,7 +85,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # only after the database is written: extraction drops the patch rectangles
 define_process_corner -ext_model_index 0 X
-eco_extract $::env(OBJECTS_DIR)/5_2_route_eco.spef
+eco_extract $::env(OBJECTS_DIR)/$output.spef
 set after [eco_figures after]
 eco_summary $before $after $changes
 puts "eco: took [expr {([clock seconds] - $started) / 60}] min"

@@ -8,7 +8,9 @@
 # database before it extracts again.
 set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+set input [expr {[info exists ::env(SCP_EXTRACT_DB)] ? $::env(SCP_EXTRACT_DB) : "5_2_route_pre_eco"}]
+set output [expr {[info exists ::env(SCP_EXTRACT_SPEF)] ? $::env(SCP_EXTRACT_SPEF) : $input}]
+load_design $input.odb 5_1_grt.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_2_route_pre_eco.spef
+write_spef $::env(OBJECTS_DIR)/$output.spef

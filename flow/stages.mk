@@ -46,7 +46,7 @@ $(eval $(call stage,grt,cts, \
 
 $(eval $(call stage,route,grt,,DETAILED_ROUTE_END_ITERATION))
 
-$(eval $(call stage,route-eco,route,flow/route_eco_extract.tcl flow/route_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
+$(eval $(call stage,route-eco,route,flow/route_eco_extract.tcl flow/route_eco.tcl flow/route_clock_eco.tcl flow/clock_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
 
 $(eval $(call stage,final,route-eco,flow/hooks/final_report.tcl,PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY))
 
