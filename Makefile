@@ -93,6 +93,7 @@ $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_clock_eco.tcl RUN_LOG_NAME_STEM=5_2_
 SCP_EXTRACT_DB=5_2_route SCP_EXTRACT_SPEF=5_2_route_clock \
   $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_clock_extract
 SCP_ECO_ROUND=2 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
+SCP_ECO_ROUND=3 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco3
 endef
 
 define final_steps

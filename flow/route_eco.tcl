@@ -1,15 +1,20 @@
-# The stage runs this script twice. The first round reads the router's result
-# and also reroutes the nets in the router's last violations. The second reads
-# the first round's result after the clock-tree edits of flow/route_clock_eco.tcl
-# and repairs what those edits left.
+# The stage runs this script three times. The first round reads the router's
+# result and also reroutes the nets in the router's last violations. The
+# second reads the first round's result after the clock-tree edits of
+# flow/route_clock_eco.tcl, and the third reads the second's, each on the
+# parasitics extracted after the step before it.
 set round [expr {[info exists ::env(SCP_ECO_ROUND)] ? $::env(SCP_ECO_ROUND) : 1}]
 if {$round == 1} {
   set input 5_2_route_pre_eco
   set parasitics 5_2_route_pre_eco
   set output 5_2_route_eco
-} else {
+} elseif {$round == 2} {
   set input 5_2_route
   set parasitics 5_2_route_clock
+  set output 5_2_route_eco2
+} else {
+  set input 5_2_route
+  set parasitics 5_2_route_eco[expr {$round - 1}]
   set output 5_2_route_eco$round
 }
 
@@ -35,14 +40,19 @@ source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
+# max transition
+# Nets are taken to 85% of the limit, because a buffered net has no
+# parasitics until it is routed and extracted, and route-09's second round
+# left a scan-enable net that it had buffered at 130 ps at 170 ps once routed.
+eco_resize_slew 3 0.85
+
 # setup: failing paths only, by sizing and Vt swap
-# Endpoints within 3 ps of failing are taken too, because the rerouted nets of
-# resized cells can move a path by that much.
+# This comes after the transition repair, whose buffers it must see (route-09's
+# second round lost 34 ps on the scan-enable paths to the clock gates behind
+# one). Endpoints within 3 ps of failing are taken too, because the rerouted
+# nets of resized cells can move a path by that much.
 repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence sizeup,vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-
-# max transition
-eco_resize_slew
 
 # hold with the kit's hold cells
 # The flow's margin also covers its parasitic estimate, which extraction has
