@@ -1,0 +1,70 @@
+route-09: the closing stage again on route-08's routed database
+================================================================
+
+Route-08's detailed route (two passes, 2,207 violations) was taken through
+the closing stage again: parasitics extracted in a session of their own
+(runs/extract-patches-01.rst), the clock-tree edits of flow/clock_eco.tcl,
+and three repair rounds. The first round ran the scripts of commit 57fc3c8,
+the clock-tree edits and the second round those of 96d5018, and the third
+round and the final stage those of d1dfaa9. The
+RTL, synthesis, placement, clock tree, global and detailed routing are
+route-08's. Every step ran at 10 threads, except the third round and the
+final stage at 12, alone on the machine but for short analysis sessions and
+one CI run.
+
+Steps
+-----
+
+=============================  =========  ==============================================
+step                           wall time  result
+=============================  =========  ==============================================
+extraction of the router's     1 min
+result
+first round                    74 min     setup, transition and hold repaired (commit
+                                          57fc3c8 order: setup first); 1,254 nets in the
+                                          router's violations and the 56 nets of changed
+                                          cells rerouted around held wires, 18 left
+clock-tree edits               9.9 min    1 leaf split, 4 clock gates moved to earlier
+                                          taps, 4 balance buffers removed, 5 gate-tree
+                                          taps delayed by 1 buffer; 9 clock nets
+                                          rerouted, 1 violation left
+extraction                     0.9 min
+second round                   9.8 min    hold -7.6 ps repaired; 2 transition buffers;
+                                          router 0 violations
+third round                    7.0 min    transition to 85% of the limit, then setup
+                                          (commit d1dfaa9 order); router 0 violations
+=============================  =========  ==============================================
+
+The router's passes in the first round, at 10 threads (route-08's at 14 in
+brackets): 5,401 in 15.1 min (5,302 in 9.6), 1,336 in 15.5 (1,306), 889 in
+7.5 (817), 125 in 6.4 (104), 54 in 2.6 (44), 34 and 34 in 0.8 each, and a
+stubborn-tile pass to 18 in 20.0 min at a peak of 44.9 GB. The stubborn-tile
+pass holds most of the memory even at 10 threads, so nothing large may run
+beside it.
+
+The closing stage's own figures (flow SDC, extracted parasitics, slow corner
+for setup and transition):
+
+==================================  ==========  ==========  ==========  ==========
+figure                              before      first       second      third
+                                                round       round       round
+==================================  ==========  ==========  ==========  ==========
+setup WNS                           +2.1 ps     +2.0 ps     -34.1 ps    +3.2 ps
+hold WNS, slow / fast               23.4 / 6.0  23.5 / 5.9  11.6 / 3.0  11.6 / 3.0
+pins over 150 ps (data nets)        70 (18)     43 (8)      7 (3)       0
+worst transition                    215.9 ps    164.6 ps    169.6 ps    under 150
+cells added / resized / moved       .           8 / 18 / 6  3 / 6 / 3   0 / 4 / 2
+==================================  ==========  ==========  ==========  ==========
+
+The clock-tree edits moved hold at the fast corner to -7.6 ps at one scan
+link, which the second round repaired. The second round's transition repair
+buffered a scan-enable net (net21552) at an estimated 130 ps, which came out
+of routing at 170 ps, and setup had been repaired before the buffer went in:
+19 scan-enable paths to the register-file clock gates lost 34 ps against the
+flow SDC's 500 ps input budget. Sign-off's modes do not time these paths
+(functional mode holds scan_en low, shift mode times it against the tester
+clock), but the flow does. The stage was changed to repair transitions first,
+to 85% of the limit, and setup after them, and the third round on the second
+round's extraction cleared both. The first two rounds of this run used the
+old order, and the committed stage runs the new order in all three rounds,
+which this run did not do.
