@@ -69,8 +69,21 @@ eco_destroy_wires $block $changes
 # nets in the router's violations
 # The router's first run stops after two passes. The nets named in its
 # remaining violations are routed again here, with every other wire held.
+# The router's count in a later step covers only the tiles that it worked,
+# so the violations that an earlier step left stay in its report alone
+# (route-09 kept 17 shorts from its first round through two later rounds
+# that reported none). Each later round therefore routes the nets of every
+# earlier step's violations again.
 if {$round == 1} {
-  eco_destroy_violation_wires $block $::env(REPORTS_DIR)/5_route_drc.rpt
+  set reports [list 5_route_drc.rpt]
+} else {
+  set reports [list 5_2_route_eco_drc.rpt 5_2_route_clock_eco_drc.rpt]
+  for {set earlier 2} {$earlier < $round} {incr earlier} {
+    lappend reports 5_2_route_eco${earlier}_drc.rpt
+  }
+}
+foreach report $reports {
+  eco_destroy_violation_wires $block $::env(REPORTS_DIR)/$report
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$output.rpt
