@@ -250,8 +250,11 @@ proc eco_resize_slew {{rounds 3} {headroom 0.95}} {
           incr buffered
           continue
         }
-        if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name \
-                      -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered} message]} {
+        set frozen [eco_free_loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] { get_full_name $pin }]]
+        set failed [catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name \
+                             -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered} message]
+        eco_thaw_undo $frozen
+        if {$failed} {
           puts "eco: $name not buffered: $message"
           continue
         }
@@ -536,6 +539,27 @@ proc eco_destroy_violation_wires {block report} {
 # One buffer at the driver leaves the wire and the load behind it, so a net
 # with more than 12 loads gets a buffer for each group of up to 12 loads,
 # taken in order along the longer side of the loads' bounding box.
+# A don't-touch load, such as a clock gate frozen with B0's tree, stops
+# insert_buffer (RSZ-3006) although only the net ahead of its pin changes, so
+# the loads are freed for the insertion and frozen again after it.
+proc eco_free_loads {pins} {
+  set freed {}
+  foreach name $pins {
+    set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend freed $inst
+    }
+  }
+  return $freed
+}
+
+proc eco_thaw_undo {freed} {
+  foreach inst $freed {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc eco_split_loads {net index} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -562,11 +586,14 @@ proc eco_split_loads {net index} {
       set x [expr {$x + [lindex $load 1] / [llength $members]}]
       set y [expr {$y + [lindex $load 2] / [llength $members]}]
     }
-    if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap load $members { lindex $load 0 }] \
+    set pins [lmap load $members { lindex $load 0 }]
+    set frozen [eco_free_loads $pins]
+    if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
                   -location [list $x $y] -buffer_name eco_split_buffer_${index}_$group \
                   -net_name eco_split_net_${index}_$group} message]} {
       puts "eco: $name group $group not buffered: $message"
     }
+    eco_thaw_undo $frozen
   }
   puts "eco: $name split over $groups buffers, [format %.1f [eco_net_slew $net]] ps at the driver's net"
 }
