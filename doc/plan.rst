@@ -875,19 +875,23 @@ A0 has a closing stage between detailed routing and fill (flow/route_eco.tcl,
 stage ``route-eco``), and B0 is built by eco/b0.tcl (target ``b0`` in
 flow/eco.mk). Both work on extracted parasitics, which ASAP7 gives from one rule
 set, read into the slow and the fast corner alike. A0's closing stage makes
-three repairs in this order:
+three repairs in each round, in this order:
 
-* setup, by sizing and Vt swap on the endpoints within 3 ps of failing, with
-  no buffering, cloning or pin swap;
 * transition, by giving each failing net's driver a larger cell of the same
-  function and Vt until the net is 5% under the limit, and a BUFx4 after the
+  function and Vt until the net is 15% under the limit, and a BUFx4 after the
   driver only where no size meets the limit (a flop drives the net, or the
   largest size falls short), or a buffer for each group of up to 12 loads on
   a wider net;
+* setup, by sizing and Vt swap on the endpoints within 3 ps of failing, with
+  no buffering, cloning or pin swap, after the transition buffers that it
+  must time;
 * hold, with the hold cells as in the flow, to a margin of 2 ps over the SDC,
   since extraction has replaced the estimate that the flow's 10 ps cover.
 
 Hold comes last because sizing for setup and transition speeds up paths.
+Route-09 ran its first two rounds with setup ahead of transition, and its
+second round lost 34 ps on scan-enable paths behind a transition buffer that
+setup repair had never seen.
 Cells that no repair changed are locked while the legalizer runs, so only new
 and resized cells move. The wires of every net on a new, resized or moved
 cell are removed and routed again. All other nets keep their wires, which
@@ -896,6 +900,21 @@ would otherwise take up every routed net in its first pass, which cost as much
 as the first full routing pass. A0's closing stage also removes the wires of
 every net named in a violation that the router's two passes left, so that
 the router clears them around the held wires.
+
+After its first round, A0's closing stage edits the clock tree on the
+extracted parasitics (flow/route_clock_eco.tcl, procedures in
+flow/clock_eco.tcl). A register clock pin over 62 ps of slew at the slow
+corner gets a second leaf buffer of the same cell on the same input net,
+placed among the far sinks, because the typical corner, where the 60 ps
+limit applies, runs at about 0.92 of the slow one and the margin covers the
+rerouted leaf. A clock-gate subtree whose mean register arrival is more than
+20 ps after the mean of all registers loses its balance buffers, or else its
+gate moves to an earlier tap of the gate tree within 25 um. A tap whose gates
+all lead subtrees more than 12 ps early gets one more buffer ahead of it. The
+edited nets are rerouted alone, parasitics are extracted again, and two more
+repair rounds follow. Each later round also reroutes the nets named in the
+violations that every earlier step left, because the router counts only the
+tiles that it works.
 
 OpenROAD's extract_parasitics re-encodes every wire of the database in the
 session and drops the patch rectangles that the detailed router adds for

@@ -6,7 +6,8 @@ the closing stage again: parasitics extracted in a session of their own
 (runs/extract-patches-01.rst), the clock-tree edits of flow/clock_eco.tcl,
 and three repair rounds. The first round ran the scripts of commit 57fc3c8,
 the clock-tree edits and the second round those of 96d5018, and the third
-round and the final stage those of d1dfaa9. The
+round those of d1dfaa9. A fourth round, with the scripts of ddcbb75, and
+the final stage followed on a copy of the third round's result. The
 RTL, synthesis, placement, clock tree, global and detailed routing are
 route-08's. Every step ran at 10 threads, except the third round and the
 final stage at 12, alone on the machine but for short analysis sessions and
@@ -33,6 +34,9 @@ second round                   9.8 min    hold -7.6 ps repaired; 2 transition bu
                                           router 0 violations
 third round                    7.0 min    transition to 85% of the limit, then setup
                                           (commit d1dfaa9 order); router 0 violations
+fourth round                   16.3 min   the 38 nets of the first round's 18 and the
+                                          clock step's one violation rerouted: 3 left
+fill and final report          5.2 min
 =============================  =========  ==============================================
 
 The router's passes in the first round, at 10 threads (route-08's at 14 in
@@ -68,3 +72,48 @@ to 85% of the limit, and setup after them, and the third round on the second
 round's extraction cleared both. The first two rounds of this run used the
 old order, and the committed stage runs the new order in all three rounds,
 which this run did not do.
+
+Sign-off of the third round
+---------------------------
+
+A sign-off run on the third round's final database (8 jobs, 26 minutes) gave
+SIGNOFF FAIL with 23 groups passing. Slack, electrical and clocks met every
+limit (the last two failed only on their pending rows, which no longer
+applied). Routing, DRC and LVS stayed open:
+
+=========================================  ==============  ==============
+sign-off figure                            route-08        route-09, third
+                                                           round
+=========================================  ==============  ==============
+router-rule violations                     21,249          925
+  minimum area, M2 to M6                   15,365          0
+  corner spacing, M2 to M6                 5,858           775
+  end-of-line rules, M2 to M5              8               130
+  metal spacing                            1               2
+  shorts                                   17              18
+deck errors judged                         16,021          198
+  V1.M2.EN.2                               14,954          0
+=========================================  ==============  ==============
+
+The deck ran on 46 of the die's 228 windows in both runs. The 198 errors are
+corner spacing on M2 (53) and M3 (133) and M4 spacing (12).
+
+The router's report of the first round named 17 M2 shorts and one M3 spacing
+violation, and sign-off found the same shorts. The second and third rounds
+reported no violation, because the router counts only the tiles that it
+works, and those shorts lay outside them. The stage was changed so that each
+later round reroutes the nets of every earlier step's violations (commit
+ddcbb75), and the fourth round did that on this run: 38 nets, 3 violations
+left after 8 passes.
+
+Of the 925 router-rule violations, 895 involve one of the 1,259 nets that
+the first round rerouted around held wires (2% of the nets), and the other
+60,600 nets carry 30. The router treats the held wires as special wires, and
+it appears not to enforce the corner-spacing and end-of-line rules between a
+routed net and such a wire. This has not been traced inside the router.
+
+A detailed_route on the routed database without held wires, with the wires
+of the 36 nets of the first round's shorts removed, was tried at 4 threads:
+its first pass had not reached a tenth of the tiles after 7 minutes, where
+the held-wire reroute of 1,254 nets reached it in one minute at 10 threads,
+so the router takes up every routed net again. It was stopped.
