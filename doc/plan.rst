@@ -878,10 +878,10 @@ set, read into the slow and the fast corner alike. A0's closing stage makes
 three repairs in each round, in this order:
 
 * transition, by giving each failing net's driver a larger cell of the same
-  function and Vt until the net is 15% under the limit, and a BUFx4 after the
-  driver only where no size meets the limit (a flop drives the net, or the
-  largest size falls short), or a buffer for each group of up to 12 loads on
-  a wider net;
+  function and Vt until the net is 15% under the limit, and where no size
+  meets the limit (a flop drives the net, or the largest size falls short), a
+  BUFx4 for each group of up to 12 loads, placed halfway between the driver
+  and the group's centre;
 * setup, by sizing and Vt swap on the endpoints within 3 ps of failing, with
   no buffering, cloning or pin swap, after the transition buffers that it
   must time;

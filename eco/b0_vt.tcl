@@ -18,9 +18,15 @@ set clock_tree [eco_freeze $block clock]
 set flops [eco_freeze $block flops]
 set snapshot [eco_snapshot $block]
 
+# The resizer's swaps call into the global router, which crashed in
+# addDirtyNet (signal 11) when no incremental route had been started.
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 eco_vt_slew
+global_route -end_incremental
 
 set changes [eco_changes $block $snapshot]
 foreach key {added removed resized moved} {

@@ -184,9 +184,8 @@ proc eco_destroy_wires {block changes} {
 # max transition by resizing each failing net's driver
 # A driver keeps its Vt and moves up within its own function, until its net is
 # under the headroom (95% of the limit by default), because the rerouted net
-# can come out longer. Nets that no
-# size fixes (sequential or port drivers, the largest size reached) get a
-# buffer after the driver instead, and are counted in the log.
+# can come out longer. Nets that no size fixes (sequential or port drivers,
+# the largest size reached) have their loads split among buffers instead.
 proc eco_resize_slew {{rounds 3} {headroom 0.95}} {
   set buffered 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -244,24 +243,7 @@ proc eco_resize_slew {{rounds 3} {headroom 0.95}} {
           puts "eco: [get_full_name $net] is a clock net and stays as it is"
           continue
         }
-        set name [get_full_name $net]
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 12} {
-          eco_split_loads $net $buffered
-          incr buffered
-          continue
-        }
-        set frozen [eco_free_loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] { get_full_name $pin }]]
-        set failed [catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name \
-                             -buffer_name eco_slew_buffer_$buffered -net_name eco_slew_net_$buffered} message]
-        eco_thaw_undo $frozen
-        if {$failed} {
-          puts "eco: $name not buffered: $message"
-          continue
-        }
-        set buffer [lindex [get_cells eco_slew_buffer_$buffered*] 0]
-        set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-        puts "eco: $name buffered by [get_full_name $buffer], [format %.1f [eco_net_slew $net]] and\
-          [format %.1f [eco_net_slew $output]] ps"
+        eco_split_loads $net $buffered
         incr buffered
       }
       break
@@ -535,10 +517,6 @@ proc eco_destroy_violation_wires {block report} {
   puts "eco: wires of $destroyed nets in the router's violations destroyed"
 }
 
-# loads of a wide net split among buffers at the centres of their groups
-# One buffer at the driver leaves the wire and the load behind it, so a net
-# with more than 12 loads gets a buffer for each group of up to 12 loads,
-# taken in order along the longer side of the loads' bounding box.
 # A don't-touch load, such as a clock gate frozen with B0's tree, stops
 # insert_buffer (RSZ-3006) although only the net ahead of its pin changes, so
 # the loads are freed for the insertion and frozen again after it.
@@ -560,6 +538,11 @@ proc eco_thaw_undo {freed} {
   }
 }
 
+# loads of a failing net split among buffers
+# One buffer at the driver leaves the wire and the load behind it (B0's second
+# run had a load at 224 ps behind such a buffer), so a net gets a buffer for
+# each group of up to 12 loads, taken in order along the longer side of the
+# loads' bounding box, halfway between the driver and the group's centre.
 proc eco_split_loads {net index} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -575,6 +558,13 @@ proc eco_split_loads {net index} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set loads [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set driver_x ""
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    set box [[sta::sta_to_db_inst [$driver instance]] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+  }
   set groups [expr {([llength $loads] + 11) / 12}]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
   set name [get_full_name $net]
@@ -585,6 +575,10 @@ proc eco_split_loads {net index} {
     foreach load $members {
       set x [expr {$x + [lindex $load 1] / [llength $members]}]
       set y [expr {$y + [lindex $load 2] / [llength $members]}]
+    }
+    if {$driver_x ne ""} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
     }
     set pins [lmap load $members { lindex $load 0 }]
     set frozen [eco_free_loads $pins]
