@@ -117,3 +117,43 @@ of the 36 nets of the first round's shorts removed, was tried at 4 threads:
 its first pass had not reached a tenth of the tiles after 7 minutes, where
 the held-wire reroute of 1,254 nets reached it in one minute at 10 threads,
 so the router takes up every routed net again. It was stopped.
+
+Sign-off of the final database
+------------------------------
+
+The fourth round's final database was signed off with `signoff run
+signoff/scp.toml --record` (8 jobs, 25.8 minutes): SIGNOFF FAIL, with 23
+groups passing, routing, DRC and LVS open, and electrical and clocks failing
+only on pending rows that no longer applied (since removed).
+
+=============================================  ==================  ==================
+figure                                         route-08            route-09
+=============================================  ==================  ==================
+setup WNS, func, slow / typical / fast         +1.9 ps / . / .     +3.2 / +178.1 /
+                                                                   +260.5 ps
+setup WNS, shift, slow                         +777.9 ps           +776.9 ps
+setup TNS, slow corner                         0                   0
+hold WNS, fast / slow, both modes              +5.9 / +23.5 ps     +3.0 / +11.6 ps
+worst data-net transition (limit 150 ps)       164.6 ps, 43 over   148.4 ps, none over
+worst register clock-pin slew, typical         68.7 ps, 2 over     54.3 ps, none over
+(limit 60 ps)
+clock skew and insertion, slow (own check)     60.5 / 320.8 ps     54.8 / 319.5 ps
+clock skew and insertion, fast (own check)     45.2 / 197.6 ps     46.8 / 201.2 ps
+port-register skew, slow, core_clk (limit      .                   16.6 ps
+55.6 ps)
+router-rule violations                         21,249              925
+deck errors (46 of 228 windows)                16,021              205
+LVS shorts                                     17                  3
+IR drop VDD / VSS (limit 3%)                   2.90% / 2.63%       2.90% / 2.63%
+power, workload, typical corner                66.6 mW             66.6 mW
+hold buffers (own check)                       630, 0.76%          631, 0.76%
+SLVT share of cells (own check)                7.46%               7.46%
+utilization                                    60.53%              60.53%
+=============================================  ==================  ==================
+
+The project's own checks passed except the clock tree: scan shift over the
+16 chains, reset, SLVT share, hold-buffer share and utilization. The clock
+tree misses its plan targets after the third attempt: the edits took the
+slow corner's skew from 60.5 to 54.8 ps and the insertion from 320.8 to
+319.5 ps, and left the fast corner at 46.8 ps. The estimate before routing
+had predicted 48.0 and 312.5 ps.

@@ -18,3 +18,7 @@ route-05,2026-12-20,0e69968 (flow a66a563 with cell padding 1),global route (sto
 route-06,2026-12-20,0e69968 (flow a66a563; router bounded at three passes),final database and GDS; full sign-off run,-2.2,-2.6,-5.1,0,"2,376 router violations; 49 deck errors",8457,"SIGNOFF FAIL: 22 passed, failed routing, drc, lvs, slack, clocks, electrical; IR VDD 2.90% VSS 2.63%; 626 hold buffers (0.75%); skew 53.6 ps"
 route-07,2026-12-20,0e69968 (flow 6ad6247 with trial settings),first detailed pass (padB); global route (adj),,,,0,"20,466 after the first pass (padB)",,"padding of the pin-access masters leaves the first pass at route-04's count; moving global-route capacity from M2/M3 to M5-M7 takes a third of the M2 demand up with no overflow; padA stopped in global routing"
 route-08,2026-12-20,0e69968 (flow c881e7f; closing stage of b827a07 and 621b6e8),final database and GDS; full sign-off run,+1.9,0,+5.9,0,"router 2,207 after two passes, 18 after the closing stage; sign-off 21,249 router-rule and 16,021 deck violations",8475,"SIGNOFF FAIL: 22 passed, failed slack (an empty pending row), open routing, drc, lvs, clocks, electrical; IR VDD 2.90% VSS 2.63%; 43 pins over 150 ps; clock pin slew 68.7 ps at TT"
+b0-01,2026-12-20,b827a07 on route-08's database,B0 final database and GDS; sign-off run,-36.5,,+2.1,,"inherits route-08's",,"SIGNOFF FAIL: setup missed after the transition buffers; 88 pins over 110 ps; frozen group passes; 85 cells added, 82 moved"
+extract-patches-01,2026-12-21,57fc3c8,analysis sessions on route-08's routed database,,,,,,,"extract_parasitics drops the router's patch rectangles (116,023 to 584); holding and releasing wires keeps them"
+route-09,2026-12-21,0e69968 (route-08's detailed route; closing stage of 57fc3c8 to ddcbb75),final database and GDS; full sign-off run,+3.2,0,+3.0,0,"router 18 after the first closing round, 3 after the fourth; sign-off 925 router-rule, 205 deck errors, 3 shorts",8475,"SIGNOFF FAIL: 23 passed, open routing, drc, lvs; slack, electrical and clocks met; IR VDD 2.90% VSS 2.63%; clock skew 54.8 ps slow (own check)"
+b0-02,2026-12-21,6ab7ac0 on route-09's database,B0 routed and extracted; Vt session crashed,-70.3,-3823.6,+2.1,,"router 11",,"flow SDC figures: setup lost behind buffers put after the driver (worst load 224.3 ps); 93 cells added, 97 moved; not signed off"

@@ -13,12 +13,14 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from the final database of run route-08 (macros red,
-flops dark blue, other cells and fill light blue, buffers orange), at the
-frozen RTL of commit 0e69968 with the flow of commit c881e7f. The block is
-not signed off: route-08's sign-off run gave SIGNOFF FAIL, with every miss in
-signoff/pending. Setup and hold are met at every corner in both modes, and
-routing, DRC and LVS are not clean.
+The picture is drawn from the final database of run route-09 (macros red,
+flops dark blue, other cells and fill light blue, buffers orange), the frozen
+RTL of commit 0e69968 routed by route-08 and closed by the closing stage of
+commits 57fc3c8 to ddcbb75. The block is not signed off: route-09's sign-off
+run gave SIGNOFF FAIL. Setup, hold, transition, clock slew, IR drop and every
+other group pass. Routing (925 router-rule violations), DRC (205 deck errors
+on the windows judged) and LVS (3 shorts) stay open after their third attempt,
+as does the clock tree's skew and insertion, each in signoff/pending.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -27,26 +29,28 @@ a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Runs route-04 to route-06 are the frozen RTL of
-commit 0e69968 with the flow of commit a66a563 (route-05 with cell padding).
-Route-08, the A0 database of the table's first rows, is the same RTL with the
-flow of commit c881e7f and the closing-stage scripts of commit b827a07.
+commit given with each. Route-09, the A0 database of the first table, is
+route-08's detailed route (the RTL of commit 0e69968, the flow of commit
+c881e7f) taken again through the closing stage, whose steps ran the scripts
+of commits 57fc3c8, 96d5018, d1dfaa9 and ddcbb75 (runs/route-09.rst).
 
-| target (A0, route-08) | goal | result | run | commit |
+| target (A0, route-09) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, slow corner, extracted, func / shift | WNS 0 or better | +1.9 ps / +777.9 ps | route-08 | c881e7f |
-| hold, fast and slow corners, func and shift | 0 or better | +5.9 ps fast, +23.5 ps slow, in both modes | route-08 | c881e7f |
-| data-net transition, slow corner | at most 150 ps | 43 pins over on 8 nets, worst 164.6 ps: not met | route-08 | c881e7f |
-| clock-pin slew, typical corner | at most 60 ps | 2 pins at 68.7 ps: not met (route-06: 74.1 ps) | route-08 | c881e7f |
-| detailed routing | 0 violations | router: 2,207 after two passes (89 min), 18 after the closing stage; sign-off's check: 21,249 (13,445 M2 minimum area, 5,858 corner spacing): not met | route-08 | c881e7f |
-| DRC deck, LVS | clean | 16,021 deck errors (14,954 V1 enclosure), 17 shorts, 4 M2 wires missing from the GDS: not met | route-08 | c881e7f |
-| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-08 | c881e7f |
-| SLVT share | at most 28% | 7.52% | route-08 | c881e7f |
-| utilization after routing | recorded | 60.53% (8,475.1 um2 of cells) | route-08 | c881e7f |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 60.5 / 45.2 ps and 320.8 / 197.6 ps: not met (route-06: 53.6 ps, 309.9 ps slow) | route-08 | c881e7f |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization | pass | pass; 630 hold buffers, 0.76% of cell area | route-08 | c881e7f |
-| data nets over 110 ps, for B0 | recorded | 249 (worst 164.6 ps) | route-08 | c881e7f |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; open routing, drc, lvs, clocks, electrical; slack fails only on its emptied pending row | route-08 | c881e7f |
+| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.2 ps / +178.1 ps / +260.5 ps, TNS 0; shift +776.9 ps (slow) | route-09 | ddcbb75 |
+| hold, func and shift: fast / typical / slow corner | 0 or better | +3.0 ps / +7.6 ps / +11.6 ps in both modes | route-09 | ddcbb75 |
+| data-net transition, every corner | at most 150 ps | worst 148.4 ps (slow), none over | route-09 | ddcbb75 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 54.3 ps, none over (route-08: 68.7 ps) | route-09 | ddcbb75 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 16.6 ps at most (slow corner, core_clk) | route-09 | ddcbb75 |
+| detailed routing | 0 violations | router: 2,207 after two passes, then 18, 0, 0 and 3 after the closing rounds; sign-off's check: 925 (787 corner spacing, 130 end-of-line, 3 shorts): not met, third attempt | route-09 | ddcbb75 |
+| DRC deck, LVS | clean | 205 deck errors on 46 of 228 windows (corner spacing on M2 and M3, M4 spacing), 3 M2 shorts: not met, third attempt | route-09 | ddcbb75 |
+| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-09 | ddcbb75 |
+| SLVT share (own check) | at most 28% | 7.46% of cells | route-09 | ddcbb75 |
+| hold buffers (own check) | under 4% of cell area at A0 | 631, 0.76% of cell area | route-09 | ddcbb75 |
+| utilization after routing | recorded | 60.53% (8,475.5 um2 of cells) | route-09 | ddcbb75 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 54.8 / 46.8 ps and 319.5 / 201.2 ps: not met, third attempt (route-08: 60.5 and 320.8 ps slow) | route-09 | ddcbb75 |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization | pass | pass | route-09 | ddcbb75 |
+| data nets over 110 ps and hold endpoints under 0 at 10 ps of uncertainty, for B0 | recorded | 245 nets (worst 148.4 ps); 2 endpoints, worst -2.0 ps (fast corner, flow SDC) | route-09 | ddcbb75 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc and lvs open; electrical and clocks failed only on their pending rows, since removed | route-09 | ddcbb75 |
 
 | target (B0, b0-01, on route-08's database) | goal | result | run | commit |
 |---|---|---|---|---|
