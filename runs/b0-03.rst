@@ -45,3 +45,34 @@ and the Vt swaps on B0's own extraction met setup. The five nets left over
 and the register-file clock gates' scan-enable pins at about 130 ps. These
 nets had been split in the ECO, and their loads are clock gates, which B0
 freezes with the tree.
+
+Sign-off
+--------
+
+`signoff run signoff/scp_b0.toml --record` (12 jobs, 21.6 minutes) gave
+SIGNOFF FAIL. Setup and hold met at every corner in both modes, the frozen
+group passed (ports, pins, outline, clock tree and logic against A0's final
+database), and clock slew passed; the slack, clocks and record groups failed
+only on pending rows that no longer applied. The Vt session's incremental
+global route had removed the wires of the 29 nets on its swapped cells, so
+parasitics (29 nets without), LVS (29 opens) and routing failed on them. The
+other misses:
+
+=========================================  ==========================
+sign-off figure                            b0-03
+=========================================  ==========================
+data-net transition over 110 ps, slow      22 pins, worst 130 ps (clock-gate
+                                           scan-enable pins)
+router-rule violations                     1,148 (925 corner spacing, 205
+                                           end-of-line, 12 shorts, 6 spacing)
+deck errors (46 of 228 windows)            241
+LVS                                        12 shorts, 29 opens
+=========================================  ==========================
+
+The own checks gave 0.15% of cells added and 0.16% moved against A0, hold
+buffers at 0.76% of cell area (eco_count passes), and the clock tree at
+54.4 ps of skew and 321.0 ps of insertion at the slow corner, as A0's.
+
+The Vt session was changed to route the nets left without wires, with every
+other wire held (commit 5ec3f52). Because the session had already written
+its database, that fix was run on b0-03's database as b0-04.

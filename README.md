@@ -52,22 +52,25 @@ of commits 57fc3c8, 96d5018, d1dfaa9 and ddcbb75 (runs/route-09.rst).
 | data nets over 110 ps and hold endpoints under 0 at 10 ps of uncertainty, for B0 | recorded | 245 nets (worst 148.4 ps); 2 endpoints, worst -2.0 ps (fast corner, flow SDC) | route-09 | ddcbb75 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc and lvs open; electrical and clocks failed only on their pending rows, since removed | route-09 | ddcbb75 |
 
-| target (B0, b0-01, on route-08's database) | goal | result | run | commit |
+| target (B0, b0-03, on route-09's database) | goal | result | run | commit |
 |---|---|---|---|---|
-| hold at 10 ps of uncertainty, both corners and modes | 0 or better | +2.1 ps fast, +19.0 ps slow (ECO figures); no A0 endpoint failed at 10 ps | b0-01 | b827a07 |
-| data-net transition | at most 110 ps | 88 pins over at the slow corner, worst 214.3 ps (A0: 249 nets over 110 ps): not met | b0-01 | b827a07 |
-| setup at 900 MHz, slow corner | WNS 0 or better | -36.5 ps at 51 endpoints (sign-off): not met | b0-01 | b827a07 |
-| cells added and moved against A0 | at most 3% and 2% | 85 added, 82 moved (ECO's count), about 0.14% each | b0-01 | b827a07 |
-| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-01 | b827a07 |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 631 (0.76% of cell area), 7.45% | b0-01 | b827a07 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc, lvs, slack, clocks, electrical and record fail (signoff/pending) | b0-01 | b827a07 |
+| setup at 900 MHz, every corner and mode | WNS 0 or better | met at sign-off (flow SDC after the Vt session: +0.6 ps at the slow corner) | b0-03 | 9b86244 |
+| hold at 10 ps of uncertainty, both corners and modes | 0 or better | met at sign-off (+2.1 ps fast, +12.9 ps slow, ECO figures); A0 had 2 endpoints under 0 (-2.0 ps) | b0-03 | 9b86244 |
+| data-net transition | at most 110 ps | 22 pins over at the slow corner, worst 130 ps on the register-file clock gates' scan-enable pins (A0: 918 pins on 245 nets, worst 148.4 ps): not met | b0-03 | 9b86244 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.15% added, 0.16% moved | b0-03 | 9b86244 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.49% | b0-03 | 9b86244 |
+| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-03 | 9b86244 |
+| routing, DRC, LVS | clean | 1,148 router-rule violations, 241 deck errors, 12 shorts, and 29 nets without wires after the Vt session: not met | b0-03 | 9b86244 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; parasitics, routing, drc, lvs and electrical fail or stay open | b0-03 | 9b86244 |
 
-Wall times of the parts, from route-08 and b0-01 (not one `make signoff`,
-which has not been run end to end): placement 12.2 min, clock tree 6.2,
-global route 28.3, detailed route 91.7 at 14 threads, closing stage 56, fill
-and final 6.5, A0's sign-off run 22.5 (8 jobs), B0's ECO with its final
-report 44 (6 threads, beside A0's run), B0's sign-off run 27.6, own checks
-6.5, views 16.9 and 18.1 (2 threads). Synthesis and floorplan were route-04's.
+Wall times of the parts, from route-08, route-09 and b0-03 (not one `make
+signoff`, which has not been run end to end): placement 12.2 min, clock
+tree 6.2, global route 28.3, detailed route 91.7 at 14 threads (route-08);
+the closing stage 119 at 10 to 12 threads in seven steps, fill and final
+5.2, A0's sign-off run 25.8 (8 jobs), own checks 6.3 (route-09); B0's ECO
+35.1, its Vt session 3.3 and final report 5.7 at 10 threads, B0's sign-off
+run 21.6 (12 jobs) (b0-03); views of A0 about 23 minutes at 2 threads
+beside other runs. Synthesis and floorplan were route-04's.
 
 The rows below are earlier runs.
 
@@ -132,41 +135,62 @@ Closed:
   capacity moved from M2 and M3 to M5 to M7 (runs/route-07.rst), hold
   repaired again after the last incremental global route, scan chains with
   port buffers and repeaters (runs/scan-order-01.rst), the clock tree's late
-  quadrant and weak leaf fixed at the tree step (runs/cts-trial-03.rst), and a
-  closing stage on the routed database (`make route-eco`). Setup and hold
-  are met at every corner in both modes at sign-off.
-- The B0 ECO (`make b0`, eco/b0.tcl), its sign-off configuration
-  (signoff/scp_b0.toml, with a frozen table on A0's final database) and the
-  own check of its cells added and moved (scripts/eco_count.py). `make
-  signoff` runs A0, B0, their sign-off runs, own checks, views and release
-  runs. CI of commit 9bb0137 (`.ci/run` on a clean clone, at 4 threads beside
-  the B0 run) gave 5 passed, 0 failed in 22 minutes.
-- The views of both revisions were built from their final databases (A0 in
-  16.9 minutes and B0 in 18.1 minutes at 2 threads).
+  quadrant and weak leaf fixed at the tree step (runs/cts-trial-03.rst).
+- The closing stage on the routed database (`make route-eco`, route-09):
+  parasitics extracted in a session of their own, since OpenROAD's
+  extraction drops the router's patch rectangles (runs/extract-patches-01.rst;
+  no minimum-area violation is left, against route-08's 15,365), clock-tree
+  edits that split the slow leaf and move late and early clock-gate subtrees,
+  and repair rounds of transition, setup and hold on extracted parasitics,
+  each rerouting its changed nets and the nets of every earlier step's
+  violations around held wires. Setup, hold, transition, clock-pin slew,
+  IR drop and the other sign-off groups pass on route-09.
+- The B0 ECO (`make b0`, eco/b0.tcl and eco/b0_vt.tcl), its sign-off
+  configuration (signoff/scp_b0.toml, with a frozen table on A0's final
+  database) and the own check of its cells added and moved
+  (scripts/eco_count.py).
+- `make signoff` runs A0, B0, their sign-off runs, own checks, views and
+  release runs. CI of commit e1bdc9d (`.ci/run` on a clean clone, at 4
+  threads beside a B0 run) gave 5 passed, 0 failed in 18 minutes.
+- The views were built by `make views-a0` from route-09's final database
+  (about 23 minutes at 2 threads beside other runs), and by `make views-b0`
+  from b0-01's in the session before (18.1 minutes at 2 threads). The view
+  scripts stand unchanged.
 
 Open:
 
-- A0 is not signed off. Route-08's sign-off run gave SIGNOFF FAIL with
-  routing, DRC, LVS, clock-pin slew and data-net transition open, each in
-  signoff/pending with its figure. The routing and DRC errors (21,249
-  router-rule violations, 16,021 deck errors) come from the closing stage,
-  which reroutes the nets of the router's last violations around held wires
-  turned into special wires, against which the router checks no minimum
-  area, corner spacing or via enclosure (runs/route-08.rst). Route-06 without
-  that stage had 1,981 and 49.
-- The detailed router still needs two passes of 36 and 53 minutes at 14
-  threads, and does not finish inside 2.5 hours without the closing stage.
-  `make signoff` from an empty build/ has not been run end to end.
+- A0 is not signed off. Route-09's sign-off run leaves routing (925
+  router-rule violations, 787 of them corner spacing), DRC (205 deck errors
+  on the 46 windows judged) and LVS (3 M2 shorts) open, each in
+  signoff/pending after its third attempt (route-06, route-08, route-09).
+  895 of the 925 violations lie on the 1,259 nets that the closing stage
+  rerouted around held wires, which the router holds as special wires and
+  does not seem to check for corner spacing and end-of-line rules. A router
+  run on the whole routed database without held wires takes up every net
+  again (runs/route-09.rst), so the next step is to route those nets with
+  their neighbours as ordinary wires, or to let the first detailed route run
+  more passes.
+- The three shorts stayed at the same pins through four router rounds, and
+  their cause (pin access between neighbouring cells) has not been traced.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
-  the slow corner after routing: 60.5 and 320.8 ps on route-08 (53.6 and
-  309.9 ps on route-06), although the tree step read 35.1 and 306.5 ps in
-  cts-trial-03. This was the second attempt (cts-trial-02, cts-trial-03). The registers on port
-  paths stay within 30 ps of the mean arrival, which sign-off checks and
-  passes.
-- B0 (b0-01, on route-08's database) misses setup by 36.5 ps and the 110 ps
-  transition limit on 88 pins: its transition repair came after its setup
-  repair and was never timed for setup (runs/b0-01.rst). Release 1.0 is not
-  made, since neither revision is signed off.
+  the slow corner after routing: 54.8 and 319.5 ps on route-09 after the
+  clock-tree edits, the third attempt (cts-trial-02, cts-trial-03,
+  route-09). The registers on port paths stay within 16.6 ps of the mean
+  arrival, which sign-off checks and passes.
+- The committed closing stage differs from what route-09 ran: its first two
+  rounds repaired setup before transition, the fourth round was added after
+  the third, and the transition buffers were placed at the driver. The
+  committed stage has not run end to end, and `make signoff` from an empty
+  build/ has not been run. The detailed route still needs two passes of 36
+  and 53 minutes at 14 threads, and the closing stage about two hours.
+- B0 (b0-03) meets setup and hold at 10 ps of uncertainty and the ECO
+  bounds, with the frozen group passing, but misses the 110 ps transition
+  limit on the scan-enable pins of the register-file clock gates (22 pins,
+  worst 130 ps), which it freezes with the tree, and carries A0's routing,
+  DRC and LVS misses. Its Vt session lost the wires of 29 nets to the
+  incremental global route, and the session now routes them again
+  (runs/b0-03.rst). Release 1.0 is not made, since neither revision is
+  signed off, and the release runs have not been made.
 
 ## Tools
 
