@@ -52,16 +52,20 @@ of commits 57fc3c8, 96d5018, d1dfaa9 and ddcbb75 (runs/route-09.rst).
 | data nets over 110 ps and hold endpoints under 0 at 10 ps of uncertainty, for B0 | recorded | 245 nets (worst 148.4 ps); 2 endpoints, worst -2.0 ps (fast corner, flow SDC) | route-09 | ddcbb75 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc and lvs open; electrical and clocks failed only on their pending rows, since removed | route-09 | ddcbb75 |
 
-| target (B0, b0-03, on route-09's database) | goal | result | run | commit |
+| target (B0, b0-04, on route-09's database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz, every corner and mode | WNS 0 or better | met at sign-off (flow SDC after the Vt session: +0.6 ps at the slow corner) | b0-03 | 9b86244 |
-| hold at 10 ps of uncertainty, both corners and modes | 0 or better | met at sign-off (+2.1 ps fast, +12.9 ps slow, ECO figures); A0 had 2 endpoints under 0 (-2.0 ps) | b0-03 | 9b86244 |
-| data-net transition | at most 110 ps | 22 pins over at the slow corner, worst 130 ps on the register-file clock gates' scan-enable pins (A0: 918 pins on 245 nets, worst 148.4 ps): not met | b0-03 | 9b86244 |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.15% added, 0.16% moved | b0-03 | 9b86244 |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.49% | b0-03 | 9b86244 |
-| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-03 | 9b86244 |
-| routing, DRC, LVS | clean | 1,148 router-rule violations, 241 deck errors, 12 shorts, and 29 nets without wires after the Vt session: not met | b0-03 | 9b86244 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 groups pass; parasitics, routing, drc, lvs and electrical fail or stay open | b0-03 | 9b86244 |
+| setup at 900 MHz, slow corner | WNS 0 or better | -1.1 ps at 1 of 17,491 endpoints (sign-off): not met | b0-04 | 5ec3f52 |
+| hold at 10 ps of uncertainty, both corners and modes | 0 or better | +2.1 ps fast, +12.9 ps slow (sign-off); A0 had 2 endpoints under 0 (-2.0 ps) | b0-04 | 5ec3f52 |
+| data-net transition | at most 110 ps | 27 pins over at the slow corner, worst 151.4 ps on the scan-enable tree and the register-file clock gates' scan-enable pins (A0: 918 pins on 245 nets, worst 148.4 ps): not met | b0-04 | 5ec3f52 |
+| register clock-pin slew, typical corner | at most 60 ps | 53.2 ps | b0-04 | 5ec3f52 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.15% added, 0.16% moved | b0-04 | 5ec3f52 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.49% | b0-04 | 5ec3f52 |
+| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-04 | 5ec3f52 |
+| routing, DRC, LVS | clean | 1,170 router-rule violations, 244 deck errors on 46 of 228 windows, 12 shorts: not met | b0-04 | 5ec3f52 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; slack, electrical, routing, drc and lvs open (signoff/pending); clocks and record failed only on rows since removed | b0-04 | 5ec3f52 |
+
+B0 was built in two runs: b0-03 (the ECO, commit 9b86244) and b0-04 (its Vt
+session again, commit 5ec3f52, after b0-03's had lost the wires of 29 nets).
 
 Wall times of the parts, from route-08, route-09 and b0-03 (not one `make
 signoff`, which has not been run end to end): placement 12.2 min, clock
@@ -69,8 +73,9 @@ tree 6.2, global route 28.3, detailed route 91.7 at 14 threads (route-08);
 the closing stage 119 at 10 to 12 threads in seven steps, fill and final
 5.2, A0's sign-off run 25.8 (8 jobs), own checks 6.3 (route-09); B0's ECO
 35.1, its Vt session 3.3 and final report 5.7 at 10 threads, B0's sign-off
-run 21.6 (12 jobs) (b0-03); views of A0 about 23 minutes at 2 threads
-beside other runs. Synthesis and floorplan were route-04's.
+run 21.6 (12 jobs) (b0-03); the Vt session with its reroute 14.7, final
+report 5.5 and B0's sign-off run 22.4 (b0-04); views of A0 about 23 minutes
+and of B0 19.5 at 2 threads beside other runs. Synthesis and floorplan were route-04's.
 
 The rows below are earlier runs.
 
@@ -150,12 +155,12 @@ Closed:
   database) and the own check of its cells added and moved
   (scripts/eco_count.py).
 - `make signoff` runs A0, B0, their sign-off runs, own checks, views and
-  release runs. CI of commit e1bdc9d (`.ci/run` on a clean clone, at 4
-  threads beside a B0 run) gave 5 passed, 0 failed in 18 minutes.
+  release runs. CI of commit a4a6894 (`.ci/run` on a clean clone, at 4
+  threads beside B0's sign-off run and views) gave 5 passed, 0 failed in 23
+  minutes.
 - The views were built by `make views-a0` from route-09's final database
-  (about 23 minutes at 2 threads beside other runs), and by `make views-b0`
-  from b0-01's in the session before (18.1 minutes at 2 threads). The view
-  scripts stand unchanged.
+  (about 23 minutes at 2 threads beside other runs) and by `make views-b0`
+  from b0-04's (19.5 minutes). The view scripts stand unchanged.
 
 Open:
 
@@ -183,14 +188,14 @@ Open:
   committed stage has not run end to end, and `make signoff` from an empty
   build/ has not been run. The detailed route still needs two passes of 36
   and 53 minutes at 14 threads, and the closing stage about two hours.
-- B0 (b0-03) meets setup and hold at 10 ps of uncertainty and the ECO
-  bounds, with the frozen group passing, but misses the 110 ps transition
-  limit on the scan-enable pins of the register-file clock gates (22 pins,
-  worst 130 ps), which it freezes with the tree, and carries A0's routing,
-  DRC and LVS misses. Its Vt session lost the wires of 29 nets to the
-  incremental global route, and the session now routes them again
-  (runs/b0-03.rst). Release 1.0 is not made, since neither revision is
-  signed off, and the release runs have not been made.
+- B0 (b0-04) meets hold at 10 ps of uncertainty and the ECO bounds, with
+  the frozen group passing, but misses setup by 1.1 ps at one endpoint and
+  the 110 ps transition limit on 27 pins of the scan-enable tree and the
+  register-file clock gates' scan-enable pins (worst 151.4 ps), which it
+  freezes with the tree, and carries A0's routing, DRC and LVS misses with
+  9 shorts of its own reroute. This was B0's fourth run on its second A0
+  database (runs/b0-01.rst to b0-04.rst). Release 1.0 is not made, since
+  neither revision is signed off, and the release runs have not been made.
 
 ## Tools
 
