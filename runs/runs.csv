@@ -22,3 +22,5 @@ b0-01,2026-12-20,b827a07 on route-08's database,B0 final database and GDS; sign-
 extract-patches-01,2026-12-21,57fc3c8,analysis sessions on route-08's routed database,,,,,,,"extract_parasitics drops the router's patch rectangles (116,023 to 584); holding and releasing wires keeps them"
 route-09,2026-12-21,0e69968 (route-08's detailed route; closing stage of 57fc3c8 to ddcbb75),final database and GDS; full sign-off run,+3.2,0,+3.0,0,"router 18 after the first closing round, 3 after the fourth; sign-off 925 router-rule, 205 deck errors, 3 shorts",8475,"SIGNOFF FAIL: 23 passed, open routing, drc, lvs; slack, electrical and clocks met; IR VDD 2.90% VSS 2.63%; clock skew 54.8 ps slow (own check)"
 b0-02,2026-12-21,6ab7ac0 on route-09's database,B0 routed and extracted; Vt session crashed,-70.3,-3823.6,+2.1,,"router 11",,"flow SDC figures: setup lost behind buffers put after the driver (worst load 224.3 ps); 93 cells added, 97 moved; not signed off"
+b0-03,2026-12-21,9b86244 on route-09's database,B0 final database and GDS; sign-off run,+0.6,0,+2.1,,"router 11; sign-off 1,148 router-rule, 241 deck errors, 12 shorts, 29 open nets",8500,"SIGNOFF FAIL: the Vt session's incremental global route removed the wires of 29 nets; 22 pins over 110 ps; 0.15% added, 0.16% moved (flow SDC figures for slack)"
+b0-04,2026-12-21,5ec3f52 on b0-03's database,B0 final database and GDS; sign-off run,-1.1,-1.1,+2.1,,"router 0 on the 29 nets; sign-off 1,170 router-rule, 244 deck errors, 12 shorts",8500,"SIGNOFF FAIL: 23 passed, open slack, electrical (27 pins over 110 ps, worst 151.4 ps), routing, drc, lvs; frozen passes"
