@@ -155,9 +155,8 @@ Closed:
   database) and the own check of its cells added and moved
   (scripts/eco_count.py).
 - `make signoff` runs A0, B0, their sign-off runs, own checks, views and
-  release runs. CI of commit a4a6894 (`.ci/run` on a clean clone, at 4
-  threads beside B0's sign-off run and views) gave 5 passed, 0 failed in 23
-  minutes.
+  release runs. CI of commit b44743a (`.ci/run` on a clean clone, at 8
+  threads) gave 5 passed, 0 failed in 18 minutes.
 - The views were built by `make views-a0` from route-09's final database
   (about 23 minutes at 2 threads beside other runs) and by `make views-b0`
   from b0-04's (19.5 minutes). The view scripts stand unchanged.
