@@ -168,12 +168,16 @@ Open:
   on the 46 windows judged) and LVS (3 M2 shorts) open, each in
   signoff/pending after its third attempt (route-06, route-08, route-09).
   895 of the 925 violations lie on the 1,259 nets that the closing stage
-  rerouted around held wires, which the router holds as special wires and
-  does not seem to check for corner spacing and end-of-line rules. A router
-  run on the whole routed database without held wires takes up every net
-  again (runs/route-09.rst), so the next step is to route those nets with
-  their neighbours as ordinary wires, or to let the first detailed route run
-  more passes.
+  rerouted around held wires. On route-09's closing-stage database the
+  router's checker (drt::check_drc) finds 1,703 markers, and 2,217 with the
+  other wires held as the stage holds them, where the stage's router steps
+  had counted 18, 1, 0, 0 and 3, so the router's passes leave out some
+  rules against held wires (runs/route-10.rst). The router's passes over violations alone
+  cannot start on a routed database, and route-10's own pass schedule,
+  which routed route-09's cells again in one session, did not converge
+  (20,988 after two passes against the stock 2,207) and was stopped. The
+  next attempt is the stock router run to its end, with no reroute around
+  held wires after it other than the closing stage's few changed nets.
 - The three shorts stayed at the same pins through four router rounds, and
   their cause (pin access between neighbouring cells) has not been traced.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
