@@ -34,11 +34,13 @@ Clocks
      - scan chains
 
 ``core_clk`` enters on the north edge above the centre of the block. The
-block's own tree has an insertion delay under 300 ps, and its registers on
-port paths lie within 30 ps of the mean arrival. The port budgets below count
-from that mean arrival, so the vector core's tree must clock the neighbouring
-registers of the front end, the vector engine and the arbiter path at the
-block's mean arrival.
+block's own tree is planned for an insertion delay under 300 ps, and its
+registers on port paths lie within 30 ps of the mean arrival. In route-09 the
+latest register clock pin is reached at 319.5 ps at SS, which the block lists
+as open, and the port registers lie within 16.6 ps of the mean. The port
+budgets below count from that mean arrival, so the vector core's tree must
+clock the neighbouring registers of the front end, the vector engine and the
+arbiter path at the block's mean arrival.
 
 Resets
 ------
@@ -311,14 +313,14 @@ have no setup or hold arc: ``scan_en`` (held at 0 in func mode),
 without arcs, and they must be connected as supplies only. ``models.txt``
 records the check that every other input has both arcs, that every output
 has a clock-to-output arc, and that each FF delay lies below the SS one
-(``vec_valid`` at 1.44 fF: 452.9 ps at SS, 264.4 ps at FF, in route-06). A
+(``vec_valid`` at 1.44 fF: 420.2 ps at SS, 241.2 ps at FF, in route-09). A
 failed check stops ``make``.
 
 ``write_timing_model`` leaves the derates out of the models. The top's
 ``set_timing_derate`` scales the block's clock-to-output arcs, but not its
 setup and hold constraints, so a model reads the input paths better than flat
 timing of the block. Timed against ``scp_func.sdc`` with derates of 5%, the
-route-06 models gave these port slacks:
+route-09 models gave these port slacks:
 
 .. list-table::
    :header-rows: 1
@@ -331,31 +333,31 @@ route-06 models gave these port slacks:
    * - setup
      - SS
      - ``core_clk`` inputs
-     - -0.2
-     - 49.6
+     - 21.7
+     - 80.6
    * - setup
      - SS
      - ``core_clk`` outputs
-     - 232.1
-     - 221.3
+     - 141.9
+     - 129.6
    * - hold
      - FF
      - ``core_clk`` inputs
-     - 12.3
-     - 34.4
+     - 11.8
+     - 33.5
    * - hold
      - FF
      - ``hclk`` inputs
-     - 11.5
-     - 18.1
+     - 10.0
+     - 16.5
    * - hold
      - FF
      - ``core_clk`` outputs
      - 42.5
-     - 37.1
+     - 41.1
 
 The vector core must therefore repair its paths into the block with margins
-of about 50 ps for setup and 25 ps for hold (route-06), and it must be signed
+of about 60 ps for setup and 25 ps for hold (route-09), and it must be signed
 off flat. For flat timing, ``scp.v`` is read with the core's netlist, and each
 SPEF with ``read_spef -corner CORNER -path INSTANCE``. ASAP7 has one set of
 extraction rules, so the two SPEF files hold the same parasitics, which are
@@ -379,9 +381,9 @@ shift mode includes the bounds on the crossings.
 Clock latency and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are those of the route-06 database, whose detailed routing
-was not finished. The figures of each revision are in the timing reports of
-its views.
+The figures below are those of the route-09 database, whose routing had not
+passed the design-rule checks. The figures of each revision are in the
+timing reports of its views.
 
 .. list-table::
    :header-rows: 1
@@ -393,36 +395,36 @@ its views.
      - model's clock tree path (ps)
    * - ``core_clk``
      - SS
-     - 258.2
-     - 208.8 to 309.9
-     - 187.9 to 270.0
+     - 260.4
+     - 211.2 to 319.5
+     - 190.3 to 274.8
    * - ``core_clk``
      - FF
-     - 154.8
-     - 122.5 to 189.5
-     - 117.0 to 175.5
+     - 154.7
+     - 123.7 to 201.2
+     - 118.5 to 188.7
    * - ``hclk``
      - SS
-     - 67.2
-     - 59.5 to 76.2
-     - 47.6 to 57.4
+     - 67.0
+     - 59.5 to 75.2
+     - 47.7 to 56.5
    * - ``hclk``
      - FF
-     - 39.2
-     - 34.5 to 44.8
-     - 29.8 to 36.2
+     - 39.0
+     - 34.5 to 44.0
+     - 29.8 to 35.6
 
 The mean arrival and the register latencies count from the clock edge at the
 input of the BUFx4 that drives the clock port, with the derates applied. The
 model's clock tree paths start at the pin and carry no derate, so they are up
-to 40 ps shorter at SS. The earliest clock pins are those of the SRAM macros,
+to 45 ps shorter at SS. The earliest clock pins are those of the SRAM macros,
 which are clocked ahead of the flops. The vector core must clock the
 neighbouring registers of every ``core_clk`` and ``hclk`` port later than
 the clock at the block's pin by the mean arrival, at both corners. The
-difference between the corners (103 ps for ``core_clk``) must be matched by
+difference between the corners (106 ps for ``core_clk``) must be matched by
 the core's own tree, or it is taken from the budgets.
 
-Against the budgets of *Port timing*, the port paths of route-06 had these
+Against the budgets of *Port timing*, the port paths of route-09 had these
 worst slacks. A positive slack is margin that the block keeps, and the
 vector core cannot use it.
 
@@ -437,43 +439,43 @@ vector core cannot use it.
    * - setup
      - SS
      - ``core_clk`` inputs
-     - -0.2
+     - 21.7
      - ``bundle_valid``
    * - setup
      - SS
      - ``hclk`` inputs
-     - 1069.4
+     - 1072.2
      - ``ahb_hsel``
    * - setup
      - SS
      - ``core_clk`` outputs
-     - 232.1
-     - ``bundle_ready``
+     - 141.9
+     - ``scan_out[0]``
    * - setup
      - SS
      - ``hclk`` outputs
-     - 1116.5
+     - 1122.0
      - ``ahb_hresp``
    * - hold
      - FF
      - ``core_clk`` inputs
-     - 12.3
-     - ``scan_in[4]``
+     - 11.8
+     - ``lmem_rsp_data[58]``
    * - hold
      - FF
      - ``hclk`` inputs
-     - 11.5
-     - ``ahb_haddr[7]``
+     - 10.0
+     - ``ahb_hwdata[17]``
    * - hold
      - FF
      - ``core_clk`` outputs
      - 42.5
-     - ``lmem_req_wdata[17]``
+     - ``scan_out[8]``
    * - hold
      - FF
      - ``hclk`` outputs
-     - 46.5
-     - ``scan_out[15]``
+     - 58.4
+     - ``ahb_hrdata[26]``
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
