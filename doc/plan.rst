@@ -926,10 +926,15 @@ database before it extracts again.
 B0's first run (b0-01) repaired setup first and missed it by 42.1 ps after
 routing, because the transition and hold buffers came after it and the new
 nets had no parasitics. B0 therefore repairs transition first, to 85% of its
-110 ps limit, then hold, then setup with a margin of 5 ps. Once routed and
-extracted, eco/b0_vt.tcl swaps cells to a faster Vt where setup or a
-transition still fails. A swap keeps the footprint and pins, so no wire
-changes. For B0 the clock nets and every cell that drives one are set
+110 ps limit, then hold, then setup with a margin of 5 ps. A net that no
+driver size brings under the limit is buffered by the resizer's repair of
+that one net, or else split among buffers. Nets rerouted around held wires
+can come out longer than their estimate (b0-04 left a scan-enable net at
+151 ps), so the ECO runs three such rounds, the second and third on the
+parasitics extracted after the round before. After the second and the third
+round, eco/b0_vt.tcl swaps cells to a faster Vt where setup or a transition
+still fails. A swap keeps the footprint and pins, and the few nets whose
+wires the incremental global route removes are routed again. For B0 the clock nets and every cell that drives one are set
 don't-touch for the whole ECO, and the flops for setup repair. The flops are
 free for the other repairs, because the resizer puts no buffer on a pin of a
 don't-touch cell, and those repairs only add buffers at their pins. Its

@@ -243,7 +243,9 @@ proc eco_resize_slew {{rounds 3} {headroom 0.95}} {
           puts "eco: [get_full_name $net] is a clock net and stays as it is"
           continue
         }
-        eco_split_loads $net $buffered
+        if {![eco_repair_net $net]} {
+          eco_split_loads $net $buffered
+        }
         incr buffered
       }
       break
@@ -536,6 +538,27 @@ proc eco_thaw_undo {freed} {
   foreach inst $freed {
     $inst setDoNotTouch 1
   }
+}
+
+# A net that no driver size brings under the limit is buffered along its
+# Steiner tree by the resizer's own repair of one net, with a 15% margin on
+# the limit. Its loads are freed for that, as for a split (below). B0's second
+# run had split such nets among buffers halfway between the driver and the
+# loads, which left the scan-enable tree's far buffers at 151 ps (b0-04).
+# Returns the number of cells that the repair added.
+proc eco_repair_net {net} {
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  set loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] { get_full_name $pin }]
+  set frozen [eco_free_loads $loads]
+  set name [get_full_name $net]
+  if {[catch {rsz::repair_net_cmd $net [rsz::check_max_wire_length 0 false] 15 0} message]} {
+    puts "eco: $name not repaired: $message"
+  }
+  eco_thaw_undo $frozen
+  set added [expr {[llength [$block getInsts]] - $before}]
+  puts "eco: $name repaired with $added buffers, [format %.1f [eco_net_slew [get_nets $name]]] ps at the driver's net"
+  return $added
 }
 
 # loads of a failing net split among buffers
