@@ -52,20 +52,20 @@ of commits 57fc3c8, 96d5018, d1dfaa9 and ddcbb75 (runs/route-09.rst).
 | data nets over 110 ps and hold endpoints under 0 at 10 ps of uncertainty, for B0 | recorded | 245 nets (worst 148.4 ps); 2 endpoints, worst -2.0 ps (fast corner, flow SDC) | route-09 | ddcbb75 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc and lvs open; electrical and clocks failed only on their pending rows, since removed | route-09 | ddcbb75 |
 
-| target (B0, b0-04, on route-09's database) | goal | result | run | commit |
+| target (B0, b0-05, on route-09's database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz, slow corner | WNS 0 or better | -1.1 ps at 1 of 17,491 endpoints (sign-off): not met | b0-04 | 5ec3f52 |
-| hold at 10 ps of uncertainty, both corners and modes | 0 or better | +2.1 ps fast, +12.9 ps slow (sign-off); A0 had 2 endpoints under 0 (-2.0 ps) | b0-04 | 5ec3f52 |
-| data-net transition | at most 110 ps | 27 pins over at the slow corner, worst 151.4 ps on the scan-enable tree and the register-file clock gates' scan-enable pins (A0: 918 pins on 245 nets, worst 148.4 ps): not met | b0-04 | 5ec3f52 |
-| register clock-pin slew, typical corner | at most 60 ps | 53.2 ps | b0-04 | 5ec3f52 |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.15% added, 0.16% moved | b0-04 | 5ec3f52 |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.49% | b0-04 | 5ec3f52 |
-| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-04 | 5ec3f52 |
-| routing, DRC, LVS | clean | 1,170 router-rule violations, 244 deck errors on 46 of 228 windows, 12 shorts: not met | b0-04 | 5ec3f52 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; slack, electrical, routing, drc and lvs open (signoff/pending); clocks and record failed only on rows since removed | b0-04 | 5ec3f52 |
+| setup at 900 MHz: slow / typical / fast corner | WNS 0 or better | +6.3 ps / +180.3 ps / +262.7 ps (sign-off; b0-04: -1.1 ps slow) | b0-05 | f387fb7 |
+| hold at 10 ps of uncertainty, both modes: fast / typical / slow | 0 or better | +2.1 ps / +7.9 ps / +13.3 ps (sign-off); A0 had 2 endpoints under 0 (-2.0 ps) | b0-05 | f387fb7 |
+| data-net transition | at most 110 ps | 2 pins over at the slow corner: an SRAM data input at 133.2 ps and the port ahb_hrdata[10] at 116.4 ps (A0: 918 pins on 245 nets, worst 148.4 ps; b0-04: 27 pins, 151.4 ps): not met, third attempt | b0-05 | f387fb7 |
+| register clock-pin slew, typical corner | at most 60 ps | 52.7 ps | b0-05 | f387fb7 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.23% added, 0.17% moved | b0-05 | f387fb7 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.54% | b0-05 | f387fb7 |
+| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-05 | f387fb7 |
+| routing, DRC, LVS | clean | 1,160 router-rule violations, 247 deck errors on 46 of 228 windows, 4 shorts (3 of them A0's): not met | b0-05 | f387fb7 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; electrical, routing, drc and lvs open (signoff/pending); slack failed only on its pending row, since removed | b0-05 | f387fb7 |
 
-B0 was built in two runs: b0-03 (the ECO, commit 9b86244) and b0-04 (its Vt
-session again, commit 5ec3f52, after b0-03's had lost the wires of 29 nets).
+B0 was built by the ECO's three rounds and two Vt sessions of commit f387fb7
+in one run (runs/b0-05.rst). Its earlier runs were b0-01 to b0-04.
 
 Wall times of the parts, from route-08, route-09 and b0-03 (not one `make
 signoff`, which has not been run end to end): placement 12.2 min, clock
@@ -74,8 +74,10 @@ the closing stage 119 at 10 to 12 threads in seven steps, fill and final
 5.2, A0's sign-off run 25.8 (8 jobs), own checks 6.3 (route-09); B0's ECO
 35.1, its Vt session 3.3 and final report 5.7 at 10 threads, B0's sign-off
 run 21.6 (12 jobs) (b0-03); the Vt session with its reroute 14.7, final
-report 5.5 and B0's sign-off run 22.4 (b0-04); views of A0 about 23 minutes
-and of B0 19.5 at 2 threads beside other runs. Synthesis and floorplan were route-04's.
+report 5.5 and B0's sign-off run 22.4 (b0-04); the B0 ECO's five steps 62.4
+at 12 to 14 threads, its final report 3.7 and its sign-off run 15.8 (14 jobs)
+(b0-05); views of A0 about 23 minutes and of B0 19.5 at 2 threads beside
+other runs (route-09, b0-04). Synthesis and floorplan were route-04's.
 
 The rows below are earlier runs.
 
@@ -159,7 +161,7 @@ Closed:
   threads) gave 5 passed, 0 failed in 18 minutes.
 - The views were built by `make views-a0` from route-09's final database
   (about 23 minutes at 2 threads beside other runs) and by `make views-b0`
-  from b0-04's (19.5 minutes). The view scripts stand unchanged.
+  from b0-05's (12.0 minutes at 4 threads). The view scripts stand unchanged.
 
 Open:
 
@@ -172,8 +174,8 @@ Open:
   router's checker (drt::check_drc) finds 1,703 markers, and 2,217 with the
   other wires held as the stage holds them, where the stage's router steps
   had counted 18, 1, 0, 0 and 3, so the router's passes leave out some
-  rules against held wires (runs/route-10.rst). The router's passes over violations alone
-  cannot start on a routed database, and route-10's own pass schedule,
+  rules against held wires (runs/route-10.rst). The router's passes over
+  violations alone cannot start on a routed database, and route-10's own pass schedule,
   which routed route-09's cells again in one session, did not converge
   (20,988 after two passes against the stock 2,207) and was stopped. The
   next attempt is the stock router run to its end, with no reroute around
@@ -191,14 +193,14 @@ Open:
   committed stage has not run end to end, and `make signoff` from an empty
   build/ has not been run. The detailed route still needs two passes of 36
   and 53 minutes at 14 threads, and the closing stage about two hours.
-- B0 (b0-04) meets hold at 10 ps of uncertainty and the ECO bounds, with
-  the frozen group passing, but misses setup by 1.1 ps at one endpoint and
-  the 110 ps transition limit on 27 pins of the scan-enable tree and the
-  register-file clock gates' scan-enable pins (worst 151.4 ps), which it
-  freezes with the tree, and carries A0's routing, DRC and LVS misses with
-  9 shorts of its own reroute. This was B0's fourth run on its second A0
-  database (runs/b0-01.rst to b0-04.rst). Release 1.0 is not made, since
-  neither revision is signed off, and the release runs have not been made.
+- B0 (b0-05) meets setup (+6.3 ps), hold at 10 ps of uncertainty, the ECO
+  bounds and the frozen table, but misses the 110 ps transition limit on two
+  pins (an SRAM data input at 133.2 ps and the port ahb_hrdata[10] at
+  116.4 ps) after its third attempt (b0-03, b0-04, b0-05), and carries A0's
+  routing, DRC and LVS misses with one M4 short of its own reroute. Each
+  round that reroutes around held wires can bring a new miss, as the rounds
+  of b0-05 show (runs/b0-05.rst). Release 1.0 is not made, since neither
+  revision is signed off, and the release runs have not been made.
 
 ## Tools
 
