@@ -157,8 +157,8 @@ Closed:
   database) and the own check of its cells added and moved
   (scripts/eco_count.py).
 - `make signoff` runs A0, B0, their sign-off runs, own checks, views and
-  release runs. CI of commit b44743a (`.ci/run` on a clean clone, at 8
-  threads) gave 5 passed, 0 failed in 18 minutes.
+  release runs. CI of commit 723c624 (`.ci/run` on a clean clone, at 8
+  threads) gave 5 passed, 0 failed in 17 minutes.
 - The views were built by `make views-a0` from route-09's final database
   (about 23 minutes at 2 threads beside other runs) and by `make views-b0`
   from b0-05's (12.0 minutes at 4 threads). The view scripts stand unchanged.
@@ -180,8 +180,12 @@ Open:
   (20,988 after two passes against the stock 2,207) and was stopped. The
   next attempt is the stock router run to its end, with no reroute around
   held wires after it other than the closing stage's few changed nets.
-- The three shorts stayed at the same pins through four router rounds, and
-  their cause (pin access between neighbouring cells) has not been traced.
+- The three shorts stayed at the same pins through four router rounds. Each
+  lies inside one cell, between two of its input pins on M2: A1 and B of an
+  OA211x2 (_082428_), B1 and B3 of an OA33x2 (_092320_) and A1 and A2 of an
+  AO221x1 (_078492_), read from route-09's final database. They are pin
+  access faults of the wide AO and OA cells, and a move or a swap of these
+  three cells in the closing stage has not been tried.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
   the slow corner after routing: 54.8 and 319.5 ps on route-09 after the
   clock-tree edits, the third attempt (cts-trial-02, cts-trial-03,
