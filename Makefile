@@ -127,34 +127,61 @@ test:
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
-# sign-off from an empty build: A0 through its closing stage, its sign-off run
-# beside the B0 ECO, then B0's run, the own checks of both, the views and the
-# release runs; each part's wall time goes to build/signoff/times.txt
+# sign-off from an empty build: A0's stages one by one, then A0's sign-off
+# run, own checks and views beside the B0 ECO, then B0's run, own checks and
+# views, and the release runs once both verdicts are SIGNOFF PASS; each part's
+# wall time goes to build/signoff/times.txt
 .PHONY: signoff own-checks
+
+# cores of the parts that run side by side after A0's final stage
+a0_signoff_jobs ?= 4
+b0_cores ?= 9
+b0_signoff_jobs ?= 10
 
 timed = start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> build/signoff/times.txt; \
 	[ $$status -eq 0 ]
 
+# A view target is made with -o final, so that it does not bring the stamps
+# up to date while the B0 ECO's make reads them.
 signoff:
 	rm -rf $(work) build/b0 build/views build/signoff build/own
 	mkdir -p build/signoff
-	$(call timed,flow,$(MAKE) final)
+	$(call timed,synth,$(MAKE) synth)
+	$(call timed,floorplan,$(MAKE) floorplan)
+	$(call timed,place,$(MAKE) place)
+	$(call timed,cts,$(MAKE) cts)
+	$(call timed,grt,$(MAKE) grt)
+	$(call timed,route,$(MAKE) route)
+	$(call timed,route-eco,$(MAKE) route-eco)
+	$(call timed,final,$(MAKE) final)
 	openroad -python -exit scripts/power_sources.py $(results)/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/scp_power.toml
-	( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j 8) ) \
+	( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j $(a0_signoff_jobs)) ) \
 		> build/signoff/scp.log 2>&1 & a0=$$!; \
-	$(call timed,b0,$(MAKE) b0 NUM_CORES=6); b0=$$?; \
+	( $(call timed,own-a0,scripts/own_checks.sh --work build/own/a0) ) > build/signoff/own_a0.log 2>&1 & own_a0=$$!; \
+	( $(call timed,views-a0,$(MAKE) -o final views-a0 NUM_CORES=1) ) > build/signoff/views_a0.log 2>&1 & views_a0=$$!; \
+	$(call timed,b0,$(MAKE) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
 	wait $$a0; a0=$$?; \
-	$(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(NUM_CORES)); b0_verdict=$$?; \
-	$(call timed,own-a0,scripts/own_checks.sh --work build/own/a0); own_a0=$$?; \
-	$(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
-		--work build/own/b0 --eco-base $(results)/6_final.odb); own_b0=$$?; \
-	$(call timed,views,$(MAKE) views); views=$$?; \
-	$(call timed,release-a0,signoff run signoff/scp.toml --release --out build/signoff/scp-release -j $(NUM_CORES)); \
-	$(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(NUM_CORES)); \
-	cat build/signoff/scp.log; cat build/signoff/times.txt; \
-	exit $$((a0 | b0 | b0_verdict | own_a0 | own_b0 | views))
+	( $(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
+		--work build/own/b0 --eco-base $(results)/6_final.odb) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
+	( $(call timed,views-b0,$(MAKE) -o final views-b0 NUM_CORES=2) ) > build/signoff/views_b0.log 2>&1 & views_b0=$$!; \
+	( $(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(b0_signoff_jobs)) ) \
+		> build/signoff/scp_b0.log 2>&1; b0_verdict=$$?; \
+	wait $$own_a0; own_a0=$$?; wait $$views_a0; views_a0=$$?; \
+	wait $$own_b0; own_b0=$$?; wait $$views_b0; views_b0=$$?; \
+	tail -n 1 build/signoff/scp.log build/signoff/scp_b0.log; \
+	if grep -qx 'SIGNOFF PASS.*' build/signoff/scp.log && grep -qx 'SIGNOFF PASS.*' build/signoff/scp_b0.log \
+		&& [ $$((own_a0 | own_b0 | views_a0 | views_b0)) -eq 0 ]; then \
+		$(call timed,release-a0,signoff run signoff/scp.toml --release --out build/signoff/scp-release -j $(NUM_CORES)); release=$$?; \
+		$(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(NUM_CORES)); \
+		release=$$((release | $$?)); \
+	else \
+		echo "release runs not made: a verdict is not SIGNOFF PASS, or an own check or a view failed" \
+			| tee -a build/signoff/times.txt; release=1; \
+	fi; \
+	cat build/signoff/times.txt; \
+	exit $$((a0 | b0 | b0_verdict | own_a0 | own_b0 | views_a0 | views_b0 | release))
 
 own-checks:
 	scripts/own_checks.sh
