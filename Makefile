@@ -143,7 +143,11 @@ timed = start=$$(date +%s); $(2); status=$$?; \
 	[ $$status -eq 0 ]
 
 # A view target is made with -o final, so that it does not bring the stamps
-# up to date while the B0 ECO's make reads them.
+# up to date while the B0 ECO's make reads them. The parts after A0's final
+# stage call make through submake, since make -n runs every line that names
+# $(MAKE), and would then start the sign-off runs.
+submake = $(MAKE)
+
 signoff:
 	rm -rf $(work) build/b0 build/views build/signoff build/own
 	mkdir -p build/signoff
@@ -160,12 +164,12 @@ signoff:
 	( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j $(a0_signoff_jobs)) ) \
 		> build/signoff/scp.log 2>&1 & a0=$$!; \
 	( $(call timed,own-a0,scripts/own_checks.sh --work build/own/a0) ) > build/signoff/own_a0.log 2>&1 & own_a0=$$!; \
-	( $(call timed,views-a0,$(MAKE) -o final views-a0 NUM_CORES=1) ) > build/signoff/views_a0.log 2>&1 & views_a0=$$!; \
-	$(call timed,b0,$(MAKE) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
+	( $(call timed,views-a0,$(submake) -o final views-a0 NUM_CORES=1) ) > build/signoff/views_a0.log 2>&1 & views_a0=$$!; \
+	$(call timed,b0,$(submake) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
 	wait $$a0; a0=$$?; \
 	( $(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
 		--work build/own/b0 --eco-base $(results)/6_final.odb) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
-	( $(call timed,views-b0,$(MAKE) -o final views-b0 NUM_CORES=2) ) > build/signoff/views_b0.log 2>&1 & views_b0=$$!; \
+	( $(call timed,views-b0,$(submake) -o final views-b0 NUM_CORES=2) ) > build/signoff/views_b0.log 2>&1 & views_b0=$$!; \
 	( $(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(b0_signoff_jobs)) ) \
 		> build/signoff/scp_b0.log 2>&1; b0_verdict=$$?; \
 	wait $$own_a0; own_a0=$$?; wait $$views_a0; views_a0=$$?; \
