@@ -131,7 +131,7 @@ ci:
 # run, own checks and views beside the B0 ECO, then B0's run, own checks and
 # views, and the release runs once both verdicts are SIGNOFF PASS; each part's
 # wall time goes to build/signoff/times.txt
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-resume own-checks
 
 # cores of the parts that run side by side after A0's final stage
 a0_signoff_jobs ?= 4
@@ -150,7 +150,15 @@ submake = $(MAKE)
 
 signoff:
 	rm -rf $(work) build/b0 build/views build/signoff build/own
-	mkdir -p build/signoff
+	$(submake) signoff-resume
+
+# The same from where a make signoff stopped: the flow's stages restart by
+# their stamps, so a finished stage whose inputs are unchanged takes seconds,
+# and everything after A0's final stage is made again.
+signoff-resume:
+	mkdir -p build/signoff build/b0
+	rm -rf build/b0/* build/views build/own build/signoff/scp*
+	echo "started $$(date -u '+%Y-%m-%d %H:%M') at commit $$(git rev-parse --short HEAD)" >> build/signoff/times.txt
 	$(call timed,synth,$(MAKE) synth)
 	$(call timed,floorplan,$(MAKE) floorplan)
 	$(call timed,place,$(MAKE) place)

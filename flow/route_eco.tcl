@@ -91,10 +91,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-# Past its eighth pass the router turned to stubborn-tile passes of 12
-# minutes and 42 GB each at 14 threads, which stalled at 17 violations
-# (route-08), so the stage stops after eight passes.
-lappend route_args -droute_end_iter 7
+# The router's eighth pass is a stubborn-tile pass whose memory grows with
+# the threads: 44.9 GB at 10 threads on route-09 (18 violations left of 34),
+# and over the machine's 48 GB at 14 threads in make signoff's run
+# signoff-01, which the kernel stopped after the seventh pass had left 32.
+# The stage stops after seven passes, and each later round reroutes the nets
+# of every earlier step's violations.
+lappend route_args -droute_end_iter 6
 set routing_started [clock seconds]
 set held [eco_hold_wires $block]
 detailed_route {*}$route_args
