@@ -191,12 +191,16 @@ Open:
   clock-tree edits, the third attempt (cts-trial-02, cts-trial-03,
   route-09). The registers on port paths stay within 16.6 ps of the mean
   arrival, which sign-off checks and passes.
-- The committed closing stage differs from what route-09 ran: its first two
-  rounds repaired setup before transition, the fourth round was added after
-  the third, and the transition buffers were placed at the driver. The
-  committed stage has not run end to end, and `make signoff` from an empty
-  build/ has not been run. The detailed route still needs two passes of 36
-  and 53 minutes at 14 threads, and the closing stage about two hours.
+- `make signoff NUM_CORES=14` from an empty build/ (run signoff-01,
+  runs/signoff-01.rst) ran synthesis to detailed routing in 2.6 hours at
+  commit 08fea2d, with route-08's figures (2,207 router violations after
+  two passes of 36.9 and 59.7 minutes), and its closing stage was killed
+  for memory in the router's eighth pass at 14 threads. Commit c20f66f
+  stops that router after seven passes, and `make signoff-resume` ran the
+  closing stage again (86.5 minutes, 1 router violation left, setup +3.2 ps
+  and hold +3.0 ps on the flow's figures) and the final stage (7.5
+  minutes). So no single `make signoff` has yet run from an empty build/
+  to its end; the detailed route still needs 97 minutes at 14 threads.
 - B0 (b0-05) meets setup (+6.3 ps), hold at 10 ps of uncertainty, the ECO
   bounds and the frozen table, but misses the 110 ps transition limit on two
   pins (an SRAM data input at 133.2 ps and the port ahb_hrdata[10] at
