@@ -79,9 +79,72 @@ met (-34.1 ps): a scan-enable net split by a transition buffer, whose paths
 to the register-file clock gates the flow SDC times against its 500 ps input
 budget; the third round repaired it.
 
-Sign-off, own checks, views and B0
-----------------------------------
+A0's sign-off, own checks and views
+-----------------------------------
 
-After the final stage (7.5 minutes), A0's sign-off run (4 jobs), its own
-checks and its views started at 16:17 UTC beside the B0 ECO (9 threads).
-Their results are not part of this record yet.
+After the final stage (7.5 minutes) the supply check of the final database
+passed, and A0's sign-off run (``signoff run signoff/scp.toml --record``,
+4 jobs, 50.6 minutes), its own checks (8.6 minutes) and its views (20.7
+minutes at 1 thread) ran beside the B0 ECO (9 threads) from 16:17 UTC.
+
+Sign-off gave SIGNOFF OPEN (not signed off): 24 groups pass, and routing,
+DRC and LVS are open, each failing only on items that signoff/pending
+lists. Its figures against route-09, the run of record before it, which
+ran the same flow up to detailed routing and an earlier form of the closing
+stage:
+
+=============================================  ==================  ==================
+figure                                         route-09            signoff-01
+=============================================  ==================  ==================
+setup WNS, func, slow / typical / fast         +3.2 / +178.1 /     +3.2 / +179.9 /
+                                               +260.5 ps           +261.6 ps
+setup WNS, shift, slow                         +776.9 ps           +777.0 ps
+setup TNS, slow corner                         0                   0
+hold WNS, both modes, fast / typical / slow    +3.0 / +7.6 /       +3.0 / +7.7 /
+                                               +11.6 ps            +11.7 ps
+worst data-net transition (limit 150 ps)       148.4 ps            148.0 ps (an SRAM
+                                                                   data input, slow)
+worst register clock-pin slew, typical         54.3 ps             54.2 ps
+(limit 60 ps)
+port-register skew, slow, core_clk (limit      16.6 ps             16.6 ps
+55.6 ps)
+clock skew and insertion, slow (own check)     54.8 / 319.5 ps     54.9 / 319.7 ps
+clock skew and insertion, fast (own check)     46.8 / 201.2 ps     47.0 / 201.4 ps
+router-rule violations                         925                 941
+  corner spacing, M2 / M3 / M4                 787 in all          276 / 491 / 33
+  end-of-line keep-out, M2 to M5               .                   114
+  end-of-line spacing, M2 to M5                130 (both kinds)    23
+  metal spacing, M4 and M5                     2                   3
+  shorts                                       3                   1
+deck errors judged (46 of 228 windows)         205                 212 (57 M2 and 141
+                                                                   M3 corner spacing,
+                                                                   14 M4 spacing)
+LVS shorts                                     3                   1 (_042072_ to
+                                                                   net18067, on M2)
+IR drop VDD / VSS (limit 3%)                   2.90% / 2.63%       2.90% / 2.63%
+power, workload, typical corner                66.6 mW             66.6 mW
+hold buffers (own check)                       631, 0.76%          631, 0.76%
+SLVT share of cells (own check)                7.46%               7.46%
+utilization                                    60.53%              60.54%
+=============================================  ==================  ==================
+
+The own checks passed except the clock tree, as on route-09: scan shift
+over the 16 chains, reset, SLVT share, hold-buffer share and utilization
+pass, and the clock tree misses its plan targets of 30 ps skew and 300 ps
+insertion at both corners. The figures for B0 on this database: 240 data
+nets over 110 ps (worst 148.0 ps) and 2 hold endpoints under 5 ps (worst
++3.0 ps) at the fast corner. The views of A0 built.
+
+The committed closing stage, which repairs transition before setup in
+every round and reroutes the nets of every earlier step's violations in
+each later round, gives the same timing as route-09 and leaves one short
+where route-09 left three; the router-rule and deck counts grow by 16 and
+7, in the same rules and on the nets that the stage rerouted around held
+wires.
+
+B0
+--
+
+The B0 ECO (``make b0`` at 9 threads) started at 16:17 UTC beside A0's
+sign-off run; its first step took 43 minutes. Its results are not part of
+this record yet.

@@ -13,14 +13,16 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from the final database of run route-09 (macros red,
-flops dark blue, other cells and fill light blue, buffers orange), the frozen
-RTL of commit 0e69968 routed by route-08 and closed by the closing stage of
-commits 57fc3c8 to ddcbb75. The block is not signed off: route-09's sign-off
-run gave SIGNOFF FAIL. Setup, hold, transition, clock slew, IR drop and every
-other group pass. Routing (925 router-rule violations), DRC (205 deck errors
-on the windows judged) and LVS (3 shorts) stay open after their third attempt,
-as does the clock tree's skew and insertion, each in signoff/pending.
+The picture is drawn from the final database of run signoff-01 (macros
+red, flops dark blue, other cells and fill light blue, buffers orange):
+`make signoff` from an empty build/ on commit 08fea2d through detailed
+routing, continued by `make signoff-resume` on commit c20f66f from the
+closing stage on (runs/signoff-01.rst). The block is not signed off: A0's
+sign-off run gave SIGNOFF OPEN, with 24 groups passing. Setup, hold,
+transition, clock slew, IR drop and every other group pass. Routing (941
+router-rule violations), DRC (212 deck errors on the windows judged) and
+LVS (1 short) stay open after their fourth attempt, as does the clock
+tree's skew and insertion after its third, each in signoff/pending.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -29,28 +31,32 @@ a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Route-09, the A0 database of the first table, is
-route-08's detailed route (the RTL of commit 0e69968, the flow of commit
-c881e7f) taken again through the closing stage, whose steps ran the scripts
-of commits 57fc3c8, 96d5018, d1dfaa9 and ddcbb75 (runs/route-09.rst).
+commit given with each. Signoff-01, the A0 database of the first table, is
+the first `make signoff` from an empty build/: the RTL of commit 0e69968
+and the flow of commit 08fea2d through detailed routing, and the closing
+and final stages of commit c20f66f (runs/signoff-01.rst).
 
-| target (A0, route-09) | goal | result | run | commit |
+| target (A0, signoff-01) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.2 ps / +178.1 ps / +260.5 ps, TNS 0; shift +776.9 ps (slow) | route-09 | ddcbb75 |
-| hold, func and shift: fast / typical / slow corner | 0 or better | +3.0 ps / +7.6 ps / +11.6 ps in both modes | route-09 | ddcbb75 |
-| data-net transition, every corner | at most 150 ps | worst 148.4 ps (slow), none over | route-09 | ddcbb75 |
-| register clock-pin slew, typical corner | at most 60 ps | worst 54.3 ps, none over (route-08: 68.7 ps) | route-09 | ddcbb75 |
-| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 16.6 ps at most (slow corner, core_clk) | route-09 | ddcbb75 |
-| detailed routing | 0 violations | router: 2,207 after two passes, then 18, 0, 0 and 3 after the closing rounds; sign-off's check: 925 (787 corner spacing, 130 end-of-line, 3 shorts): not met, third attempt | route-09 | ddcbb75 |
-| DRC deck, LVS | clean | 205 deck errors on 46 of 228 windows (corner spacing on M2 and M3, M4 spacing), 3 M2 shorts: not met, third attempt | route-09 | ddcbb75 |
-| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-09 | ddcbb75 |
-| SLVT share (own check) | at most 28% | 7.46% of cells | route-09 | ddcbb75 |
-| hold buffers (own check) | under 4% of cell area at A0 | 631, 0.76% of cell area | route-09 | ddcbb75 |
-| utilization after routing | recorded | 60.53% (8,475.5 um2 of cells) | route-09 | ddcbb75 |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 54.8 / 46.8 ps and 319.5 / 201.2 ps: not met, third attempt (route-08: 60.5 and 320.8 ps slow) | route-09 | ddcbb75 |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization | pass | pass | route-09 | ddcbb75 |
-| data nets over 110 ps and hold endpoints under 0 at 10 ps of uncertainty, for B0 | recorded | 245 nets (worst 148.4 ps); 2 endpoints, worst -2.0 ps (fast corner, flow SDC) | route-09 | ddcbb75 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 23 groups pass; routing, drc and lvs open; electrical and clocks failed only on their pending rows, since removed | route-09 | ddcbb75 |
+| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.2 ps / +179.9 ps / +261.6 ps, TNS 0; shift +777.0 ps (slow) | signoff-01 | c20f66f |
+| hold, func and shift: fast / typical / slow corner | 0 or better | +3.0 ps / +7.7 ps / +11.7 ps in both modes | signoff-01 | c20f66f |
+| data-net transition, every corner | at most 150 ps | worst 148.0 ps (slow, an SRAM data input), none over | signoff-01 | c20f66f |
+| register clock-pin slew, typical corner | at most 60 ps | worst 54.2 ps, none over | signoff-01 | c20f66f |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 16.6 ps at most (slow corner, core_clk) | signoff-01 | c20f66f |
+| detailed routing | 0 violations | router: 18,344 and 2,207 after two passes (96.6 min at 14 threads), then 32, 0, 3 and 1 after the closing stage's steps; sign-off's check: 941 (800 corner spacing, 137 end-of-line, 3 spacing, 1 short): not met, fourth attempt (route-09: 925) | signoff-01 | c20f66f |
+| DRC deck, LVS | clean | 212 deck errors on 46 of 228 windows (corner spacing on M2 and M3, M4 spacing), 1 M2 short: not met, fourth attempt (route-09: 205 and 3) | signoff-01 | c20f66f |
+| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | signoff-01 | c20f66f |
+| SLVT share (own check) | at most 28% | 7.46% of cells | signoff-01 | c20f66f |
+| hold buffers (own check) | under 4% of cell area at A0 | 631, 0.76% of cell area | signoff-01 | c20f66f |
+| utilization after routing | recorded | 60.54% (8,476.0 um2 of cells) | signoff-01 | c20f66f |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 54.9 / 47.0 ps and 319.7 / 201.4 ps: not met, third attempt (route-09: 54.8 and 319.5 ps slow) | signoff-01 | c20f66f |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization | pass | pass | signoff-01 | c20f66f |
+| data nets over 110 ps and hold endpoints under 5 ps, for B0 | recorded | 240 nets (worst 148.0 ps); 2 endpoints, worst +3.0 ps (fast corner) | signoff-01 | c20f66f |
+| `make signoff` wall time | about 6 hours | synthesis to detailed routing 2.6 h; closing stage 1.4 h (after a run killed for memory at 1.0 h); final stage 7.5 min; A0's sign-off run 50.6 min beside the B0 ECO | signoff-01 | c20f66f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 24 groups pass; routing, drc and lvs open (signoff/pending) | signoff-01 | c20f66f |
+
+Route-09 (runs/route-09.rst, commits c881e7f and 57fc3c8 to ddcbb75) gave
+the same timing, 925 router-rule violations, 205 deck errors and 3 shorts.
 
 | target (B0, b0-05, on route-09's database) | goal | result | run | commit |
 |---|---|---|---|---|
@@ -67,17 +73,14 @@ of commits 57fc3c8, 96d5018, d1dfaa9 and ddcbb75 (runs/route-09.rst).
 B0 was built by the ECO's three rounds and two Vt sessions of commit f387fb7
 in one run (runs/b0-05.rst). Its earlier runs were b0-01 to b0-04.
 
-Wall times of the parts, from route-08, route-09 and b0-03 (not one `make
-signoff`, which has not been run end to end): placement 12.2 min, clock
-tree 6.2, global route 28.3, detailed route 91.7 at 14 threads (route-08);
-the closing stage 119 at 10 to 12 threads in seven steps, fill and final
-5.2, A0's sign-off run 25.8 (8 jobs), own checks 6.3 (route-09); B0's ECO
-35.1, its Vt session 3.3 and final report 5.7 at 10 threads, B0's sign-off
-run 21.6 (12 jobs) (b0-03); the Vt session with its reroute 14.7, final
-report 5.5 and B0's sign-off run 22.4 (b0-04); the B0 ECO's five steps 62.4
-at 12 to 14 threads, its final report 3.7 and its sign-off run 15.8 (14 jobs)
-(b0-05); views of A0 about 23 minutes and of B0 19.5 at 2 threads beside
-other runs (route-09, b0-04). Synthesis and floorplan were route-04's.
+Wall times of signoff-01's parts (build/signoff/times.txt, 14 threads):
+synthesis 8.4 min, floorplan 2.4 and placement 12.7 (these three beside a
+CI run), clock tree 4.5, global route 26.2, detailed route 99.5, the
+closing stage 86.5 (and 61.6 in the run that was killed), final stage 7.5,
+and beside the B0 ECO: A0's sign-off run 50.6 (4 jobs), own checks 8.6 and
+views 20.7 (1 thread). Earlier runs: B0's five steps 62.4 at 12 to 14
+threads, its final report 3.7 and its sign-off run 15.8 (14 jobs) (b0-05);
+views of B0 12.0 minutes at 4 threads.
 
 The rows below are earlier runs.
 
@@ -165,11 +168,11 @@ Closed:
 
 Open:
 
-- A0 is not signed off. Route-09's sign-off run leaves routing (925
-  router-rule violations, 787 of them corner spacing), DRC (205 deck errors
-  on the 46 windows judged) and LVS (3 M2 shorts) open, each in
-  signoff/pending after its third attempt (route-06, route-08, route-09).
-  895 of the 925 violations lie on the 1,259 nets that the closing stage
+- A0 is not signed off. Signoff-01's sign-off run leaves routing (941
+  router-rule violations, 800 of them corner spacing), DRC (212 deck errors
+  on the 46 windows judged) and LVS (1 M2 short) open, each in
+  signoff/pending after its fourth attempt (route-06, route-08, route-09,
+  signoff-01). On route-09, 895 of its 925 violations lie on the 1,259 nets that the closing stage
   rerouted around held wires. On route-09's closing-stage database the
   router's checker (drt::check_drc) finds 1,703 markers, and 2,217 with the
   other wires held as the stage holds them, where the stage's router steps
@@ -180,27 +183,28 @@ Open:
   (20,988 after two passes against the stock 2,207) and was stopped. The
   next attempt is the stock router run to its end, with no reroute around
   held wires after it other than the closing stage's few changed nets.
-- The three shorts stayed at the same pins through four router rounds. Each
+- Route-09's three shorts stayed at the same pins through four router
+  rounds, and signoff-01 keeps one of them (_042072_, now against
+  net18067). Each
   lies inside one cell, between two of its input pins on M2: A1 and B of an
   OA211x2 (_082428_), B1 and B3 of an OA33x2 (_092320_) and A1 and A2 of an
   AO221x1 (_078492_), read from route-09's final database. They are pin
   access faults of the wide AO and OA cells, and a move or a swap of these
   three cells in the closing stage has not been tried.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
-  the slow corner after routing: 54.8 and 319.5 ps on route-09 after the
-  clock-tree edits, the third attempt (cts-trial-02, cts-trial-03,
-  route-09). The registers on port paths stay within 16.6 ps of the mean
+  the slow corner after routing: 54.9 and 319.7 ps on signoff-01 (54.8
+  and 319.5 ps on route-09) after the clock-tree edits, the third attempt
+  (cts-trial-02, cts-trial-03, route-09). The registers on port paths stay within 16.6 ps of the mean
   arrival, which sign-off checks and passes.
 - `make signoff NUM_CORES=14` from an empty build/ (run signoff-01,
   runs/signoff-01.rst) ran synthesis to detailed routing in 2.6 hours at
-  commit 08fea2d, with route-08's figures (2,207 router violations after
-  two passes of 36.9 and 59.7 minutes), and its closing stage was killed
+  commit 08fea2d, with route-08's figures, and its closing stage was killed
   for memory in the router's eighth pass at 14 threads. Commit c20f66f
   stops that router after seven passes, and `make signoff-resume` ran the
-  closing stage again (86.5 minutes, 1 router violation left, setup +3.2 ps
-  and hold +3.0 ps on the flow's figures) and the final stage (7.5
-  minutes). So no single `make signoff` has yet run from an empty build/
-  to its end; the detailed route still needs 97 minutes at 14 threads.
+  closing stage again (86.5 minutes) and everything after it. So no single
+  `make signoff` has yet run from an empty build/ to its end without a
+  restart. A0's part of it, without the killed run, takes 5.0 hours to
+  its sign-off verdict.
 - B0 (b0-05) meets setup (+6.3 ps), hold at 10 ps of uncertainty, the ECO
   bounds and the frozen table, but misses the 110 ps transition limit on two
   pins (an SRAM data input at 133.2 ps and the port ahb_hrdata[10] at
