@@ -26,3 +26,5 @@ Documents:
   provides and meets around the block, and the hand-off views.
 * design_review.rst, *Schwerin-SCP design review*: the faults found in the
   plan, their fixes and the tests that cover them.
+* release.rst, *Schwerin-SCP release notes*: the two revisions, how a
+  release is made, and the state of release 1.0.

@@ -211,8 +211,10 @@ Open:
   116.4 ps) after its third attempt (b0-03, b0-04, b0-05), and carries A0's
   routing, DRC and LVS misses with one M4 short of its own reroute. Each
   round that reroutes around held wires can bring a new miss, as the rounds
-  of b0-05 show (runs/b0-05.rst). Release 1.0 is not made, since neither
-  revision is signed off, and the release runs have not been made.
+  of b0-05 show (runs/b0-05.rst).
+- Release 1.0 is not made, since neither revision is signed off, and the
+  release runs have not been made; the release notes (*Schwerin-SCP
+  release notes*, in doc/) list the two revisions and their state.
 
 ## Tools
 
