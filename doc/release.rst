@@ -8,11 +8,12 @@ Release 1.0 is the hand-off of the two revisions of the block, A0 and B0, to
 chip integration. A release is made by ``make signoff`` from an empty build/
 on a clean checkout: it builds A0 from the RTL to its final database and
 GDS, B0 by the ECO on A0's final database, the hand-off views of both
-(*Schwerin-SCP integration notes*, section *Hand-off views*), runs the sign-
-off command and the project's own checks on each, and then runs ``signoff
-run --release`` for each revision. It makes the release runs only when both
-sign-off runs end with SIGNOFF PASS and every own check and view has passed;
-otherwise it writes the reason to build/signoff/times.txt and makes none.
+(*Schwerin-SCP integration notes*, section *Hand-off views*), runs the
+sign-off command and the project's own checks on each, and then runs
+``signoff run --release`` for each revision. It makes the release runs only
+when both sign-off runs end with SIGNOFF PASS and every own check and view
+has passed; otherwise it writes the reason to build/signoff/times.txt and
+makes none.
 
 Revisions
 ~~~~~~~~~
