@@ -160,10 +160,12 @@ Closed:
   database) and the own check of its cells added and moved
   (scripts/eco_count.py).
 - `make signoff` runs A0, B0, their sign-off runs, own checks, views and
-  release runs. CI of commit 723c624 (`.ci/run` on a clean clone, at 8
-  threads) gave 5 passed, 0 failed in 17 minutes.
-- The views were built by `make views-a0` from route-09's final database
-  (about 23 minutes at 2 threads beside other runs) and by `make views-b0`
+  release runs, and `make signoff-resume` continues a stopped one. CI of
+  commit c20f66f (`.ci/run` on a clean clone, at 8 threads, beside the
+  closing stage of signoff-01) gave 5 passed, 0 failed in 21 minutes.
+- The views were built by `make views-a0` from signoff-01's final
+  database (20.7 minutes at 1 thread beside other runs; route-09's about 23
+  minutes at 2 threads) and by `make views-b0`
   from b0-05's (12.0 minutes at 4 threads). The view scripts stand unchanged.
 
 Open:
