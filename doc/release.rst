@@ -47,8 +47,8 @@ runs/signoff-01.rst, from commit 08fea2d through detailed routing and
 commit c20f66f from the closing stage on), and A0's sign-off run gave
 SIGNOFF OPEN (not signed off): 24 groups pass, and routing (941
 router-rule violations), DRC (212 deck errors on the windows judged) and
-LVS (1 short) are open in signoff/pending after their fourth attempt. The
-release runs (``signoff run --release``) were therefore not made, no
+LVS (1 short) are open in signoff/pending after their fourth attempt, and
+B0's gave SIGNOFF OPEN as well. The release runs (``signoff run --release``) were therefore not made, no
 revision is released, and the repository carries no v1.0 tag.
 
 What a user of the two databases gets today:
@@ -57,9 +57,10 @@ What a user of the two databases gets today:
   equivalence, the bench on the final netlist and every other sign-off
   group pass; the layout has the routing, DRC and LVS faults above, all on
   M2 to M5 of the block's own signal routing.
-* B0 (b0-05, on route-09's database, the last B0 with a sign-off run):
-  SIGNOFF FAIL with 24 groups passing; 2 pins over its 110 ps transition
-  limit and A0's routing, DRC and LVS faults with one short of its own.
+* B0 (signoff-01, on that A0): SIGNOFF OPEN with 24 groups passing; setup
+  +5.6 ps and hold +2.1 ps at 10 ps of uncertainty, 0.22% of cells added
+  and 0.16% moved, but 2 pins over its 110 ps transition limit and A0's
+  routing, DRC and LVS faults with one short of its own.
 
 The figures of each revision and the runs that made them are in the
 README's tables.

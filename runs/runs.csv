@@ -27,3 +27,4 @@ b0-04,2026-12-21,5ec3f52 on b0-03's database,B0 final database and GDS; sign-off
 route-10,2026-12-21,main ddcf2cf on route-09's closing-stage database (own router script; not committed),detailed route pass 3 of an own schedule; stopped,,,,,"router 38,899 / 20,988 after two passes over every net; 17,762 at half of the third",,"route-09's cells routed again from their guides with an own pass schedule: did not converge (stock passes on route-08: 18,344 / 2,207); drt::check_drc on route-09: 1,703 markers, 2,217 with the other wires held"
 b0-05,2026-12-21,f387fb7 on route-09's database,B0 final database and GDS in three rounds; sign-off run,+6.3,0,+2.1,,"router 15 / 0 / 0 / 0 / 0 in its five steps; sign-off 1,160 router-rule, 247 deck errors, 4 shorts",8505,"SIGNOFF FAIL: 24 passed; slack failed only on its stale pending row; electrical (2 pins over 110 ps, worst 133.2 ps), routing, drc, lvs open; frozen passes; 0.23% added, 0.17% moved"
 signoff-01,2026-12-21,08fea2d to route; c20f66f from the closing stage,A0 final database and GDS; sign-off run; B0 ECO,+3.2,0,+3.0,0 on every layer,"router 18,344 / 2,207 after two passes; closing stage 1; sign-off 941 router-rule, 212 deck errors, 1 short",8476,"first make signoff from an empty build/: closing stage killed for memory at 14 threads in the router eighth pass, resumed at c20f66f with seven passes; SIGNOFF OPEN, 24 passed, routing, drc, lvs open; own checks pass but the clock tree (54.9 / 319.7 ps slow)"
+signoff-01 B0,2026-12-21,c20f66f on signoff-01's A0 database,B0 final database and GDS in three rounds; sign-off run,+5.6,0,+2.1,,"sign-off 1,160 router-rule, 251 deck errors, 2 shorts",8503,"SIGNOFF OPEN: 24 passed; electrical (2 pins over 110 ps, worst 133.1 ps), routing, drc, lvs open; frozen passes; 0.22% added, 0.16% moved; 92.6 min at 9 threads inside make signoff"

@@ -145,6 +145,74 @@ wires.
 B0
 --
 
-The B0 ECO (``make b0`` at 9 threads) started at 16:17 UTC beside A0's
-sign-off run; its first step took 43 minutes. Its results are not part of
-this record yet.
+The B0 ECO (``make b0`` at 9 threads, eco/b0.tcl and eco/b0_vt.tcl of
+commit c20f66f, unchanged since b0-05) ran on this A0's final database
+beside A0's sign-off run, in 92.6 minutes. The flow's figures (flow SDC at
+10 ps of hold uncertainty, extracted parasitics, slow corner for setup and
+transition):
+
+==============  =========  ===========  ==========  =========  ==========  ==============
+step            wall time  setup WNS    hold fast   pins over  worst       cells added /
+                           (slow)                   110 ps     transition  resized / moved
+==============  =========  ===========  ==========  =========  ==========  ==============
+A0              .          +3.2 ps      -2.0 ps     907        148.9 ps    .
+first round     45.3 min   -22.2 ps     +2.1 ps     44         138.7 ps    132 / 189 / 97
+second round    19.1 min   +2.9 ps      +2.1 ps     6          115.7 ps    4 / 10 / 7
+Vt session      8.8 min    +2.9 ps      +2.1 ps     0          .           4 swapped
+third round     12.2 min   +5.6 ps      +2.1 ps     1          133.1 ps    0 / 1 / 0
+second Vt       2.6 min    +5.6 ps      +2.1 ps     1          133.1 ps    0
+session
+final report    4.7 min
+and GDS
+==============  =========  ===========  ==========  =========  ==========  ==============
+
+As in b0-05, the third round's setup repair brought one pin back over the
+limit (133.1 ps here, 133.2 ps there), which the last Vt session could not
+swap away.
+
+B0's sign-off run (``signoff run signoff/scp_b0.toml --record``, 10 jobs,
+21.4 minutes) ran beside its own checks (7.6 minutes) and views (16.9
+minutes at 2 threads), and gave SIGNOFF OPEN (not signed off): 24 groups
+pass, including slack, frozen and equivalence; electrical, routing, DRC and
+LVS are open, each failing only on items that signoff/pending lists.
+
+=============================================  ==================  ==================
+figure                                         b0-05 (route-09)    signoff-01
+=============================================  ==================  ==================
+setup WNS, func, slow / typical / fast         +6.3 / +180.3 /     +5.6 / +182.2 /
+                                               +262.7 ps           +263.0 ps
+hold WNS at 10 ps, fast / typical / slow       +2.1 / +7.9 /       +2.1 / +7.3 /
+                                               +13.3 ps            +13.1 ps
+pins over 110 ps, slow corner                  2 (133.2 and        2 (wd_in[21] of an
+                                               116.4 ps)           SRAM 133.1 ps,
+                                                                   ahb_hrdata[10]
+                                                                   116.4 ps)
+register clock-pin slew, typical               52.7 ps             53.1 ps
+router-rule violations                         1,160               1,160 (976 corner
+                                                                   spacing, 176
+                                                                   end-of-line, 6
+                                                                   spacing, 2 shorts)
+deck errors (46 of 228 windows)                247                 251
+LVS shorts                                     4                   2 (A0's and one M4
+                                                                   short of a clock
+                                                                   leaf, net22947)
+cells added / moved against A0 (own check)     0.23% / 0.17%       0.22% / 0.16%
+hold buffers (own check)                       637, 0.76%          637, 0.76%
+SLVT share of cells (own check)                7.54%               7.52%
+IR drop VDD / VSS                              2.90% / 2.63%       2.90% / 2.63%
+=============================================  ==================  ==================
+
+B0's own checks passed except the clock tree (54.8 / 321.2 ps slow, 46.6 /
+201.9 ps fast), and its views built. Since neither verdict is SIGNOFF PASS
+and the clock tree's own check fails, ``make signoff`` made no release run
+and wrote "release runs not made" to build/signoff/times.txt.
+
+Whole command
+-------------
+
+From the first stage to the last line of times.txt, without the killed
+closing stage: A0 through its final stage 4.1 hours, then A0's sign-off
+run beside the B0 ECO 1.5 hours (the ECO being the longer), then B0's
+sign-off run 21.4 minutes: 6.0 hours in all, against the 6 to 6.5 hours
+that a release may take. The killed closing stage added 1.0 hour to this
+run.

@@ -58,29 +58,32 @@ and final stages of commit c20f66f (runs/signoff-01.rst).
 Route-09 (runs/route-09.rst, commits c881e7f and 57fc3c8 to ddcbb75) gave
 the same timing, 925 router-rule violations, 205 deck errors and 3 shorts.
 
-| target (B0, b0-05, on route-09's database) | goal | result | run | commit |
+| target (B0, signoff-01, on signoff-01's A0 database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz: slow / typical / fast corner | WNS 0 or better | +6.3 ps / +180.3 ps / +262.7 ps (sign-off; b0-04: -1.1 ps slow) | b0-05 | f387fb7 |
-| hold at 10 ps of uncertainty, both modes: fast / typical / slow | 0 or better | +2.1 ps / +7.9 ps / +13.3 ps (sign-off); A0 had 2 endpoints under 0 (-2.0 ps) | b0-05 | f387fb7 |
-| data-net transition | at most 110 ps | 2 pins over at the slow corner: an SRAM data input at 133.2 ps and the port ahb_hrdata[10] at 116.4 ps (A0: 918 pins on 245 nets, worst 148.4 ps; b0-04: 27 pins, 151.4 ps): not met, third attempt | b0-05 | f387fb7 |
-| register clock-pin slew, typical corner | at most 60 ps | 52.7 ps | b0-05 | f387fb7 |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.23% added, 0.17% moved | b0-05 | f387fb7 |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.54% | b0-05 | f387fb7 |
-| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | b0-05 | f387fb7 |
-| routing, DRC, LVS | clean | 1,160 router-rule violations, 247 deck errors on 46 of 228 windows, 4 shorts (3 of them A0's): not met | b0-05 | f387fb7 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 groups pass; electrical, routing, drc and lvs open (signoff/pending); slack failed only on its pending row, since removed | b0-05 | f387fb7 |
+| setup at 900 MHz: slow / typical / fast corner | WNS 0 or better | +5.6 ps / +182.2 ps / +263.0 ps (sign-off) | signoff-01 | c20f66f |
+| hold at 10 ps of uncertainty, both modes: fast / typical / slow | 0 or better | +2.1 ps / +7.3 ps / +13.1 ps (sign-off); A0 had endpoints under 0 (-2.0 ps, flow SDC) | signoff-01 | c20f66f |
+| data-net transition | at most 110 ps | 2 pins over at the slow corner: an SRAM data input at 133.1 ps and the port ahb_hrdata[10] at 116.4 ps (A0: 907 pins on 240 nets, worst 148.9 ps): not met, fourth attempt (b0-03, b0-04, b0-05, signoff-01) | signoff-01 | c20f66f |
+| register clock-pin slew, typical corner | at most 60 ps | 53.1 ps | signoff-01 | c20f66f |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.22% added, 0.16% moved | signoff-01 | c20f66f |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.52% | signoff-01 | c20f66f |
+| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | signoff-01 | c20f66f |
+| routing, DRC, LVS | clean | 1,160 router-rule violations, 251 deck errors on 46 of 228 windows, 2 shorts (1 of them A0's): not met | signoff-01 | c20f66f |
+| B0 ECO wall time | recorded | 92.6 min at 9 threads beside A0's sign-off run; B0's sign-off run 21.4 min (10 jobs) | signoff-01 | c20f66f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 24 groups pass; electrical, routing, drc and lvs open (signoff/pending) | signoff-01 | c20f66f |
 
-B0 was built by the ECO's three rounds and two Vt sessions of commit f387fb7
-in one run (runs/b0-05.rst). Its earlier runs were b0-01 to b0-04.
+B0 was built by the ECO's three rounds and two Vt sessions (scripts
+unchanged since commit f387fb7) inside `make signoff` (runs/signoff-01.rst).
+Its earlier runs were b0-01 to b0-05; b0-05 on route-09's database gave
+the same misses.
 
 Wall times of signoff-01's parts (build/signoff/times.txt, 14 threads):
 synthesis 8.4 min, floorplan 2.4 and placement 12.7 (these three beside a
 CI run), clock tree 4.5, global route 26.2, detailed route 99.5, the
 closing stage 86.5 (and 61.6 in the run that was killed), final stage 7.5,
 and beside the B0 ECO: A0's sign-off run 50.6 (4 jobs), own checks 8.6 and
-views 20.7 (1 thread). Earlier runs: B0's five steps 62.4 at 12 to 14
-threads, its final report 3.7 and its sign-off run 15.8 (14 jobs) (b0-05);
-views of B0 12.0 minutes at 4 threads.
+views 20.7 (1 thread); the B0 ECO 92.6 (9 threads); then B0's sign-off
+run 21.4 (10 jobs), own checks 7.6 and views 16.9 (2 threads). The whole
+command took 6.0 hours without the killed closing stage, 7.0 with it.
 
 The rows below are earlier runs.
 
@@ -207,13 +210,13 @@ Open:
   `make signoff` has yet run from an empty build/ to its end without a
   restart. A0's part of it, without the killed run, takes 5.0 hours to
   its sign-off verdict.
-- B0 (b0-05) meets setup (+6.3 ps), hold at 10 ps of uncertainty, the ECO
-  bounds and the frozen table, but misses the 110 ps transition limit on two
-  pins (an SRAM data input at 133.2 ps and the port ahb_hrdata[10] at
-  116.4 ps) after its third attempt (b0-03, b0-04, b0-05), and carries A0's
-  routing, DRC and LVS misses with one M4 short of its own reroute. Each
-  round that reroutes around held wires can bring a new miss, as the rounds
-  of b0-05 show (runs/b0-05.rst).
+- B0 (signoff-01) meets setup (+5.6 ps), hold at 10 ps of uncertainty
+  (+2.1 ps), the ECO bounds and the frozen table, but misses the 110 ps
+  transition limit on two pins (an SRAM data input at 133.1 ps and the
+  port ahb_hrdata[10] at 116.4 ps) after its fourth attempt (b0-03, b0-04,
+  b0-05, signoff-01), and carries A0's routing, DRC and LVS misses with one
+  M4 short of its own reroute. The third round's setup repair brings the
+  SRAM pin back over the limit in both b0-05 and signoff-01.
 - Release 1.0 is not made, since neither revision is signed off, and the
   release runs have not been made; the release notes (*Schwerin-SCP
   release notes*, in doc/) list the two revisions and their state.
