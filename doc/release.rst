@@ -43,13 +43,13 @@ Status
 ~~~~~~
 
 Release 1.0 is not made. ``make signoff`` has run once (run signoff-01,
-runs/signoff-01.rst, from commit 08fea2d through detailed routing and
-commit c20f66f from the closing stage on), and A0's sign-off run gave
-SIGNOFF OPEN (not signed off): 24 groups pass, and routing (941
-router-rule violations), DRC (212 deck errors on the windows judged) and
-LVS (1 short) are open in signoff/pending after their fourth attempt, and
-B0's gave SIGNOFF OPEN as well. The release runs (``signoff run --release``) were therefore not made, no
-revision is released, and the repository carries no v1.0 tag.
+runs/signoff-01.rst, from commit 08fea2d through detailed routing and commit
+c20f66f from the closing stage on), and A0's sign-off run gave SIGNOFF OPEN
+(not signed off): 24 groups pass, and routing (941 router-rule violations),
+DRC (212 deck errors on the windows judged) and LVS (1 short) are open in
+signoff/pending after their fourth attempt, and B0's gave SIGNOFF OPEN as
+well. The release runs (``signoff run --release``) were therefore not made,
+no revision is released, and the repository carries no v1.0 tag.
 
 What a user of the two databases gets today:
 

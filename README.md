@@ -22,7 +22,10 @@ sign-off run gave SIGNOFF OPEN, with 24 groups passing. Setup, hold,
 transition, clock slew, IR drop and every other group pass. Routing (941
 router-rule violations), DRC (212 deck errors on the windows judged) and
 LVS (1 short) stay open after their fourth attempt, as does the clock
-tree's skew and insertion after its third, each in signoff/pending.
+tree's skew and insertion after its third, each in signoff/pending. B0,
+made by the ECO on that database in the same run, gave SIGNOFF OPEN too,
+with the same three open groups and two pins over its 110 ps transition
+limit. Release 1.0 is not made.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
