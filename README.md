@@ -246,6 +246,7 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make b0` | the B0 ECO on A0's final database, under build/b0 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | from an empty build/: A0's stages one at a time through its closing stage and final stage, then A0's sign-off run, own checks and views beside the B0 ECO, then B0's sign-off run, own checks and views, and the release runs once both verdicts are SIGNOFF PASS, with each part's wall time in build/signoff/times.txt (run `make signoff NUM_CORES=14`) |
+| `make signoff-resume` | the same as `make signoff` from where a stopped one ended: the flow's stages restart by their stamps, and everything after A0's final stage is made again (run `make signoff-resume NUM_CORES=14`) |
 | `make views-a0`, `make views-b0`, `make views` | the hand-off views of each revision from its final database, under build/views |
 
 The flow runs on 8 threads (`NUM_CORES`), so its results repeat; the
