@@ -74,26 +74,38 @@ define cts_steps
 $(orfs) do-cts
 endef
 
+# The global route as the flow's repair left it is kept, so that the edits
+# before the detailed route can run again without stacking.
 define grt_steps
 $(orfs) do-5_1_grt
+cp $(results)/5_1_grt.odb $(results)/5_1_grt_base.odb
 endef
+
+# the closing edits on the global route: the clock-tree edits, then the
+# repairs, each in a session of its own
+define route-prep_steps
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_prep_clock.tcl RUN_LOG_NAME_STEM=5_1_route_prep_clock
+$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_prep.tcl RUN_LOG_NAME_STEM=5_1_route_prep
+endef
+
+# The stock router runs to its end at a thread count of its own, since its
+# result depends on the thread count and its stubborn-tile passes take memory
+# by the thread. Its passes go to reports/router_passes.txt.
+route_threads ?= 12
 
 define route_steps
-$(orfs) do-5_2_route
+$(orfs) NUM_CORES=$(route_threads) do-5_2_route
 cp $(results)/5_2_route.odb $(results)/5_2_route_pre_eco.odb
+python3 scripts/router_passes.py $(work)/logs/asap7/scp/base/5_2_route.log > $(work)/reports/asap7/scp/base/router_passes.txt
 endef
 
-# The closing stage reads the router's result as it was kept above, so that
-# it can run again without stacking its edits, and writes 5_2_route.odb for
-# fill.
+# The post-route round reads the router's result as it was kept above, so
+# that it can run again without stacking its edits, and writes 5_2_route.odb
+# for fill. A second round runs only where the first left a miss.
 define route-eco_steps
 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
-$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
-$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_clock_eco.tcl RUN_LOG_NAME_STEM=5_2_route_clock_eco
-SCP_EXTRACT_DB=5_2_route SCP_EXTRACT_SPEF=5_2_route_clock \
-  $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_clock_extract
-SCP_ECO_ROUND=2 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
-SCP_ECO_ROUND=3 $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco3
+$(orfs) NUM_CORES=$(route_threads) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+SCP_ECO_ROUND=2 $(orfs) NUM_CORES=$(route_threads) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco2
 endef
 
 define final_steps
@@ -164,6 +176,7 @@ signoff-resume:
 	$(call timed,place,$(MAKE) place)
 	$(call timed,cts,$(MAKE) cts)
 	$(call timed,grt,$(MAKE) grt)
+	$(call timed,route-prep,$(MAKE) route-prep)
 	$(call timed,route,$(MAKE) route)
 	$(call timed,route-eco,$(MAKE) route-eco)
 	$(call timed,final,$(MAKE) final)
@@ -176,7 +189,7 @@ signoff-resume:
 	$(call timed,b0,$(submake) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
 	wait $$a0; a0=$$?; \
 	( $(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
-		--work build/own/b0 --eco-base $(results)/6_final.odb) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
+		--work build/own/b0 --eco-base $(results)/6_final.odb --slew-limit 110) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
 	( $(call timed,views-b0,$(submake) -o final views-b0 NUM_CORES=2) ) > build/signoff/views_b0.log 2>&1 & views_b0=$$!; \
 	( $(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(b0_signoff_jobs)) ) \
 		> build/signoff/scp_b0.log 2>&1; b0_verdict=$$?; \

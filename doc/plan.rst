@@ -865,76 +865,138 @@ between two gated branches) was not such a gap. The flow's own estimate read
 -9.1 ps on that link at the end of global routing, because the incremental
 route after the hold repair moved the capture branch's balance buffer 19 ps
 later. The allowance above therefore stands, the global-route step repairs
-hold once more after its last incremental route, and the closing stage on
-the routed database repairs what is left on extracted parasitics.
+hold once more after its last incremental route, and the edits before the
+detailed route (below) repair it again after the clock-tree edits, with the
+post-route round left for what the extracted parasitics still show.
 
-ECO stages
-~~~~~~~~~~
+Routing and closure
+~~~~~~~~~~~~~~~~~~~
 
-A0 has a closing stage between detailed routing and fill (flow/route_eco.tcl,
-stage ``route-eco``), and B0 is built by eco/b0.tcl (target ``b0`` in
-flow/eco.mk). Both work on extracted parasitics, which ASAP7 gives from one rule
-set, read into the slow and the fast corner alike. A0's closing stage makes
-three repairs in each round, in this order:
+A0 makes its closing edits before the detailed route, on the global route
+(stage ``route-prep``), and the stock detailed router then runs to its end
+(stage ``route``), so that every net is routed once with every other wire a
+regular wire. A reroute of the nets in violations with every other wire held
+as a special wire does not see some rules against the held wires: on route-09
+895 of the 925 violations that sign-off counted lay on the 1,259 nets so
+rerouted, and the router's checker found 1,703 markers where the router had
+counted 18 (route-10).
 
-* transition, by giving each failing net's driver a larger cell of the same
-  function and Vt until the net is 15% under the limit, and where no size
-  meets the limit (a flop drives the net, or the largest size falls short), a
-  BUFx4 for each group of up to 12 loads, placed halfway between the driver
-  and the group's centre;
-* setup, by sizing and Vt swap on the endpoints within 3 ps of failing, with
-  no buffering, cloning or pin swap, after the transition buffers that it
-  must time;
-* hold, with the hold cells as in the flow, to a margin of 2 ps over the SDC,
-  since extraction has replaced the estimate that the flow's 10 ps cover.
+The stage ``route-prep`` runs two sessions on the global route as the flow's
+own repair left it (5_1_grt_base.odb):
 
-Hold comes last because sizing for setup and transition speeds up paths.
-Route-09 ran its first two rounds with setup ahead of transition, and its
-second round lost 34 ps on scan-enable paths behind a transition buffer that
-setup repair had never seen.
-Cells that no repair changed are locked while the legalizer runs, so only new
-and resized cells move. The wires of every net on a new, resized or moved
-cell are removed and routed again. All other nets keep their wires, which
-stand in as special wires while the detailed router runs, because the router
-would otherwise take up every routed net in its first pass, which cost as much
-as the first full routing pass. A0's closing stage also removes the wires of
-every net named in a violation that the router's two passes left, so that
-the router clears them around the held wires.
+* flow/route_prep_clock.tcl edits the clock tree on the global router's
+  estimate (procedures in flow/clock_eco.tcl). A register clock pin over
+  62 ps of slew at the slow corner gets a second leaf buffer of the same cell
+  on the same input net, placed among the far sinks, because the typical
+  corner, where the 60 ps limit applies, runs at about 0.92 of the slow one.
+  A clock-gate subtree whose mean register arrival is more than 20 ps after
+  the mean of all registers loses its balance buffers, or else its gate
+  moves to an earlier tap of the gate tree within 25 um. A tap whose gates
+  all lead subtrees more than 12 ps early gets one more buffer ahead of it.
+* flow/route_prep.tcl then repairs transition with the resizer's
+  ``repair_design`` at a slew margin of 20%, setup with a margin of 5 ps
+  (sizing, Vt swap and buffering), and hold with the hold cells to a margin
+  of 12 ps over the SDC, in that order, so that setup sees the transition
+  buffers and hold comes after the repairs that speed paths up. Route-09's
+  second round lost 34 ps on scan-enable paths behind a transition buffer
+  that setup repair had never seen. Cells that no repair changed are locked
+  while the legalizer runs.
 
-After its first round, A0's closing stage edits the clock tree on the
-extracted parasitics (flow/route_clock_eco.tcl, procedures in
-flow/clock_eco.tcl). A register clock pin over 62 ps of slew at the slow
-corner gets a second leaf buffer of the same cell on the same input net,
-placed among the far sinks, because the typical corner, where the 60 ps
-limit applies, runs at about 0.92 of the slow one and the margin covers the
-rerouted leaf. A clock-gate subtree whose mean register arrival is more than
-20 ps after the mean of all registers loses its balance buffers, or else its
-gate moves to an earlier tap of the gate tree within 25 um. A tap whose gates
-all lead subtrees more than 12 ps early gets one more buffer ahead of it. The
-edited nets are rerouted alone, parasitics are extracted again, and two more
-repair rounds follow. Each later round also reroutes the nets named in the
-violations that every earlier step left, because the router counts only the
-tiles that it works.
+The hand edits of the clock tree leave the parasitic estimator in a state
+that stops the resizer's next repair with EST-0104, so the two run in
+sessions of their own.
+
+The margins come from the global router's estimate and the extracted
+parasitics of one and the same netlist: signoff-01's global route
+(5_1_grt.odb) against the extraction of its detailed route before any
+closing edit, both at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - extracted
+     - margin taken
+   * - transition, ratio extracted / estimate over the 2,455 pins above 100 ps extracted
+     - 1
+     - 1.01 median, 1.17 at the 90th percentile, 1.31 at the 99th, 1.48 at most
+     - repair to 120 ps (20% under 150 ps)
+   * - transition, worst extracted pin among the pins estimated at or under 120 ps
+     - 117.3 ps
+     - 148.4 ps
+     - every pin at or under 120 ps estimated was under 150 ps extracted
+   * - transition, pins over 150 ps extracted
+     - all 69 were over 120 ps estimated
+     - 69
+     -
+   * - setup WNS, slow corner
+     - -1.07 ps
+     - +2.1 ps
+     - 5 ps (extraction came out 3 ps better)
+   * - hold WNS over both corners
+     - +10.03 ps
+     - +5.98 ps (fast)
+     - 12 ps (extraction came out 4 ps worse)
+   * - register clock-pin slew
+     -
+     - 12.5 ps under to 2.3 ps over the estimate (median 1.5 ps under)
+     - split at 62 ps on the estimate
+
+Route-08 and route-09 ran the same global route and closing edits after
+their detailed route, and their first closing rounds read a setup WNS of
++2.1 ps and 70 pins over 150 ps (worst 215.9 ps) on the extracted
+parasitics, as signoff-01's did.
+
+The stock router runs at a thread count of its own (``route_threads``, 12),
+since its result depends on the thread count and its memory grows with it:
+the stubborn-tile passes of a reroute around held wires took 42 to 45 GB at
+10 to 14 threads. scripts/router_passes.py writes each pass's violations by
+rule and layer, time and memory to reports/router_passes.txt.
+
+After the router, the stage ``route-eco`` (flow/route_eco.tcl) reads the
+parasitics extracted in a session of their own and edits only where
+sign-off's limits are still missed: a pin over the transition limit (repaired
+to 85% of it), a failing setup endpoint (sizing and Vt swap, margin 3 ps) or
+a failing hold endpoint (hold cells, margin 2 ps). It works in the
+incremental flow: ``global_route -start_incremental``, the edits, the wires
+of the changed nets destroyed, ``global_route -end_incremental`` and the
+stock ``detailed_route``, with every other wire a regular wire. A round
+whose figures are met writes its input unchanged; a second round runs only
+where the first left a miss.
+
+B0 is built by eco/b0.tcl (target ``b0`` in flow/eco.mk) on A0's final
+database, in the same incremental flow: no wire is held as a special wire.
+Its first round moves each output-port buffer that lies more than 10 um from
+its pin beside the pin where the port's transition is over 85% of the limit:
+the far end of a long wire from a buffer to its pin is slow whatever the
+buffer's size (ahb_hrdata[10] at 116.4 ps in run signoff-01, its BUFx2 48 um
+from the pin), and with the buffer at the pin the wire lies ahead of it,
+where the transition repair buffers it. The round then repairs transition to
+85% of the 110 ps limit, hold to 2 ps over the 10 ps uncertainty, and setup
+with a margin of 5 ps by sizing and Vt swap. The flops keep their masters in
+setup repair, and so do the drivers of the nets within 20% of the
+transition limit: a resized driver's net is routed again and can come out
+longer (in signoff-01's B0 a third round's setup repair took an SRAM data
+input from 110.2 to 133.1 ps that way). A second round runs on the first
+round's extracted parasitics only where a figure is missed, and
+eco/b0_vt.tcl then swaps the driver of any data net still over the limit to
+a faster Vt on the database itself, which keeps every wire. The own check
+scripts/slew_check.tcl lists every data pin and output port over the limit at
+each corner after B0's last step, and fails on any.
 
 OpenROAD's extract_parasitics re-encodes every wire of the database in the
 session and drops the patch rectangles that the detailed router adds for
 minimum area (on route-08's routed database 116,023 of them fell to 584,
 runs/extract-patches-01.rst). Parasitics are therefore extracted in a session
-of their own before the closing stage, and every ECO script writes its
+of their own before the post-route round, and every ECO script writes its
 database before it extracts again.
 
 B0's first run (b0-01) repaired setup first and missed it by 42.1 ps after
 routing, because the transition and hold buffers came after it and the new
-nets had no parasitics. B0 therefore repairs transition first, to 85% of its
-110 ps limit, then hold, then setup with a margin of 5 ps. A net that no
-driver size brings under the limit is buffered by the resizer's repair of
-that one net, or else split among buffers. Nets rerouted around held wires
-can come out longer than their estimate (b0-04 left a scan-enable net at
-151 ps), so the ECO runs three such rounds, the second and third on the
-parasitics extracted after the round before. After the second and the third
-round, eco/b0_vt.tcl swaps cells to a faster Vt where setup or a transition
-still fails. A swap keeps the footprint and pins, and the few nets whose
-wires the incremental global route removes are routed again. For B0 the clock nets and every cell that drives one are set
+nets had no parasitics, hence the order above. A net that no driver size
+brings under the limit is buffered by the resizer's repair of that one net,
+or else split among buffers. For B0 the clock nets and every cell that drives one are set
 don't-touch for the whole ECO, and the flops for setup repair. The flops are
 free for the other repairs, because the resizer puts no buffer on a pin of a
 don't-touch cell, and those repairs only add buffers at their pins. Its

@@ -2,9 +2,8 @@ set_thread_count $::env(NUM_CORES)
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # The first round reads A0's final database and its parasitics. The second
-# reads the first round's result and the parasitics extracted from it, since
-# the nets that the first round rerouted around held wires can come out
-# longer than their estimate (b0-04: a scan-enable net at 151 ps).
+# reads the first round's result and the parasitics extracted from it, and
+# edits only where the first round left a miss.
 set round [expr {[info exists ::env(SCP_B0_ROUND)] ? $::env(SCP_B0_ROUND) : 1}]
 if {$round == 1} {
   set base $::env(SCP_ECO_BASE)
@@ -27,6 +26,18 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 set before [eco_figures "b0 round $round before"]
+if {$round > 1} {
+  set needed [expr {[lindex [dict get $before slew] 1] > 0}]
+  foreach name {setup_slow hold_slow hold_fast} {
+    if {[lindex [dict get $before $name] 0] < 0} {
+      set needed 1
+    }
+  }
+  if {!$needed} {
+    puts "b0: round $round: transition, setup and hold met on the extracted parasitics, no edit"
+    exit
+  }
+}
 set clock_tree [eco_freeze $block clock]
 remove_fillers
 set snapshot [eco_snapshot $block]
@@ -34,6 +45,9 @@ set snapshot [eco_snapshot $block]
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
+
+# output-port buffers far from a slow port, moved beside their pins
+set port_buffers [eco_port_buffers_to_pins $block 10.0 0.85]
 
 # data-net transition
 # Nets are taken to 85% of the limit, because the new and rerouted nets have
@@ -47,46 +61,31 @@ set ::env(HOLD_SLACK_MARGIN) 2
 source $::env(SCP_FLOW)/hold_repair.tcl
 
 # setup at 900 MHz, after the buffers above, on failing paths only
-# The flops are frozen here, so that they keep their masters.
+# The flops keep their masters, and so do the drivers of the nets within 20%
+# of the transition limit, whose nets a resize would route again.
 set flops [eco_freeze $block flops]
+set drivers [eco_freeze_slew_drivers 0.8]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence sizeup,vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+eco_thaw $drivers
 eco_thaw $flops
 
-# legalize, with every unchanged cell locked
+# legalize, with every unchanged cell locked but the moved port buffers, and
+# destroy the wires of the nets whose pins changed or moved
 set changes [eco_changes $block $snapshot]
-eco_legalize $block $changes
+eco_legalize $block $changes $port_buffers
 set changes [eco_changes $block $snapshot]
 eco_destroy_wires $block $changes
 
-# Later rounds also route again the nets of every earlier router step's
-# violations, which the router counts only in the tiles that it works.
-if {$round > 1} {
-  set reports [list b0_drc.rpt b0_vt_drc.rpt]
-  for {set earlier 2} {$earlier < $round} {incr earlier} {
-    lappend reports b0_round${earlier}_drc.rpt
-  }
-  foreach report $reports {
-    if {[file exists $::env(REPORTS_DIR)/$report]} {
-      eco_destroy_violation_wires $block $::env(REPORTS_DIR)/$report
-    }
-  }
-  set report b0_round${round}_drc.rpt
-} else {
-  set report b0_drc.rpt
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0_round$round.rpt
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_b0.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/$report -verbose 1]
+# The stock detailed route, with every other wire a regular wire of the
+# database: no wire is held as a special wire.
+set route_args [list -output_drc $::env(REPORTS_DIR)/b0_round${round}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-# bounded as in A0's closing stage, whose stubborn-tile passes stalled
-lappend route_args -droute_end_iter 7
 set routing_started [clock seconds]
-set held [eco_hold_wires $block]
 detailed_route {*}$route_args
-eco_release_wires $held
 puts "eco: detailed route took [expr {([clock seconds] - $routing_started) / 60}] min"
 if {![design_is_routed]} {
   error "design has unrouted nets"

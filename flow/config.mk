@@ -73,11 +73,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(hooks)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(hooks)/global_route_repair.tcl
-# The router's first passes reroute every net of each window, about an hour a
-# pass here (route-06), and its third pass removed only 18% of what was left.
-# It stops after two passes, and the closing stage reroutes the nets named in
-# the violations left, with every other wire held.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The stock router runs to its end (DETAILED_ROUTE_END_ITERATION unset). A
+# router stopped after two passes left 2,207 violations, which a reroute with
+# every other wire held as a special wire could not clear: that reroute does
+# not see some rules against the held wires (route-10).
 # timing repair after global routing takes the worst 5% of the failing
 # endpoints; repairing all of them ran on without moving the worst slack
 export TNS_END_PERCENT = 5

@@ -13,8 +13,6 @@ $(b0_dir)/scp_b0.odb: $(stamps)/final.done eco/b0.tcl eco/b0_vt.tcl flow/eco_pro
 	  RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=b0
 	SCP_B0_ROUND=2 $(orfs) FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=b0_round2
 	$(orfs) FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0_vt.tcl RUN_LOG_NAME_STEM=b0_vt
-	SCP_B0_ROUND=3 $(orfs) FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=b0_round3
-	$(orfs) FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/eco/b0_vt.tcl RUN_LOG_NAME_STEM=b0_vt2
 	$(orfs) FLOW_VARIANT=b0 do-6_report do-gds
 	cp $(b0_results)/6_final.gds $(b0_dir)/scp_b0.gds
 	cp $(b0_results)/6_final.v $(b0_dir)/scp_b0.v

@@ -127,9 +127,12 @@ proc eco_changes {block snapshot} {
   return $changes
 }
 
-# only added and resized cells may move
-proc eco_legalize {block changes} {
+# only added and resized cells may move, and the cells named in extra
+proc eco_legalize {block changes {extra {}}} {
   set free {}
+  foreach name $extra {
+    dict set free $name 1
+  }
   foreach key {added resized swapped} {
     foreach name [dict get $changes $key] {
       dict set free $name 1
@@ -613,4 +616,91 @@ proc eco_split_loads {net index} {
     eco_thaw_undo $frozen
   }
   puts "eco: $name split over $groups buffers, [format %.1f [eco_net_slew $net]] ps at the driver's net"
+}
+
+# drivers of data nets whose transition is over a share of the limit, set
+# don't-touch, so that a later repair does not resize them: a resized
+# driver's net is routed again and can come out longer (B0's third round in
+# run signoff-01 took an SRAM data input from 110.2 to 133.1 ps that way)
+proc eco_freeze_slew_drivers {share} {
+  set limit [expr {$share * [eco_slew_limit]}]
+  set frozen {}
+  foreach miss [eco_slew_misses_over $limit] {
+    set net [eco_pin_net [lindex $miss 0]]
+    if {$net eq "" || [eco_clock_net $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+      }
+    }
+  }
+  puts "eco: [llength $frozen] drivers of nets over [format %.1f $limit] ps kept from the repair"
+  return $frozen
+}
+
+# pins over a given transition, with their slew in ps
+proc eco_slew_misses_over {limit} {
+  set misses {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[eco_slew $pin] > $limit} {
+      lappend misses [list $pin [eco_slew $pin]]
+    }
+  }
+  return $misses
+}
+
+# Output-port buffers placed far from their pins: the buffer drives the long
+# wire to the pin, whose far end no buffer size brings under the limit
+# (ahb_hrdata[10] at 116.4 ps in run signoff-01's B0, its BUFx2 48 um from
+# the pin). Each such buffer of a port over the given share of the limit is
+# moved beside its pin, so that the long wire lies ahead of it, where the
+# transition repair can buffer it. Returns the names of the moved buffers,
+# which the legalizer must then free.
+proc eco_port_buffers_to_pins {block max_distance share} {
+  set limit [expr {$share * [eco_slew_limit]}]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL" || [llength [$net getITerms]] != 1 || [$inst isDoNotTouch]} {
+      continue
+    }
+    set slew [get_property [sta::get_port_pin [get_ports [$bterm getName]]] slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y
+    if {(abs($x - $px) + abs($y - $py)) / double($unit) <= $max_distance} {
+      continue
+    }
+    set box [$inst getBBox]
+    set tx [expr {min(max($px - [$box getDX] / 2, [$core xMin]), [$core xMax] - [$box getDX])}]
+    set ty [expr {min(max($py - [$box getDY] / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    $inst setLocation $tx $ty
+    lappend moved [$inst getName]
+    puts [format "eco: %s (%s) moved %.1f um to its pin %s, at %.1f ps" [$inst getName] \
+      [[$inst getMaster] getName] [expr {(abs($x - $tx) + abs($y - $ty)) / double($unit)}] \
+      [$bterm getName] $slew]
+  }
+  return $moved
 }

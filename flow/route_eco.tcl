@@ -1,20 +1,21 @@
-# The stage runs this script three times. The first round reads the router's
-# result and also reroutes the nets in the router's last violations. The
-# second reads the first round's result after the clock-tree edits of
-# flow/route_clock_eco.tcl, and the third reads the second's, each on the
-# parasitics extracted after the step before it.
+# Post-route round
+# The closing edits are made before the detailed route, on the global route
+# (flow/route_prep.tcl), and the stock router runs to its end. This round
+# makes only the few edits that the extracted figures still call for, in the
+# incremental flow: global_route -start_incremental, the edits, the wires of
+# the changed nets destroyed, global_route -end_incremental and the stock
+# detailed_route, with every other wire a regular wire of the database. No
+# wire is held as a special wire. A round whose figures are met writes its
+# input unchanged. The stage runs it twice at most: the second round reads
+# the first's result and the parasitics extracted from it.
 set round [expr {[info exists ::env(SCP_ECO_ROUND)] ? $::env(SCP_ECO_ROUND) : 1}]
 if {$round == 1} {
   set input 5_2_route_pre_eco
   set parasitics 5_2_route_pre_eco
   set output 5_2_route_eco
-} elseif {$round == 2} {
-  set input 5_2_route
-  set parasitics 5_2_route_clock
-  set output 5_2_route_eco2
 } else {
   set input 5_2_route
-  set parasitics 5_2_route_eco[expr {$round - 1}]
+  set parasitics 5_2_route_eco[expr {$round == 2 ? "" : $round - 1}]
   set output 5_2_route_eco$round
 }
 
@@ -28,80 +29,60 @@ set started [clock seconds]
 
 # extracted parasitics from a session of their own (flow/route_eco_extract.tcl),
 # read into each corner: extracting here would drop the router's patch
-# rectangles from every wire that this stage writes
+# rectangles from every wire that this round writes
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/$parasitics.spef
 }
 set before [eco_figures before]
-set snapshot [eco_snapshot $block]
 
-# the global router follows every edit from here on
+# The round edits only where sign-off's limits are missed: a pin over the
+# transition limit, or negative setup or hold slack.
+set needed [expr {[lindex [dict get $before slew] 1] > 0}]
+foreach name {setup_slow hold_slow hold_fast} {
+  if {[lindex [dict get $before $name] 0] < 0} {
+    set needed 1
+  }
+}
+if {!$needed} {
+  puts "eco: round $round: transition, setup and hold met on the extracted parasitics, no edit"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $::env(OBJECTS_DIR)/$parasitics.spef $::env(OBJECTS_DIR)/$output.spef
+  exit
+}
+
+set snapshot [eco_snapshot $block]
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
-# max transition
-# Nets are taken to 85% of the limit, because a buffered net has no
-# parasitics until it is routed and extracted, and route-09's second round
-# left a scan-enable net that it had buffered at 130 ps at 170 ps once routed.
+# max transition, to 85% of the limit, since a changed net has no parasitics
+# until it is routed and extracted
 eco_resize_slew 3 0.85
 
-# setup: failing paths only, by sizing and Vt swap
-# This comes after the transition repair, whose buffers it must see (route-09's
-# second round lost 34 ps on the scan-enable paths to the clock gates behind
-# one). Endpoints within 3 ps of failing are taken too, because the rerouted
-# nets of resized cells can move a path by that much.
+# setup: failing paths only, by sizing and Vt swap, after the transition
+# buffers, whose paths it must see
 repair_timing -setup -setup_margin 3 -repair_tns 100 -sequence sizeup,vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 
-# hold with the kit's hold cells
-# The flow's margin also covers its parasitic estimate, which extraction has
-# replaced here, so only 2 ps are kept for the rerouted nets.
+# hold with the kit's hold cells; the flow's margin also covers its
+# parasitic estimate, which extraction has replaced here
 set ::env(HOLD_SLACK_MARGIN) 2
 source $::env(SCP_FLOW)/hold_repair.tcl
 
-# legalize, with every unchanged cell locked
+# legalize, with every unchanged cell locked, and destroy the wires of the
+# nets whose pins changed or moved
 set changes [eco_changes $block $snapshot]
 eco_legalize $block $changes
 set changes [eco_changes $block $snapshot]
 eco_destroy_wires $block $changes
-
-# nets in the router's violations
-# The router's first run stops after two passes. The nets named in its
-# remaining violations are routed again here, with every other wire held.
-# The router's count in a later step covers only the tiles that it worked,
-# so the violations that an earlier step left stay in its report alone
-# (route-09 kept 17 shorts from its first round through two later rounds
-# that reported none). Each later round therefore routes the nets of every
-# earlier step's violations again.
-if {$round == 1} {
-  set reports [list 5_route_drc.rpt]
-} else {
-  set reports [list 5_2_route_eco_drc.rpt 5_2_route_clock_eco_drc.rpt]
-  for {set earlier 2} {$earlier < $round} {incr earlier} {
-    lappend reports 5_2_route_eco${earlier}_drc.rpt
-  }
-}
-foreach report $reports {
-  eco_destroy_violation_wires $block $::env(REPORTS_DIR)/$report
-}
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$output.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-# The router's eighth pass is a stubborn-tile pass whose memory grows with
-# the threads: 44.9 GB at 10 threads on route-09 (18 violations left of 34),
-# and over the machine's 48 GB at 14 threads in make signoff's run
-# signoff-01, which the kernel stopped after the seventh pass had left 32.
-# The stage stops after seven passes, and each later round reroutes the nets
-# of every earlier step's violations.
-lappend route_args -droute_end_iter 6
 set routing_started [clock seconds]
-set held [eco_hold_wires $block]
 detailed_route {*}$route_args
-eco_release_wires $held
 puts "eco: detailed route took [expr {([clock seconds] - $routing_started) / 60}] min"
 if {![design_is_routed]} {
   error "design has unrouted nets"

@@ -44,9 +44,12 @@ $(eval $(call stage,grt,cts, \
 	flow/hold_repair.tcl flow/hold_buffer_slew.tcl, \
 	PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR POST_GLOBAL_ROUTE_TCL))
 
-$(eval $(call stage,route,grt,,DETAILED_ROUTE_END_ITERATION))
+$(eval $(call stage,route-prep,grt,flow/route_prep_clock.tcl flow/route_prep.tcl flow/clock_eco.tcl flow/eco_procs.tcl \
+	flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
 
-$(eval $(call stage,route-eco,route,flow/route_eco_extract.tcl flow/route_eco.tcl flow/route_clock_eco.tcl flow/clock_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
+$(eval $(call stage,route,route-prep,scripts/router_passes.py,DETAILED_ROUTE_END_ITERATION))
+
+$(eval $(call stage,route-eco,route,flow/route_eco_extract.tcl flow/route_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
 
 $(eval $(call stage,final,route-eco,flow/hooks/final_report.tcl,PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY))
 

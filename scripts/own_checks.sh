@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks.sh [--db ODB] [--netlist V] [--spef SPEF]
 #          [--chains JSON] [--work DIR] [--hold-limit FRACTION]
-#          [--eco-base ODB]
+#          [--eco-base ODB] [--slew-limit PS]
 #
 # Defaults are the flow's final results. For another database the netlist is
 # written from it unless --netlist is given. Without --spef the flow's
 # 6_final.spef is read where it exists, and parasitics are extracted or
 # estimated otherwise. With --eco-base, the database is also counted as an
-# ECO on that start database.
+# ECO on that start database. Every data pin and output port is held to the
+# transition limit (150 ps, A0's; B0's is 110 ps) at each corner.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,6 +20,7 @@ chains=build/flow/reports/scan/chains.json
 work=build/own/checks
 hold_limit=0.08
 eco_base=
+slew_limit=150
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2 ;;
@@ -28,6 +30,7 @@ while [ $# -gt 0 ]; do
     --work) work=$2 ;;
     --hold-limit) hold_limit=$2 ;;
     --eco-base) eco_base=$2 ;;
+    --slew-limit) slew_limit=$2 ;;
     *) echo "own_checks: unknown argument $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -90,6 +93,11 @@ for script in clock_tree eco_figures; do
     check "${script}_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" \
       openroad -exit -no_splash -threads 4 "scripts/$script.tcl"
   done
+done
+
+for corner in slow fast; do
+  check "slew_check_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" \
+    OWN_SLEW_LIMIT="$slew_limit" openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
 done
 
 echo "$passed passed, $failed failed"

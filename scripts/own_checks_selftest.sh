@@ -93,6 +93,10 @@ expect_failure clock_tree_missing_spef 600 env OWN_DB="$db" OWN_CORNER=fast OWN_
   openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl
 expect_failure eco_figures_truncated_db 600 env OWN_DB="$truncated" OWN_CORNER=fast \
   openroad -exit -no_splash -threads 4 scripts/eco_figures.tcl
+expect_failure slew_check_limit_low 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_SLEW_LIMIT=20 \
+  openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
+expect_failure slew_check_no_limit 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SLEW_LIMIT=none \
+  openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
 
 echo "$seen seen to fail, $missed not"
 [ "$missed" -eq 0 ]
