@@ -265,8 +265,20 @@ proc eco_net_slew {net} {
   return $worst
 }
 
-# some sessions refuse slew_max on a port (STA-0100), which then counts as 0
+# A port's transition is read at the pin of its terminal, found by the
+# port's own name, as sign-off reads it: the port object itself gave another
+# figure (ahb_hrdata[16] at 189.6 ps in route-11's post-route round, where
+# the terminal's pin reads under 150 ps at sign-off), and some sessions
+# refuse slew_max on a port (STA-0100). A pin that gives no transition
+# counts as 0.
 proc eco_slew {pin} {
+  if {[string match *_p_Port $pin]} {
+    set port [get_ports -quiet [get_full_name $pin]]
+    if {[llength $port] != 1 || [catch {get_property [sta::get_port_pin $port] slew_max} slew]} {
+      return 0.0
+    }
+    return $slew
+  }
   if {[catch {get_property $pin slew_max} slew]} {
     return 0.0
   }
@@ -570,6 +582,10 @@ proc eco_repair_net {net} {
 # each group of up to 12 loads, taken in order along the longer side of the
 # loads' bounding box, halfway between the driver and the group's centre.
 proc eco_split_loads {net index} {
+  if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    puts "eco: [get_full_name $net] has no input pin to split, left as it is"
+    return
+  }
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set loads {}

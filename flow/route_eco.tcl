@@ -55,6 +55,9 @@ source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
+# output-port buffers far from a port over 85% of the limit, beside their pins
+set port_buffers [eco_port_buffers_to_pins $block 10.0 0.85]
+
 # max transition, to 85% of the limit, since a changed net has no parasitics
 # until it is routed and extracted
 eco_resize_slew 3 0.85
@@ -72,7 +75,7 @@ source $::env(SCP_FLOW)/hold_repair.tcl
 # legalize, with every unchanged cell locked, and destroy the wires of the
 # nets whose pins changed or moved
 set changes [eco_changes $block $snapshot]
-eco_legalize $block $changes
+eco_legalize $block $changes $port_buffers
 set changes [eco_changes $block $snapshot]
 eco_destroy_wires $block $changes
 

@@ -1,4 +1,5 @@
-# Clock-tree edits on the global route, before the detailed route
+# Clock-tree edits on the global route, before the detailed route, and the
+# output-port buffers that lie far from their pins
 # A leaf whose register clock pins are slow gets a twin buffer, and the late
 # and early clock-gate subtrees move towards the mean arrival
 # (flow/clock_eco.tcl), on the global router's parasitic estimate. The edits
@@ -27,8 +28,15 @@ global_route -start_incremental
 clock_eco_slew $block 62.0
 clock_eco_skew $block
 
+# Output-port buffers far from a port over 80% of the transition limit move
+# beside their pins, so that the long wire lies ahead of the buffer, where
+# the repair session buffers it: in route-11 the port ahb_hrdata[16], whose
+# BUFx24 sat 41 um from its pin, read 217.9 ps on the estimate and 203.6 ps
+# extracted, and no size of the buffer helps at the far end of the wire.
+set port_buffers [eco_port_buffers_to_pins $block 10.0 0.8]
+
 set changes [eco_changes $block $snapshot]
-eco_legalize $block $changes
+eco_legalize $block $changes $port_buffers
 set changes [eco_changes $block $snapshot]
 foreach key {added removed resized moved} {
   puts "clock eco: cells $key [llength [dict get $changes $key]]"

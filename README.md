@@ -241,8 +241,9 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make vectors` | regenerates tb/vectors from model/ and tests/cases |
 | `make model` | runs the Murphi models of the store-ordering protocol |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, under build/flow |
-| `make cts`, `make grt`, `make route`, `make final` | the clock tree, global and detailed routing, and the final database, netlist and GDS |
-| `make route-eco` | the closing stage on the routed database, between detailed routing and fill |
+| `make cts`, `make grt`, `make route`, `make final` | the clock tree, global routing, the stock detailed router run to its end (its passes in build/flow/reports/asap7/scp/base/router_passes.txt), and the final database, netlist and GDS |
+| `make route-prep` | the closing edits on the global route, before the detailed route: clock-tree edits, then transition, setup and hold repair on the global router's estimate |
+| `make route-eco` | the post-route round: edits only where the extracted parasitics still miss a limit, rerouted by the stock router with every other wire a regular wire |
 | `make b0` | the B0 ECO on A0's final database, under build/b0 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | from an empty build/: A0's stages one at a time through its closing stage and final stage, then A0's sign-off run, own checks and views beside the B0 ECO, then B0's sign-off run, own checks and views, and the release runs once both verdicts are SIGNOFF PASS, with each part's wall time in build/signoff/times.txt (run `make signoff NUM_CORES=14`) |
@@ -250,11 +251,14 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make views-a0`, `make views-b0`, `make views` | the hand-off views of each revision from its final database, under build/views |
 
 The flow runs on 8 threads (`NUM_CORES`), so its results repeat; the
-detailed route is meant for 14 (`make signoff NUM_CORES=14`). Route-08 was
+detailed router runs at 12 threads of its own (`route_threads`), whatever
+`NUM_CORES` is, since its result depends on the thread count and its memory
+grows with it, and `make signoff NUM_CORES=14` runs the rest at 14. Route-08 was
 placed at 8 threads, built its tree at 3 and its global route at 4, and was
 routed in detail and closed at 14.
 
-Each stage of the flow (synth, floorplan, place, cts, grt, route, final) is
+Each stage of the flow (synth, floorplan, place, cts, grt, route-prep,
+route, route-eco, final) is
 restarted by the content of its inputs, not by their dates. The stamp of a
 stage, build/flow/stamps/STAGE.sha, is a SHA-256 hash of its input files, of
 the settings it reads as the stock flow prints them, and of the stamp of the
