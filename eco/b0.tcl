@@ -48,6 +48,7 @@ global_route -start_incremental
 
 # output-port buffers far from a slow port, moved beside their pins
 set port_buffers [eco_port_buffers_to_pins $block 10.0 0.85]
+eco_repair_port_inputs $port_buffers
 
 # data-net transition
 # Nets are taken to 85% of the limit, because the new and rerouted nets have

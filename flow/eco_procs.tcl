@@ -720,3 +720,21 @@ proc eco_port_buffers_to_pins {block max_distance share} {
   }
   return $moved
 }
+
+# The net ahead of a moved port buffer is now as long as the wire that the
+# buffer drove before, while its parasitics are still those of the old short
+# wire, so no transition repair sees it: it is buffered by the resizer's
+# repair of that one net with a maximum wire length, which reads the net's
+# Steiner tree and not its parasitics.
+proc eco_repair_port_inputs {names {max_length_um 20.0}} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    set before [llength [$block getInsts]]
+    set sta_net [get_nets [$net getName]]
+    if {[catch {rsz::repair_net_cmd $sta_net [expr {$max_length_um * 1e-6}] 15 0} message]} {
+      puts "eco: [$net getName] not repaired: $message"
+    }
+    puts "eco: [$net getName] ahead of $name repaired with [expr {[llength [$block getInsts]] - $before}] buffers"
+  }
+}

@@ -57,6 +57,7 @@ global_route -start_incremental
 
 # output-port buffers far from a port over 85% of the limit, beside their pins
 set port_buffers [eco_port_buffers_to_pins $block 10.0 0.85]
+eco_repair_port_inputs $port_buffers
 
 # max transition, to 85% of the limit, since a changed net has no parasitics
 # until it is routed and extracted

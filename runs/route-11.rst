@@ -81,9 +81,128 @@ stubborn-tile pass fitted in the machine's 48 GB with room to spare at 12
 threads; the swap file was never used. Signoff-01's bounded router at 14
 threads had left 18,344 and 2,207 after the same first two passes.
 
-RESULTS
+Post-route round and sign-off of the routed database
+----------------------------------------------------
+
+The post-route round of commit 8af0fc1 (``make route-eco``) read the
+extraction of the router's result: setup +8.0 ps at the slow corner, hold
++20.2 ps slow and +6.5 ps fast, and one pin over 150 ps, the output port
+ahb_hrdata[16] at 203.6 ps (189.6 ps as the round read it then, from the
+port object). Its transition repair then stopped with a Tcl error: a load
+split found no input pin on a net whose only load is the port. The final
+stage was therefore run by hand on the router's result as it was (the
+stock steps 5_3_fillcell, 5_route, finish and gds: 6.2 minutes), and
+sign-off ran on it (``signoff run signoff/scp.toml --record``, 10 jobs,
+21 minutes):
+
+=====================================  ==========================================
+check                                  result
+=====================================  ==========================================
+routing                                0 router-rule violations, 0 shorts, 0 opens
+                                       of 62,225 signal nets
+drc                                    258 deck rules run, 0 markers
+lvs                                    0 shorts, 0 opens of 62,227 nets
+setup, func: slow / typical / fast     +8.0 / +179.1 / +261.0 ps; shift slow
+                                       +777.9 ps
+hold, func and shift: fast / typical   +8.5 / +14.5 / +20.2 ps
+/ slow
+electrical                             one pin over 150 ps at every corner: the
+                                       port ahb_hrdata[16], 203.6 ps slow, 182.0
+                                       typical, 171.4 fast
+register clock-pin slew, typical       39.5 ps (signoff-01: 54.2 ps)
+registers on port paths                26.3 ps from the mean arrival at most
+static IR drop                         VDD 2.90%, VSS 2.63% at 66.6 mW
+cells, utilization                     61,612 placed cells, 8,508.8 um2, 60.69%
+=====================================  ==========================================
+
+Verdict: SIGNOFF FAIL, 23 groups passed. Routing, drc and lvs failed only
+because signoff/pending still held their rows ("nothing fails under the
+pending row: remove the row"); electrical failed on the one port. So the
+stock router run to its end cleared every routing, deck and LVS fault that
+the reroutes around held wires had left (signoff-01: 941, 212 and 1).
+
+Section 2 of the closure work, the shorts between two input pins of one
+wide AO or OA cell: scripts/pin_shorts.py counts 1 on signoff-01 (the
+OA33x2 _092320_, B1 on _042072_ against B2 on net18067, both accessed on the
+same M2 track, the second net's M2 wire running over the first pin's via),
+and 0 on route-11, whose sign-off lists no violation at all. The instance
+and its nets are the same in both databases, so the short came from the
+reroute around held wires, not from the master, its orientation or its
+place; no padding, keep-out or library change was made.
+
+The port: ahb_hrdata[16] is driven by its output buffer (output770), which
+the placer put beside its logic, 35 um from the pin on the north edge, and
+the far end of that wire is slow whatever the buffer's size (the flow had
+sized it from BUFx3 to BUFx4). Commit 1a10205 moves such buffers beside
+their pins in route-prep's first session, where the repair session then
+buffers the long net ahead of them on the global route: on signoff-01's
+global route that moved three buffers (ahb_hrdata[2], [10] and [16]) and
+left no pin over 150 ps on the estimate (a trial of that stage alone,
+4 minutes). The post-route round of 1a10205 does the same on a routed
+database, with the net ahead of the moved buffer buffered by length.
 
 What follows
 ------------
 
-FOLLOWS
+Own checks (scripts/own_checks.sh of commit 1a10205 on the final
+database): scan shift, reset, SLVT share (7.50% of cells), hold buffers
+(675, 0.81% of cell area) and utilization (60.69%) pass; the clock tree
+misses the plan's targets with 43.9 ps of skew and 307.4 ps of insertion
+at the slow corner (38.0 and 192.0 ps fast), against signoff-01's 54.9 and
+319.7 ps. The new transition check (scripts/slew_check.tcl, 150 ps) fails at both
+corners on the same port as sign-off does: 203.6 ps slow and 171.4 ps fast,
+1 of 212,119 data pins and ports. 7 checks passed, 4 failed (the clock tree
+and the transition check, each at two corners).
+
+Time. The stages after the global route took 4.7 minutes (edits), 3.46
+hours (detailed route) and 6.2 minutes (final stage by hand). With
+signoff-01's 55 minutes to the global route, A0 reaches its final database
+in about 4.6 hours, and a whole ``make signoff`` with B0's reroutes (each a
+pass of the stock router over every tile: a trial of B0's new first round on
+signoff-01's A0 database at 2 threads had worked 10% of its first pass after
+26 minutes, and was stopped) would take about 7 hours, over the 6.5 hours
+that the release allows.
+
+Where the router spends its time. Signoff-01's violations after the
+router's second pass (2,207; route-11's 2,202 are of the same kind), per
+10 um tile of the die, against each tile's cell area over its free area and
+its signal pins over its free area. The table was read by a first form
+of scripts/violation_tiles.py (the same tiles, bands and counts) on
+signoff-01's global-route database and its router report
+(reports/5_route_drc.rpt), which route-11's router overwrote afterwards
+with its own, empty report, so it cannot be made again from this build:
+
+================================  =====  ==================
+tile                              tiles  violations a tile
+================================  =====  ==================
+cells under 40% of the free area  67     3.6
+40 to 50%                         27     7.6
+50 to 60%                         41     16.3
+60 to 70%                         51     15.1
+70 to 80%                         10     31.4
+under 8 pins per um2              43     1.8
+8 to 12                           42     6.1
+12 to 15                          26     9.2
+15 to 17                          65     16.1
+17 to 19                          18     28.3
+19 and more                       2      34.5
+================================  =====  ==================
+
+Half the violations lie in 36 of 196 tiles, whose most common cells are
+AO21, XNOR2 and MAJ (adder logic) or OA211 and scan flops (register-file
+selects), and M2 end-of-line keep-out is 828 of them
+(5,664 of pass 0's 18,803 in route-11). The placer packs the logic to its
+target density of 0.62 where the free area averages about 50%, so a lower
+PLACE_DENSITY, which spreads the pin-dense tiles, is the next change to
+judge at the router's first pass; it needs a new placement, tree and
+routes.
+
+What follows:
+
+- A detailed route from route-prep of commit 1a10205 (output-port buffers
+  moved to their pins), then the post-route round, final stage and
+  sign-off.
+- The placement density, judged at the router's first pass, to bring the
+  detailed route under about 3 hours.
+- B0 on a clean A0 database in the incremental flow (eco/b0.tcl of commit
+  8af0fc1 and later), and ``make signoff`` from an empty build/.

@@ -13,19 +13,19 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from the final database of run signoff-01 (macros
-red, flops dark blue, other cells and fill light blue, buffers orange):
-`make signoff` from an empty build/ on commit 08fea2d through detailed
-routing, continued by `make signoff-resume` on commit c20f66f from the
-closing stage on (runs/signoff-01.rst). The block is not signed off: A0's
-sign-off run gave SIGNOFF OPEN, with 24 groups passing. Setup, hold,
-transition, clock slew, IR drop and every other group pass. Routing (941
-router-rule violations), DRC (212 deck errors on the windows judged) and
-LVS (1 short) stay open after their fourth attempt, as does the clock
-tree's skew and insertion after its third, each in signoff/pending. B0,
-made by the ECO on that database in the same run, gave SIGNOFF OPEN too,
-with the same three open groups and two pins over its 110 ps transition
-limit. Release 1.0 is not made.
+The picture is drawn from the final database of run route-11 (macros red,
+flops dark blue, other cells and fill light blue, buffers orange): the
+closing edits made on the global route, the stock detailed router run to
+its end with no bound on its passes, and no reroute around held wires
+(runs/route-11.rst, flow of commit 8af0fc1 on signoff-01's global route).
+A0 is not signed off yet. Route-11's sign-off run found its layout clean
+(0 router-rule violations, 0 deck markers, LVS with no short or open) and
+setup, hold, clock slew and IR drop met, and failed on one pin: the output
+port ahb_hrdata[16] at 203.6 ps against the 150 ps transition limit, whose
+buffer sits 35 um from the pin. Commit 1a10205 moves such buffers to their
+pins before the detailed route. B0 has not been made on route-11's
+database; its last run (signoff-01's B0, on the older A0) gave SIGNOFF
+OPEN. Release 1.0 is not made.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -34,29 +34,32 @@ a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Signoff-01, the A0 database of the first table, is
-the first `make signoff` from an empty build/: the RTL of commit 0e69968
-and the flow of commit 08fea2d through detailed routing, and the closing
-and final stages of commit c20f66f (runs/signoff-01.rst).
+commit given with each. Route-11, the A0 database of the first table, is
+signoff-01's synthesis, placement, tree and global route (commit 08fea2d)
+with the closing edits on the global route, the stock detailed router and
+the final stage of commit 8af0fc1 (runs/route-11.rst); its post-route round
+stopped on a script error and the final stage ran on the router's result
+as it was. Signoff-01 is the last `make signoff` from an empty build/
+(runs/signoff-01.rst).
 
-| target (A0, signoff-01) | goal | result | run | commit |
+| target (A0, route-11) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.2 ps / +179.9 ps / +261.6 ps, TNS 0; shift +777.0 ps (slow) | signoff-01 | c20f66f |
-| hold, func and shift: fast / typical / slow corner | 0 or better | +3.0 ps / +7.7 ps / +11.7 ps in both modes | signoff-01 | c20f66f |
-| data-net transition, every corner | at most 150 ps | worst 148.0 ps (slow, an SRAM data input), none over | signoff-01 | c20f66f |
-| register clock-pin slew, typical corner | at most 60 ps | worst 54.2 ps, none over | signoff-01 | c20f66f |
-| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 16.6 ps at most (slow corner, core_clk) | signoff-01 | c20f66f |
-| detailed routing | 0 violations | router: 18,344 and 2,207 after two passes (96.6 min at 14 threads), then 32, 0, 3 and 1 after the closing stage's steps; sign-off's check: 941 (800 corner spacing, 137 end-of-line, 3 spacing, 1 short): not met, fourth attempt (route-09: 925) | signoff-01 | c20f66f |
-| DRC deck, LVS | clean | 212 deck errors on 46 of 228 windows (corner spacing on M2 and M3, M4 spacing), 1 M2 short: not met, fourth attempt (route-09: 205 and 3) | signoff-01 | c20f66f |
-| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | signoff-01 | c20f66f |
-| SLVT share (own check) | at most 28% | 7.46% of cells | signoff-01 | c20f66f |
-| hold buffers (own check) | under 4% of cell area at A0 | 631, 0.76% of cell area | signoff-01 | c20f66f |
-| utilization after routing | recorded | 60.54% (8,476.0 um2 of cells) | signoff-01 | c20f66f |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 54.9 / 47.0 ps and 319.7 / 201.4 ps: not met, third attempt (route-09: 54.8 and 319.5 ps slow) | signoff-01 | c20f66f |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization | pass | pass | signoff-01 | c20f66f |
-| data nets over 110 ps and hold endpoints under 5 ps, for B0 | recorded | 240 nets (worst 148.0 ps); 2 endpoints, worst +3.0 ps (fast corner) | signoff-01 | c20f66f |
-| `make signoff` wall time | about 6 hours | synthesis to detailed routing 2.6 h; closing stage 1.4 h (after a run killed for memory at 1.0 h); final stage 7.5 min; A0's sign-off run 50.6 min beside the B0 ECO | signoff-01 | c20f66f |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 24 groups pass; routing, drc and lvs open (signoff/pending) | signoff-01 | c20f66f |
+| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +8.0 ps / +179.1 ps / +261.0 ps, TNS 0; shift +777.9 ps (slow) | route-11 | 8af0fc1 |
+| hold, func and shift: fast / typical / slow corner | 0 or better | +8.5 ps / +14.5 ps / +20.2 ps in both modes | route-11 | 8af0fc1 |
+| data-net transition, every corner | at most 150 ps | one pin over: the output port ahb_hrdata[16] at 203.6 ps (slow), 182.0 (typical), 171.4 (fast), its buffer 35 um from the pin; not met (signoff-01: 148.0 ps, none over) | route-11 | 8af0fc1 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 39.5 ps, none over (signoff-01: 54.2 ps) | route-11 | 8af0fc1 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 26.3 ps at most (slow corner, shift); 13.4 ps in func | route-11 | 8af0fc1 |
+| detailed routing | 0 violations | 0: the stock router's passes left 18,803, 2,202, 1,708, 48, 2, 2 and 0 (204.7 min at 12 threads, peak 25.5 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | route-11 | 8af0fc1 |
+| DRC deck, LVS | clean | 0 markers of 258 rules; 0 shorts, 0 opens | route-11 | 8af0fc1 |
+| shorts between two input pins of one cell | 0 | 0 (signoff-01: 1, route-09: 3), counted by scripts/pin_shorts.py | route-11 | 8af0fc1 |
+| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-11 | 8af0fc1 |
+| SLVT share (own check) | at most 28% | 7.50% of cells (4,621 of 61,612) | route-11 | 8af0fc1 |
+| hold buffers (own check) | under 4% of cell area at A0 | 675, 0.81% of cell area | route-11 | 8af0fc1 |
+| utilization after routing | recorded | 60.69% (8,508.8 um2 of cells, 61,612 placed cells) | route-11 | 8af0fc1 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 43.9 / 38.0 ps and 307.4 / 192.0 ps: not met, fourth attempt (signoff-01: 54.9 and 319.7 ps slow); sign-off times the propagated tree and passes | route-11 | 8af0fc1 |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | pass but the transition check, which fails on the same port as sign-off (203.6 ps slow, 171.4 ps fast), and the clock tree (above) | route-11 | 1a10205 scripts |
+| `make signoff` wall time | about 6.5 hours | not run with this flow; route-11's stages: edits on the global route 4.7 min, detailed route 3.46 h (12 threads), final stage 6.2 min, sign-off run 21 min (10 jobs); signoff-01 (older flow): 6.0 h | route-11, signoff-01 | 8af0fc1, c20f66f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 23 groups pass; electrical fails on the one port; routing, drc and lvs pass but for their stale rows in signoff/pending, since removed | route-11 | 8af0fc1 |
 
 Route-09 (runs/route-09.rst, commits c881e7f and 57fc3c8 to ddcbb75) gave
 the same timing, 925 router-rule violations, 205 deck errors and 3 shorts.
@@ -152,23 +155,36 @@ Closed:
   repaired again after the last incremental global route, scan chains with
   port buffers and repeaters (runs/scan-order-01.rst), the clock tree's late
   quadrant and weak leaf fixed at the tree step (runs/cts-trial-03.rst).
-- The closing stage on the routed database (`make route-eco`, route-09):
-  parasitics extracted in a session of their own, since OpenROAD's
-  extraction drops the router's patch rectangles (runs/extract-patches-01.rst;
-  no minimum-area violation is left, against route-08's 15,365), clock-tree
-  edits that split the slow leaf and move late and early clock-gate subtrees,
-  and repair rounds of transition, setup and hold on extracted parasitics,
-  each rerouting its changed nets and the nets of every earlier step's
-  violations around held wires. Setup, hold, transition, clock-pin slew,
-  IR drop and the other sign-off groups pass on route-09.
+- The closing edits on the global route (`make route-prep`, route-11): the
+  clock-tree edits that split slow leaves and move late and early
+  clock-gate subtrees, then transition, setup and hold repair on the global
+  router's estimate, with margins derived in the plan from one netlist's
+  estimate against its extraction. The stock detailed router then runs to
+  its end at 12 threads: 0 violations after seven passes (3.4 hours, peak
+  25.5 GB), and sign-off finds no routing, deck or LVS fault on route-11,
+  where the reroutes around held wires had left 941, 212 and 1 on
+  signoff-01 (runs/route-11.rst). The short between two input pins of an
+  OA33x2 that signoff-01 kept (and route-09's three such shorts) came from
+  those reroutes: the same cell, place and nets route clean in route-11.
+  Extraction runs in a session of its own, since OpenROAD's extraction
+  drops the router's patch rectangles (runs/extract-patches-01.rst).
 - The B0 ECO (`make b0`, eco/b0.tcl and eco/b0_vt.tcl), its sign-off
   configuration (signoff/scp_b0.toml, with a frozen table on A0's final
   database) and the own check of its cells added and moved
   (scripts/eco_count.py).
 - `make signoff` runs A0, B0, their sign-off runs, own checks, views and
   release runs, and `make signoff-resume` continues a stopped one. CI of
-  commit c20f66f (`.ci/run` on a clean clone, at 8 threads, beside the
-  closing stage of signoff-01) gave 5 passed, 0 failed in 21 minutes.
+  commit 8af0fc1 (`.ci/run` on a clean clone, at 3 threads, beside
+  route-11's detailed route) gave 5 passed, 0 failed in 22.8 minutes.
+- The B0 ECO in the incremental flow, with no wire held as a special wire
+  (eco/b0.tcl of commit 8af0fc1): far output-port buffers moved to their
+  pins, the drivers of nets within 20% of the transition limit kept from
+  setup repair, a second round only where the first left a miss, and a last
+  Vt swap on the database itself; the own check scripts/slew_check.tcl lists
+  every pin over the limit at each corner (seen to fail on signoff-01's B0:
+  the SRAM input wd_in[21] at 133.1 ps and ahb_hrdata[10] at 116.4 ps).
+  It has not yet run to its end: a trial of its first round on
+  signoff-01's A0 at 2 threads was stopped in its router's first pass.
 - The views were built by `make views-a0` from signoff-01's final
   database (20.7 minutes at 1 thread beside other runs; route-09's about 23
   minutes at 2 threads) and by `make views-b0`
@@ -176,29 +192,24 @@ Closed:
 
 Open:
 
-- A0 is not signed off. Signoff-01's sign-off run leaves routing (941
-  router-rule violations, 800 of them corner spacing), DRC (212 deck errors
-  on the 46 windows judged) and LVS (1 M2 short) open, each in
-  signoff/pending after its fourth attempt (route-06, route-08, route-09,
-  signoff-01). On route-09, 895 of its 925 violations lie on the 1,259 nets that the closing stage
-  rerouted around held wires. On route-09's closing-stage database the
-  router's checker (drt::check_drc) finds 1,703 markers, and 2,217 with the
-  other wires held as the stage holds them, where the stage's router steps
-  had counted 18, 1, 0, 0 and 3, so the router's passes leave out some
-  rules against held wires (runs/route-10.rst). The router's passes over
-  violations alone cannot start on a routed database, and route-10's own pass schedule,
-  which routed route-09's cells again in one session, did not converge
-  (20,988 after two passes against the stock 2,207) and was stopped. The
-  next attempt is the stock router run to its end, with no reroute around
-  held wires after it other than the closing stage's few changed nets.
-- Route-09's three shorts stayed at the same pins through four router
-  rounds, and signoff-01 keeps one of them (_042072_, now against
-  net18067). Each
-  lies inside one cell, between two of its input pins on M2: A1 and B of an
-  OA211x2 (_082428_), B1 and B3 of an OA33x2 (_092320_) and A1 and A2 of an
-  AO221x1 (_078492_), read from route-09's final database. They are pin
-  access faults of the wide AO and OA cells, and a move or a swap of these
-  three cells in the closing stage has not been tried.
+- A0 is not signed off. Route-11's sign-off run fails only on the output
+  port ahb_hrdata[16] (203.6 ps against 150 ps at the slow corner), whose
+  buffer the placer put 35 um from the pin. Commit 1a10205 moves such
+  buffers to their pins in route-prep, before the detailed route (on
+  signoff-01's global route that left no pin over 150 ps on the estimate),
+  and in the post-route round; neither has yet run through a detailed
+  route and sign-off. Route-11's post-route round of commit 8af0fc1 stopped
+  on a Tcl error (a load split with no input pin on that port's net), and
+  its final stage was run by hand on the router's result.
+- The detailed route takes 3.46 hours at 12 threads, so a `make signoff`
+  with this flow would take about 7 hours, over the 6.5 hours that release
+  1.0 allows. Signoff-01's violations after the router's second pass, per
+  10 um tile, rise with the local pin density (1.8 a tile under 8 pins per
+  um2, 16 at 15 to 17, 28 at 17 to 19) and cell density (3.6 a tile under
+  40% of the free area, 16 at 50 to 70%, 31 at 70 to 80%), and M2
+  end-of-line keep-out is most of every pass: the placement density (0.62
+  against a free-area average of about 50%) is the cause to attack, which
+  needs a new placement and route (runs/route-11.rst).
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
   the slow corner after routing: 54.9 and 319.7 ps on signoff-01 (54.8
   and 319.5 ps on route-09) after the clock-tree edits, the third attempt
@@ -246,7 +257,7 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make route-eco` | the post-route round: edits only where the extracted parasitics still miss a limit, rerouted by the stock router with every other wire a regular wire |
 | `make b0` | the B0 ECO on A0's final database, under build/b0 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | from an empty build/: A0's stages one at a time through its closing stage and final stage, then A0's sign-off run, own checks and views beside the B0 ECO, then B0's sign-off run, own checks and views, and the release runs once both verdicts are SIGNOFF PASS, with each part's wall time in build/signoff/times.txt (run `make signoff NUM_CORES=14`) |
+| `make signoff` | from an empty build/: A0's stages one at a time through its post-route round and final stage, then A0's sign-off run, own checks and views beside the B0 ECO, then B0's sign-off run, own checks and views, and the release runs once both verdicts are SIGNOFF PASS, with each part's wall time in build/signoff/times.txt (run `make signoff NUM_CORES=14`) |
 | `make signoff-resume` | the same as `make signoff` from where a stopped one ended: the flow's stages restart by their stamps, and everything after A0's final stage is made again (run `make signoff-resume NUM_CORES=14`) |
 | `make views-a0`, `make views-b0`, `make views` | the hand-off views of each revision from its final database, under build/views |
 
