@@ -951,7 +951,8 @@ parasitics, as signoff-01's did.
 The stock router runs at a thread count of its own (``route_threads``, 12),
 since its result depends on the thread count and its memory grows with it:
 the stubborn-tile passes of a reroute around held wires took 42 to 45 GB at
-10 to 14 threads. scripts/router_passes.py writes each pass's violations by
+10 to 14 threads, while the stock router's own passes, its stubborn-tile
+pass included, peaked at 25.5 GB at 12 threads (route-11). scripts/router_passes.py writes each pass's violations by
 rule and layer, time and memory to reports/router_passes.txt.
 
 After the router, the stage ``route-eco`` (flow/route_eco.tcl) reads the
