@@ -144,6 +144,16 @@ database, with the net ahead of the moved buffer buffered by length.
 What follows
 ------------
 
+A post-route round of commit 1a10205 then ran on the router's result (by
+hand, 12 threads, from 23:32 UTC): its port-buffer move took output770 35.1
+um to the pin of ahb_hrdata[16], buffered the net ahead of it by length (2
+buffers), and rerouted the changed nets with the stock router and every
+other wire a regular wire. The router's first pass, over every tile,
+took 45.7 minutes (peak 27.5 GB) and left 832 violations where the routed
+database had none: 723 M2 and 98 M1 metal spacing, 7 shorts and 3 M2
+end-of-line keep-out. Why one pass over an unchanged die makes them has not
+been traced. Its second pass was running at 00:35 UTC. ROUND_RESULT
+
 Own checks (scripts/own_checks.sh of commit 1a10205 on the final
 database): scan shift, reset, SLVT share (7.50% of cells), hold buffers
 (675, 0.81% of cell area) and utilization (60.69%) pass; the clock tree
