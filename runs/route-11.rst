@@ -152,7 +152,7 @@ other wire a regular wire. The router's first pass, over every tile,
 took 45.7 minutes (peak 27.5 GB) and left 832 violations where the routed
 database had none: 723 M2 and 98 M1 metal spacing, 7 shorts and 3 M2
 end-of-line keep-out. Why one pass over an unchanged die makes them has not
-been traced. Its second pass was running at 00:35 UTC. ROUND_RESULT
+been traced. Its second pass was running at 00:35 UTC, when this record was written.
 
 Own checks (scripts/own_checks.sh of commit 1a10205 on the final
 database): scan shift, reset, SLVT share (7.50% of cells), hold buffers
