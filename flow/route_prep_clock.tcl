@@ -31,7 +31,7 @@ clock_eco_skew $block
 # Output-port buffers far from a port over 80% of the transition limit move
 # beside their pins, so that the long wire lies ahead of the buffer, where
 # the repair session buffers it: in route-11 the port ahb_hrdata[16], whose
-# BUFx24 sat 41 um from its pin, read 217.9 ps on the estimate and 203.6 ps
+# buffer sat 35 um from its pin, read 217.9 ps on the estimate and 203.6 ps
 # extracted, and no size of the buffer helps at the far end of the wire.
 set port_buffers [eco_port_buffers_to_pins $block 10.0 0.8]
 

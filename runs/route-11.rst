@@ -6,10 +6,11 @@ and the stock detailed router runs to its end, so that no net is rerouted
 around wires held as special wires (the plan's section on routing and
 closure). The run continued signoff-01's build on 2026-12-21: its synthesis,
 placement, tree and global route (commit 08fea2d, 5_1_grt.odb of signoff-01,
-kept as 5_1_grt_base.odb) are unchanged, and the stages ``route-prep``,
-``route``, ``route-eco`` and ``final`` ran with the flow of commit 8af0fc1.
-The build's flow/eco_procs.tcl was the one of c20f66f, without the
-procedures that 8af0fc1 adds for B0, which no A0 stage calls. OpenROAD 26Q2;
+kept as 5_1_grt_base.odb) are unchanged, and the stages ``route-prep``
+and ``route`` ran with the flow of commit 8af0fc1 (``make route``). The
+build's flow/eco_procs.tcl was the one of c20f66f, without the procedures
+that 8af0fc1 adds for B0, which no A0 stage calls. The post-route round
+stopped on a script error, and the final stage ran by hand (below). OpenROAD 26Q2;
 the router at 12 threads, the other steps at 14. A 24 GB swap file was on
 as a guard against the router being killed for memory; the memory log
 (every 30 s) shows whether it was used.
@@ -45,8 +46,8 @@ in 133 nets, 25 cells resized), setup repair (12 buffers, 28 cells resized,
 stage took 4.7 minutes in all.
 
 The one pin left over 150 ps on the estimate is the output port
-ahb_hrdata[16], whose BUFx24 port buffer sits 41 um from its pin; the
-extracted figure decides whether the post-route round touches it.
+ahb_hrdata[16], whose port buffer (output770, a BUFx3 that the repair
+sized to BUFx4) sits 35 um from its pin.
 
 Detailed route (``route``)
 --------------------------
