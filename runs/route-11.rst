@@ -153,7 +153,23 @@ other wire a regular wire. The router's first pass, over every tile,
 took 45.7 minutes (peak 27.5 GB) and left 832 violations where the routed
 database had none: 723 M2 and 98 M1 metal spacing, 7 shorts and 3 M2
 end-of-line keep-out. Why one pass over an unchanged die makes them has not
-been traced. Its second pass was running at 00:35 UTC, when this record was written.
+been traced. The second pass, again over every tile, took 41.9 minutes
+and left 820 (721 M2 and 98 M1 metal spacing, 1 on M3), so the round was
+stopped at 01:04 UTC in its third pass: at that pace it would not have
+reached the final stage and sign-off in time. The same round with the
+router's ``-no_pin_access`` (keeping the access points of the routed
+database) stopped at once in the router's guide processing, on an assertion
+about pin access (GuideProcessor::coverPins), since the new cells have no
+access point. Last, the stock router's first pass alone
+(``-droute_end_iter 0``) ran on the routed database with no edit at all,
+after an empty incremental global route: at half of the die it counted the
+same 314 violations as the round's first pass had at that point. So the
+violations come from the stock router's pass over a routed database, not
+from the round's edits: in this OpenROAD, a post-route round or a B0 round
+that reroutes with the stock router costs at least two passes over every
+tile (about 45 and 40 minutes at 12 threads) and leaves hundreds of
+spacing violations on M1 and M2 to the later passes. The trial was
+running when this record was written.
 
 Own checks (scripts/own_checks.sh of commit 1a10205 on the final
 database): scan shift, reset, SLVT share (7.50% of cells), hold buffers
