@@ -162,14 +162,13 @@ database) stopped at once in the router's guide processing, on an assertion
 about pin access (GuideProcessor::coverPins), since the new cells have no
 access point. Last, the stock router's first pass alone
 (``-droute_end_iter 0``) ran on the routed database with no edit at all,
-after an empty incremental global route: at half of the die it counted the
-same 314 violations as the round's first pass had at that point. So the
+after an empty incremental global route: it left 820 violations in 45 minutes
+(the round's first pass: 832, and 314 at half of the die in both). So the
 violations come from the stock router's pass over a routed database, not
 from the round's edits: in this OpenROAD, a post-route round or a B0 round
 that reroutes with the stock router costs at least two passes over every
 tile (about 45 and 40 minutes at 12 threads) and leaves hundreds of
-spacing violations on M1 and M2 to the later passes. The trial was
-running when this record was written.
+spacing violations on M1 and M2 to the later passes.
 
 Own checks (scripts/own_checks.sh of commit 1a10205 on the final
 database): scan shift, reset, SLVT share (7.50% of cells), hold buffers

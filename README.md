@@ -206,8 +206,7 @@ Open:
   violations of its own: on route-11's routed database a round of commit
   1a10205 left 832 and then 820 violations (mostly M2 spacing) after two
   passes of 45.7 and 41.9 minutes and was stopped, and the router's first
-  pass on the same database with no edit at all counted the same
-  violations at half of the die. With `-no_pin_access` the router stops on
+  pass on the same database with no edit at all left 820. With `-no_pin_access` the router stops on
   the new cells. Route-11's own result met every limit but the one port
   without a post-route round, and commit 1a10205 fixes that port before
   the detailed route, so A0's round should make no edit; B0 has no such
