@@ -168,7 +168,14 @@ violations come from the stock router's pass over a routed database, not
 from the round's edits: in this OpenROAD, a post-route round or a B0 round
 that reroutes with the stock router costs at least two passes over every
 tile (about 45 and 40 minutes at 12 threads) and leaves hundreds of
-spacing violations on M1 and M2 to the later passes.
+spacing violations on M1 and M2 to the later passes. Of the trial's 820
+(its report read by hand), 700 are spacing between a signal wire and the
+VDD or VSS rails on M2, and 610 name a clock net, whose wires carry the
+tree's non-default rule; sign-off's check and the router's own last pass
+had found none on the same wires. That points at how the router reads the
+clock nets' rule or the rails on a database that it did not route in the
+same session, which is where a reroute of a routed database has to be
+taken up.
 
 Own checks (scripts/own_checks.sh of commit 1a10205 on the final
 database): scan shift, reset, SLVT share (7.50% of cells), hold buffers
