@@ -174,8 +174,9 @@ Closed:
   (scripts/eco_count.py).
 - `make signoff` runs A0, B0, their sign-off runs, own checks, views and
   release runs, and `make signoff-resume` continues a stopped one. CI of
-  commit 8af0fc1 (`.ci/run` on a clean clone, at 3 threads, beside
-  route-11's detailed route) gave 5 passed, 0 failed in 22.8 minutes.
+  commits 8af0fc1, 604c8ab and 1a92c9c (`.ci/run` on clean clones, at 3
+  threads, beside route-11's runs) gave 5 passed, 0 failed in 22.8, 23.2
+  and 23.0 minutes.
 - The B0 ECO in the incremental flow, with no wire held as a special wire
   (eco/b0.tcl of commit 8af0fc1): far output-port buffers moved to their
   pins, the drivers of nets within 20% of the transition limit kept from
