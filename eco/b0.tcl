@@ -22,6 +22,7 @@ foreach corner $::env(CORNERS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(SCP_FLOW)/eco_procs.tcl
+source $::env(SCP_FLOW)/eco_ndr.tcl
 set block [ord::get_db_block]
 set started [clock seconds]
 
@@ -85,8 +86,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 set route_args [list -output_drc $::env(REPORTS_DIR)/b0_round${round}_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
+# the kept wires' non-default rules off for the router (flow/eco_ndr.tcl)
+set kept_ndr [eco_kept_ndr_off $block]
 set routing_started [clock seconds]
 detailed_route {*}$route_args
+eco_kept_ndr_on $kept_ndr
 puts "eco: detailed route took [expr {([clock seconds] - $routing_started) / 60}] min"
 if {![design_is_routed]} {
   error "design has unrouted nets"

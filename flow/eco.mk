@@ -7,7 +7,7 @@ b0_results := $(work)/results/asap7/scp/b0
 
 b0: $(b0_dir)/scp_b0.odb
 
-$(b0_dir)/scp_b0.odb: $(stamps)/final.done eco/b0.tcl eco/b0_vt.tcl flow/eco_procs.tcl constraints/b0.sdc flow/hold_repair.tcl
+$(b0_dir)/scp_b0.odb: $(stamps)/final.done eco/b0.tcl eco/b0_vt.tcl flow/eco_procs.tcl flow/eco_ndr.tcl constraints/b0.sdc flow/hold_repair.tcl
 	mkdir -p $(b0_dir)
 	$(orfs) FLOW_VARIANT=b0 SCP_ECO_BASE=$(results) run \
 	  RUN_SCRIPT=$(CURDIR)/eco/b0.tcl RUN_LOG_NAME_STEM=b0

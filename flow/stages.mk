@@ -49,7 +49,7 @@ $(eval $(call stage,route-prep,grt,flow/route_prep_clock.tcl flow/route_prep.tcl
 
 $(eval $(call stage,route,route-prep,scripts/router_passes.py,DETAILED_ROUTE_END_ITERATION))
 
-$(eval $(call stage,route-eco,route,flow/route_eco_extract.tcl flow/route_eco.tcl flow/eco_procs.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
+$(eval $(call stage,route-eco,route,flow/route_eco_extract.tcl flow/route_eco.tcl flow/eco_procs.tcl flow/eco_ndr.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl))
 
 $(eval $(call stage,final,route-eco,flow/hooks/final_report.tcl,PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY))
 

@@ -169,13 +169,35 @@ from the round's edits: in this OpenROAD, a post-route round or a B0 round
 that reroutes with the stock router costs at least two passes over every
 tile (about 45 and 40 minutes at 12 threads) and leaves hundreds of
 spacing violations on M1 and M2 to the later passes. Of the trial's 820
-(its report read by hand), 700 are spacing between a signal wire and the
-VDD or VSS rails on M2, and 610 name a clock net, whose wires carry the
-tree's non-default rule; sign-off's check and the router's own last pass
-had found none on the same wires. That points at how the router reads the
-clock nets' rule or the rails on a database that it did not route in the
-same session, which is where a reroute of a routed database has to be
-taken up.
+(its report read by hand, then counted against the nets that carry a
+non-default rule in the final DEF), 700 are spacing to the VDD or VSS
+rails on M2 and 120 spacing to other wires on M1 and M2, and every one of
+the 820 names one of the 556 clock nets that carry the tree's non-default
+rule (double spacing: 36 nm on M1 to M3); sign-off's check and the router's
+own last pass had found none on the same wires.
+
+Cause of the reroute's violations
+---------------------------------
+
+The first of them in the report lies on clock_balance_net_18321862: the
+router ended that net at a cell pin with a taper patch of default width
+(an M2 rectangle at the via, marked TAPER in the DEF), whose edge stands
+27 nm from the VDD rail on M2. That is legal under the kit's spacing
+(18 nm) and short of the non-default rule's 36 nm, which a taper at a pin
+is exempt from. Read back from the database in a new session, the patch
+appears to count under the rule. A second trial (2026-12-22, OpenROAD
+26Q2, 3 threads, beside the router of the next run) repeated the first
+one, the stock router's first pass (``-droute_end_iter 0``) on route-11's
+routed database with no edit, after taking the non-default rule off all
+557 nets that carry one (``$net setNonDefaultRule NULL``): it found 0
+violations, in 35 minutes at 3 threads (1 h 41 min of CPU time, against
+7 h 52 min in the first trial at 12 threads), peak 19.3 GB. So the
+stock router can reroute a routed database cleanly once the kept wires'
+non-default rules are off, and a pass over the die then costs about a
+quarter of the CPU time. flow/eco_ndr.tcl takes the rule off every net
+that keeps its wire before the post-route round's and B0's
+detailed_route, and gives it back after; the nets whose wires are
+destroyed keep it and are routed under it.
 
 Own checks (scripts/own_checks.sh of commit 1a10205 on the final
 database): scan shift, reset, SLVT share (7.50% of cells), hold buffers

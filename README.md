@@ -202,16 +202,17 @@ Open:
   route and sign-off. Route-11's post-route round of commit 8af0fc1 stopped
   on a Tcl error (a load split with no input pin on that port's net), and
   its final stage was run by hand on the router's result.
-- A reroute with the stock router on a routed database, as the post-route
-  round and B0's rounds now make, costs passes over every tile and makes
-  violations of its own: on route-11's routed database a round of commit
-  1a10205 left 832 and then 820 violations (mostly M2 spacing) after two
-  passes of 45.7 and 41.9 minutes and was stopped, and the router's first
-  pass on the same database with no edit at all left 820. With `-no_pin_access` the router stops on
-  the new cells. Route-11's own result met every limit but the one port
-  without a post-route round, and commit 1a10205 fixes that port before
-  the detailed route, so A0's round should make no edit; B0 has no such
-  way round, and its reroute is open (runs/route-11.rst).
+- A reroute with the stock router on a routed database made violations of
+  its own: on route-11's routed database a post-route round of commit
+  1a10205 left 832 and then 820 violations after two passes of 45.7 and
+  41.9 minutes and was stopped, and the router's first pass on the same
+  database with no edit at all left 820, every one naming a clock net that
+  carries the tree's non-default rule (700 against the M2 supply rails).
+  Their cause is the rule read back on the routed taper patches at pins;
+  with the rule taken off the nets that keep their wires, the same pass
+  found 0 violations in a quarter of the CPU time (runs/route-11.rst).
+  flow/eco_ndr.tcl now does that in the post-route round and in B0's
+  rounds; no B0 round has yet run with it.
 - The detailed route takes 3.46 hours at 12 threads, so a `make signoff`
   with this flow would take about 7 hours, over the 6.5 hours that release
   1.0 allows. Signoff-01's violations after the router's second pass, per
