@@ -4,19 +4,19 @@ scp,bench_cycles,28840
 scp,bench_steady_end_ns,26751.2
 scp,bench_steady_start_ns,4531.2
 scp,bench_vec_per_cycle,1
-scp,cell_area_um2,8508.82
+scp,cell_area_um2,8509.02
 scp,core_area_um2,21341.6
 scp,die_area_um2,21994.8
 scp,excepted_endpoints,338
 scp,exceptions,7
-scp,hold_slack_ns,0.00847
+scp,hold_slack_ns,0.00915
 scp,max_delays_ns,1.111
 scp,period_ns,1.111
-scp,power_mw,66.6302
-scp,setup_slack_ns,0.008025
+scp,power_mw,66.6301
+scp,setup_slack_ns,0.003417
 scp,synth_cells,57132
 scp,timed_endpoints,43970
-scp,wire_length_um,446834
+scp,wire_length_um,446643
 scp_b0,bench_bundles_per_cycle,1
 scp_b0,bench_cycles,28840
 scp_b0,bench_steady_end_ns,26751.2

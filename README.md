@@ -13,19 +13,16 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from the final database of run route-11 (macros red,
+The picture is drawn from A0's final database of run route-12 (macros red,
 flops dark blue, other cells and fill light blue, buffers orange): the
 closing edits made on the global route, the stock detailed router run to
 its end with no bound on its passes, and no reroute around held wires
-(runs/route-11.rst, flow of commit 8af0fc1 on signoff-01's global route).
-A0 is not signed off yet. Route-11's sign-off run found its layout clean
-(0 router-rule violations, 0 deck markers, LVS with no short or open) and
-setup, hold, clock slew and IR drop met, and failed on one pin: the output
-port ahb_hrdata[16] at 203.6 ps against the 150 ps transition limit, whose
-buffer sits 35 um from the pin. Commit 1a10205 moves such buffers to their
-pins before the detailed route. B0 has not been made on route-11's
-database; its last run (signoff-01's B0, on the older A0) gave SIGNOFF
-OPEN. Release 1.0 is not made.
+(runs/route-12.rst, `make signoff-resume` of commit 51f22b5 on signoff-01's
+global route). **A0 is signed off: SIGNOFF PASS scp (27 passed) in
+route-12**, with setup +3.4 ps and hold +9.2 ps at their worst corners, no
+pin over the transition limit (worst 143.9 ps against 150), and the layout
+clean (0 router-rule violations, 0 deck markers judged, LVS with no short
+or open). B0 is not signed off yet, and release 1.0 is not made.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -34,35 +31,37 @@ a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Route-11, the A0 database of the first table, is
-signoff-01's synthesis, placement, tree and global route (commit 08fea2d)
-with the closing edits on the global route, the stock detailed router and
-the final stage of commit 8af0fc1 (runs/route-11.rst); its post-route round
-stopped on a script error and the final stage ran on the router's result
-as it was. Signoff-01 is the last `make signoff` from an empty build/
-(runs/signoff-01.rst).
+commit given with each. Route-12, the A0 database of the first table, is
+`make signoff-resume` of commit 51f22b5 on signoff-01's synthesis,
+placement, tree and global route (commit 08fea2d): the closing edits on the
+global route, the stock detailed router to its end, a post-route round
+that found every figure met and made no edit, the final stage and the
+sign-off run (runs/route-12.rst). Signoff-01 is the last `make signoff`
+from an empty build/ (runs/signoff-01.rst).
 
-| target (A0, route-11) | goal | result | run | commit |
+| target (A0, route-12) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +8.0 ps / +179.1 ps / +261.0 ps, TNS 0; shift +777.9 ps (slow) | route-11 | 8af0fc1 |
-| hold, func and shift: fast / typical / slow corner | 0 or better | +8.5 ps / +14.5 ps / +20.2 ps in both modes | route-11 | 8af0fc1 |
-| data-net transition, every corner | at most 150 ps | one pin over: the output port ahb_hrdata[16] at 203.6 ps (slow), 182.0 (typical), 171.4 (fast), its buffer 35 um from the pin; not met (signoff-01: 148.0 ps, none over) | route-11 | 8af0fc1 |
-| register clock-pin slew, typical corner | at most 60 ps | worst 39.5 ps, none over (signoff-01: 54.2 ps) | route-11 | 8af0fc1 |
-| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 26.3 ps at most (slow corner, shift); 13.4 ps in func | route-11 | 8af0fc1 |
-| detailed routing | 0 violations | 0: the stock router's passes left 18,803, 2,202, 1,708, 48, 2, 2 and 0 (204.7 min at 12 threads, peak 25.5 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | route-11 | 8af0fc1 |
-| DRC deck, LVS | clean | 0 markers of 258 rules; 0 shorts, 0 opens | route-11 | 8af0fc1 |
-| shorts between two input pins of one cell | 0 | 0 (signoff-01: 1, route-09: 3), counted by scripts/pin_shorts.py | route-11 | 8af0fc1 |
-| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-11 | 8af0fc1 |
-| SLVT share (own check) | at most 28% | 7.50% of cells (4,621 of 61,612) | route-11 | 8af0fc1 |
-| hold buffers (own check) | under 4% of cell area at A0 | 675, 0.81% of cell area | route-11 | 8af0fc1 |
-| utilization after routing | recorded | 60.69% (8,508.8 um2 of cells, 61,612 placed cells) | route-11 | 8af0fc1 |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 43.9 / 38.0 ps and 307.4 / 192.0 ps: not met, fourth attempt (signoff-01: 54.9 and 319.7 ps slow); sign-off times the propagated tree and passes | route-11 | 8af0fc1 |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | pass but the transition check, which fails on the same port as sign-off (203.6 ps slow, 171.4 ps fast), and the clock tree (above) | route-11 | 1a10205 scripts |
-| `make signoff` wall time | about 6.5 hours | not run with this flow; route-11's stages: edits on the global route 4.7 min, detailed route 3.46 h (12 threads), final stage 6.2 min, sign-off run 21 min (10 jobs); signoff-01 (older flow): 6.0 h | route-11, signoff-01 | 8af0fc1, c20f66f |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 23 groups pass; electrical fails on the one port; routing, drc and lvs pass but for their stale rows in signoff/pending, since removed | route-11 | 8af0fc1 |
+| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.4 ps / +179.4 ps / +259.4 ps, TNS 0; shift +776.1 ps (slow) | route-12 | 51f22b5 |
+| hold, func and shift: fast / typical / slow corner | 0 or better | +9.2 ps / +15.3 ps / +20.1 ps in both modes | route-12 | 51f22b5 |
+| data-net transition: slow / typical / fast | at most 150 ps | 143.9 ps / 124.1 ps / 125.8 ps, no pin over (route-11: the port ahb_hrdata[16] at 203.6 ps, now buffered at its pin) | route-12 | 51f22b5 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 39.7 ps, none over | route-12 | 51f22b5 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 13.8 ps in func, 26.7 ps in shift (slow corner) | route-12 | 51f22b5 |
+| detailed routing | 0 violations | 0: the stock router's passes left 18,613, 2,502, 1,649, 24, 3, 3 and 0 (182.2 min at 12 threads, peak 26.1 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | route-12 | 51f22b5 |
+| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 26,124 markers in 16 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | route-12 | 51f22b5 |
+| shorts between two input pins of one cell | 0 | 0 (signoff-01: 1, route-09: 3), counted by scripts/pin_shorts.py | route-12 | 51f22b5 |
+| static IR drop | at most 3% per rail | VDD 2.90%, VSS 2.63% at 66.6 mW | route-12 | 51f22b5 |
+| SLVT share (own check) | at most 28% | 7.50% of cells (4,623 of 61,614) | route-12 | 51f22b5 |
+| hold buffers (own check) | under 4% of cell area at A0 | 675, 0.81% of cell area | route-12 | 51f22b5 |
+| utilization after routing | recorded | 60.69% (8,509.0 um2 of cells, 61,614 placed cells) | route-12 | 51f22b5 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 44.5 / 38.4 ps and 308.0 / 192.4 ps: not met, a listed miss after its fifth attempt (signoff-01: 54.9 and 319.7 ps slow); sign-off times the propagated tree with OCV and passes | route-12 | 51f22b5 |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | pass; 9 passed, 2 failed (the clock tree at two corners, above) | route-12 | 51f22b5 |
+| wall time of the stages after the global route | detailed route at most about 3 hours | route-prep 4.9 min, detailed route 185.6 min (12 threads), post-route round 4.5 min (no edit), final stage 6.5 min, A0 sign-off run 47.0 min (4 jobs, beside B0) | route-12 | 51f22b5 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 27 passed; not applicable: lock (no locked limits beside that checkout; `signoff lock` in the project's checkout: LOCK PASS), frozen, antenna, rebuilt, levels, faults, record | route-12 | 51f22b5 |
 
-Route-09 (runs/route-09.rst, commits c881e7f and 57fc3c8 to ddcbb75) gave
-the same timing, 925 router-rule violations, 205 deck errors and 3 shorts.
+Route-11 (runs/route-11.rst, commit 8af0fc1) gave the same layout
+figures and failed only on the port ahb_hrdata[16] (203.6 ps); route-09
+(commits c881e7f to ddcbb75) left 925 router-rule violations, 205 deck
+errors and 3 shorts from its reroutes around held wires.
 
 | target (B0, signoff-01, on signoff-01's A0 database) | goal | result | run | commit |
 |---|---|---|---|---|
