@@ -43,32 +43,28 @@ Revisions
 Status
 ~~~~~~
 
-Release 1.0 is not made. ``make signoff`` has run once (run signoff-01,
-runs/signoff-01.rst, from commit 08fea2d through detailed routing and commit
-c20f66f from the closing stage on), and A0's sign-off run gave SIGNOFF OPEN
-(not signed off), with routing, DRC and LVS open, and B0's gave SIGNOFF
-OPEN as well. The flow has changed since: the closing edits are made on the
-global route and the stock router runs to its end. Its first run, route-11
-(runs/route-11.rst, commit 8af0fc1 on signoff-01's global route), left a
-clean layout (0 router-rule violations, 0 deck markers, no LVS short or
-open) but failed sign-off on one output port over the transition limit,
-which commit 1a10205 addresses; no ``make signoff`` has run with this flow.
-The release runs (``signoff run --release``) were therefore not made, no
-revision is released, and the repository carries no v1.0 tag.
+Release 1.0 is not made. ``make signoff`` has run once from an empty
+build (run signoff-01, runs/signoff-01.rst, with an older flow). With the
+present flow, run route-12 (runs/route-12.rst, ``make signoff-resume`` of
+commit 51f22b5, with B0's last session of 5d38d4f, on signoff-01's global
+route) gave SIGNOFF PASS for A0 and SIGNOFF FAIL for B0, which misses the
+110 ps transition limit on one net (its routing, DRC and LVS failed only
+on stale pending rows, since removed). The release runs (``signoff run
+--release``) were therefore not made, no revision is released, and the
+repository carries no v1.0 tag.
 
 What a user of the two databases gets today:
 
-* A0 (route-11): setup +8.0 ps and hold +8.5 ps at sign-off, clock slew,
-  IR drop, power, equivalence, the bench on the final netlist, routing,
-  DRC and LVS pass; the output port ahb_hrdata[16] reaches 203.6 ps against
-  the 150 ps limit. The clock tree misses the plan's 30 ps of skew and
-  300 ps of insertion (43.9 and 307.4 ps at the slow corner, own check),
-  which sign-off, timing the propagated tree, does not judge.
-* B0 has not been made on route-11's database. Its last run (signoff-01,
-  on signoff-01's A0) gave SIGNOFF OPEN with 24 groups passing; setup
-  +5.6 ps and hold +2.1 ps at 10 ps of uncertainty, 0.22% of cells added
-  and 0.16% moved, but 2 pins over its 110 ps transition limit and that
-  A0's routing, DRC and LVS faults with one short of its own.
+* A0 (route-12), signed off: setup +3.4 ps and hold +9.2 ps at their
+  worst corners, worst transition 143.9 ps against 150, clock slew 39.7
+  ps, IR drop 2.90%, routing, DRC and LVS clean. The clock tree misses
+  the plan's 30 ps of skew and 300 ps of insertion (44.5 and 308.0 ps at
+  the slow corner, own check, fifth attempt), which sign-off, timing the
+  propagated tree with OCV, passes.
+* B0 (route-12), not signed off: setup +7.2 ps and hold +4.2 ps at 10 ps
+  of uncertainty, 0.21% of cells added and 0.07% moved, the frozen table
+  kept, routing, DRC and LVS clean, and 14 pins of one net at 114.3 ps at
+  the fast corner against its 110 ps transition limit.
 
 The figures of each revision and the runs that made them are in the
 README's tables.

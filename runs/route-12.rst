@@ -33,7 +33,19 @@ final stage                 6.5 min
 A0 sign-off run             47.0 min      4 jobs, beside the B0 ECO
 A0 own checks               10.9 min      beside the B0 ECO
 A0 views                    20.3 min      1 thread, beside the B0 ECO
+B0 ECO                      82.5 min      9 threads: two rounds, the Vt
+                                          session, final report and GDS
+B0 sign-off run             19.0 min      10 jobs
+B0 own checks               9.6 min       beside B0's sign-off run
+B0 views                    16.0 min      2 threads, beside it
 ==========================  ============  ================================
+
+From its start to the end of B0's sign-off run the chain took 5.05
+hours (02:20 to 07:23 UTC), the parts above in series but A0's sign-off
+run, own checks and views, which ran beside the B0 ECO. With
+signoff-01's 55 minutes from an empty build to the global route, a whole
+``make signoff`` of this flow would take about 6.0 hours, within the 6.5 hours that release 1.0 allows;
+that has not been run from an empty build.
 
 Edits on the global route (``route-prep``)
 ------------------------------------------
@@ -130,3 +142,89 @@ area), utilization (60.69%) and the transition check at 150 ps (worst
 targets at both corners: 44.5 ps of skew and 308.0 ps of insertion at the
 slow corner, 38.4 and 192.4 ps at the fast (fifth attempt; route-11:
 43.9 and 307.4 ps). 9 passed, 2 failed.
+
+B0 (``make b0``, eco/b0.tcl of 51f22b5, eco/b0_vt.tcl of 5d38d4f)
+-----------------------------------------------------------------
+
+The checkout moved to commit 5d38d4f while B0's second round ran, so the
+Vt session that followed it (eco/b0_vt.tcl) was 5d38d4f's, which also
+meets setup by Vt swaps; eco/b0.tcl is the same in both commits. B0 read
+A0's final database and its parasitics, with 10 ps of hold uncertainty
+and the 110 ps transition limit (constraints/b0.sdc).
+
+Round 1 (39 min): 475 pins on 109 nets over 110 ps at the start (A0's
+worst 143.9 ps). It moved ten output-port buffers beside their pins
+(ahb_hrdata[0], [1], [8], [11], [13], [14], [18], [19], [23], [25], 30.7
+to 49.3 um) and buffered the nets ahead of them, resized 66 drivers, added
+45 transition buffers and left 6 misses on its estimate; setup repair
+kept the flops and the 937 drivers of nets within 20% of the limit; 119
+cells added, 70 resized, 10 swapped, 40 moved. Its reroute destroyed the
+wires of 242 of 361 changed nets (no clock net) and took the non-default
+rule off the 557 nets that kept theirs (flow/eco_ndr.tcl): the router's
+passes left 1,490, 72, 22 and 0 violations in 15.1, 13.1, 1.0 and 0.7
+minutes (29.9 min in all, peak 22.9 GB). Extracted: setup -25.2 ps at 14
+endpoints (the multiplier's carry-save registers; +9.1 ps on the round's
+estimate), hold +4.2 ps fast, 60 pins on 6 nets over 110 ps (worst 134.1
+ps).
+
+Round 2 (32 min): one more port buffer moved (ahb_hrdata[12], 50.2 um,
+with 4 buffers ahead of it), 2 drivers resized, 5 nets buffered (12
+cells added, 4 resized, 6 swapped, 3 moved), wires of 14 of 26 nets
+destroyed; the router left 130, 3 and 0 violations (28 min). Extracted:
+setup -32.8 ps at the same 14 endpoints (+9.3 ps on the estimate), hold
++4.2 ps fast, 15 pins on 1 net over 110 ps (worst 116.0 ps).
+
+So the rounds' setup repair, made where the changed nets have no
+extracted parasitics, came out of each reroute 34 and 42 ps short on the
+same multiplier paths: the weakness that 5d38d4f's Vt session answers.
+The Vt session (no reroute): 2 swaps on the slow net, then 7 kept of 11
+tried setup swaps, setup -32.8 to +7.2 ps, hold unchanged, the one net at
+114.3 ps.
+
+B0 sign-off (``signoff run signoff/scp_b0.toml --record``): **SIGNOFF
+FAIL scp_b0 (not signed off): 24 passed; failed: routing, drc, lvs; open:
+electrical.** Routing, drc and lvs failed only on their stale rows in
+signoff/pending ("nothing fails under the pending row: remove the row"):
+0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged (26,125
+in the 16 rules that the command does not judge); LVS 0 shorts and opens.
+Those rows are removed. Electrical is open on one net:
+
+=======================================  ===================================
+figure                                   result
+=======================================  ===================================
+setup WNS, func: slow / typical / fast   +7.2 / +177.8 / +259.6 ps, TNS 0
+hold WNS at 10 ps of uncertainty: fast   +4.2 / +9.9 / +16.3 ps
+/ typical / slow
+transition: slow / typical / fast        109.8 / 108.1 / 114.3 ps against
+                                         110 ps: 14 pins over at the fast
+                                         corner, all on net23294
+register clock-pin slew, typical         39.8 ps
+static IR drop                           VDD 2.90%, VSS 2.63% at 66.6 mW
+frozen ports, pins, outline, tree,       kept (frozen: 6 of 6 pass)
+logic
+cells, cell area, utilization            61,745 placed cells, 8,524.1 um2,
+                                         60.76%
+=======================================  ===================================
+
+net23294 is driven by wire23305, a BUFx16f (SLVT) that the flow's repair
+had put on a long wire, and reaches 30 B inputs of NAND2x1 and OR2x2 cells
+spread over x 80 to 91 um and y 49 to 57 um, 6 to 17 um west of the
+driver: 19.4 to 29.2 fF as OpenSTA's report_net gives the range, 7.7 fF
+of it wire (a NAND2x1 B input reads 0.51 to 0.92 fF). The driver is
+already the largest buffer, so the rounds' resizing cannot help. The
+wire's resistance is the same at every corner (sign-off reads the same
+wire capacitance at slow and fast), so a corner with larger pin loads
+and a quicker driver reads the far pins slowest, which is what the fast
+corner shows here. Splitting
+the loads over buffers near them is the fix, which the rounds' transition
+repair makes only for nets that resizing leaves over the limit on its
+estimate, and this one was not among them in either round.
+
+Own checks on B0 (scripts/own_checks.sh --slew-limit 110): cells added
+0.21% and moved 0.07% of A0's (limits 3% and 2%), hold buffers 677 (0.81%
+of cell area), SLVT 7.53%, scan shift, reset and utilization pass; the
+transition check fails at the fast corner on the same 14 pins (114.3 ps;
+0 over at slow, worst 109.8 ps), and the clock tree misses the plan's
+targets (45.3 / 308.7 ps slow, 38.7 / 192.7 ps fast).
+
+The release runs were not made, since B0 is not SIGNOFF PASS.

@@ -29,3 +29,5 @@ b0-05,2026-12-21,f387fb7 on route-09's database,B0 final database and GDS in thr
 signoff-01,2026-12-21,08fea2d to route; c20f66f from the closing stage,A0 final database and GDS; sign-off run; B0 ECO,+3.2,0,+3.0,0 on every layer,"router 18,344 / 2,207 after two passes; closing stage 1; sign-off 941 router-rule, 212 deck errors, 1 short",8476,"first make signoff from an empty build/: closing stage killed for memory at 14 threads in the router eighth pass, resumed at c20f66f with seven passes; SIGNOFF OPEN, 24 passed, routing, drc, lvs open; own checks pass but the clock tree (54.9 / 319.7 ps slow)"
 signoff-01 B0,2026-12-21,c20f66f on signoff-01's A0 database,B0 final database and GDS in three rounds; sign-off run,+5.6,0,+2.1,,"sign-off 1,160 router-rule, 251 deck errors, 2 shorts",8503,"SIGNOFF OPEN: 24 passed; electrical (2 pins over 110 ps, worst 133.1 ps), routing, drc, lvs open; frozen passes; 0.22% added, 0.16% moved; 92.6 min at 9 threads inside make signoff"
 route-11,2026-12-21,8af0fc1 on signoff-01's global route (08fea2d); final stage by hand,A0 final database and GDS; sign-off run,+8.0,0,+8.5,0 on every layer (signoff-01's global route),"router 18,803 / 2,202 / 1,708 / 48 / 2 / 2 / 0 in seven passes (204.7 min at 12 threads, peak 25.5 GB); sign-off 0 router-rule violations, 0 deck markers, 0 shorts and opens",8509,"SIGNOFF FAIL: 23 passed; electrical fails on the port ahb_hrdata[16] (203.6 ps, its buffer 35 um from the pin); routing, drc and lvs pass but for their stale pending rows; post-route round stopped on a Tcl error; clock tree 43.9 / 307.4 ps slow (own check)"
+density-01,2026-12-22,51f22b5 with PLACE_DENSITY 0.56 (worktree; not committed),route-prep (global route with the closing edits); stopped before the detailed route,+3.9 (estimate),0,+12.0 (fast; estimate),0 on every layer,not run,,"placed WNS -24.7 ps against +7.0 at 0.62; wire length 595,730 um against 583,800; tiles at 70-80% cell density 12 to 1, at 17-19 pins per um2 19 to 4; the router's first pass not run"
+route-12,2026-12-22,3be4d81 to the detailed route; 51f22b5 from the post-route round (same inputs) on signoff-01's global route (08fea2d),A0 final database and GDS; sign-off run; views,+3.4,0,+9.2,0 on every layer (signoff-01's global route),"router 18,613 / 2,502 / 1,649 / 24 / 3 / 3 / 0 in seven passes (182.2 min at 12 threads, peak 26.1 GB); post-route round: no edit; sign-off 0 router-rule violations, 0 deck markers judged, 0 shorts and opens",8509,"SIGNOFF PASS: 27 passed; worst transition 143.9 ps; clock tree 44.5 / 308.0 ps slow (own check, listed miss); make signoff-resume from the global route"

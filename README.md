@@ -22,7 +22,10 @@ global route). **A0 is signed off: SIGNOFF PASS scp (27 passed) in
 route-12**, with setup +3.4 ps and hold +9.2 ps at their worst corners, no
 pin over the transition limit (worst 143.9 ps against 150), and the layout
 clean (0 router-rule violations, 0 deck markers judged, LVS with no short
-or open). B0 is not signed off yet, and release 1.0 is not made.
+or open). B0, made on that database in the same run, routes clean and
+meets setup and hold, and misses the 110 ps transition limit on one net at
+the fast corner (114.3 ps), so it is not signed off, and release 1.0 is
+not made.
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -63,23 +66,25 @@ figures and failed only on the port ahb_hrdata[16] (203.6 ps); route-09
 (commits c881e7f to ddcbb75) left 925 router-rule violations, 205 deck
 errors and 3 shorts from its reroutes around held wires.
 
-| target (B0, signoff-01, on signoff-01's A0 database) | goal | result | run | commit |
+| target (B0, route-12, on route-12's A0 database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz: slow / typical / fast corner | WNS 0 or better | +5.6 ps / +182.2 ps / +263.0 ps (sign-off) | signoff-01 | c20f66f |
-| hold at 10 ps of uncertainty, both modes: fast / typical / slow | 0 or better | +2.1 ps / +7.3 ps / +13.1 ps (sign-off); A0 had endpoints under 0 (-2.0 ps, flow SDC) | signoff-01 | c20f66f |
-| data-net transition | at most 110 ps | 2 pins over at the slow corner: an SRAM data input at 133.1 ps and the port ahb_hrdata[10] at 116.4 ps (A0: 907 pins on 240 nets, worst 148.9 ps): not met, fourth attempt (b0-03, b0-04, b0-05, signoff-01) | signoff-01 | c20f66f |
-| register clock-pin slew, typical corner | at most 60 ps | 53.1 ps | signoff-01 | c20f66f |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.22% added, 0.16% moved | signoff-01 | c20f66f |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 637 (0.76% of cell area), 7.52% | signoff-01 | c20f66f |
-| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group passes) | signoff-01 | c20f66f |
-| routing, DRC, LVS | clean | 1,160 router-rule violations, 251 deck errors on 46 of 228 windows, 2 shorts (1 of them A0's): not met | signoff-01 | c20f66f |
-| B0 ECO wall time | recorded | 92.6 min at 9 threads beside A0's sign-off run; B0's sign-off run 21.4 min (10 jobs) | signoff-01 | c20f66f |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 24 groups pass; electrical, routing, drc and lvs open (signoff/pending) | signoff-01 | c20f66f |
+| setup at 900 MHz: slow / typical / fast corner | WNS 0 or better | +7.2 ps / +177.8 ps / +259.6 ps (sign-off) | route-12 | 5d38d4f |
+| hold at 10 ps of uncertainty, both modes: fast / typical / slow | 0 or better | +4.2 ps / +9.9 ps / +16.3 ps | route-12 | 5d38d4f |
+| data-net transition: slow / typical / fast | at most 110 ps | 109.8 ps / 108.1 ps / 114.3 ps: 14 pins of one net over at the fast corner (net23294, 30 loads behind a BUFx16f): not met, fifth attempt (A0: 475 pins on 109 nets over 110 ps, worst 143.9 ps) | route-12 | 5d38d4f |
+| register clock-pin slew, typical corner | at most 60 ps | 39.8 ps | route-12 | 5d38d4f |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.21% added, 0.07% moved | route-12 | 5d38d4f |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 677 (0.81% of cell area), 7.53% | route-12 | 5d38d4f |
+| frozen ports, pins, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | route-12 | 5d38d4f |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens (signoff-01's B0: 1,160, 251 and 2) | route-12 | 5d38d4f |
+| B0 ECO wall time | two rounds, about 45 minutes | 82.5 min at 9 threads beside A0's sign-off run: round 1 39 min, round 2 32 min (router 29.9 and 28 min), Vt session and final report; B0's sign-off run 19.0 min (10 jobs) | route-12 | 5d38d4f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (not signed off): 24 passed; electrical open (the one net); routing, drc and lvs failed only on their stale pending rows, since removed | route-12 | 5d38d4f |
 
-B0 was built by the ECO's three rounds and two Vt sessions (scripts
-unchanged since commit f387fb7) inside `make signoff` (runs/signoff-01.rst).
-Its earlier runs were b0-01 to b0-05; b0-05 on route-09's database gave
-the same misses.
+B0 was made in route-12 by eco/b0.tcl of commit 51f22b5 (two rounds, each
+rerouted by the stock router with the kept wires' non-default rules off)
+and eco/b0_vt.tcl of 5d38d4f (Vt swaps for transition and setup, no
+reroute). Signoff-01's B0 (commit c20f66f, on signoff-01's A0) met setup
+(+5.6 ps) and hold (+2.1 ps) with 2 pins over 110 ps and A0's routing
+faults.
 
 Wall times of signoff-01's parts (build/signoff/times.txt, 14 threads):
 synthesis 8.4 min, floorplan 2.4 and placement 12.7 (these three beside a
@@ -183,67 +188,65 @@ Closed:
   Vt swap on the database itself; the own check scripts/slew_check.tcl lists
   every pin over the limit at each corner (seen to fail on signoff-01's B0:
   the SRAM input wd_in[21] at 133.1 ps and ahb_hrdata[10] at 116.4 ps).
-  It has not yet run to its end: a trial of its first round on
-  signoff-01's A0 at 2 threads was stopped in its router's first pass.
-- The views were built by `make views-a0` from signoff-01's final
-  database (20.7 minutes at 1 thread beside other runs; route-09's about 23
-  minutes at 2 threads) and by `make views-b0`
-  from b0-05's (12.0 minutes at 4 threads). The view scripts stand unchanged.
+  In route-12 it ran to its end on a clean A0 in 82.5 minutes: routing,
+  deck and LVS clean, setup and hold met, one net over the limit (Open).
+- Reroute of a routed database (flow/eco_ndr.tcl, commit 51f22b5): the
+  stock router's pass on route-11's routed database with no edit made 820
+  spacing violations, every one on a net with the tree's non-default rule
+  (taper patches at pins read back under the rule); with the rule taken
+  off the nets that keep their wires, the same pass found 0, in a quarter
+  of the CPU time (runs/route-11.rst). B0's reroutes in route-12 ended at
+  0 violations in four and three passes.
+- **A0 signed off: SIGNOFF PASS scp, 27 passed, in route-12**
+  (runs/route-12.rst, commit 51f22b5): the port buffers moved to their pins
+  before the detailed route, the stock router to its end (18,613 to 0 in
+  seven passes, 3.09 hours at 12 threads, peak 26.1 GB), no post-route
+  edit, setup +3.4 ps, hold +9.2 ps, worst transition 143.9 ps, clean
+  layout. CI of commits 51f22b5 and 5d38d4f (`.ci/run` on clean clones at
+  3 threads, beside route-12) gave 5 passed, 0 failed in 22.9 and 22.5
+  minutes.
+- The views were built by `make views-a0` from route-12's A0 database
+  (20.3 minutes at 1 thread beside the B0 ECO) and by `make views-b0` from
+  route-12's B0 (16.0 minutes at 2 threads beside B0's sign-off run), both
+  inside route-12's `make signoff-resume`.
 
 Open:
 
-- A0 is not signed off. Route-11's sign-off run fails only on the output
-  port ahb_hrdata[16] (203.6 ps against 150 ps at the slow corner), whose
-  buffer the placer put 35 um from the pin. Commit 1a10205 moves such
-  buffers to their pins in route-prep, before the detailed route (on
-  signoff-01's global route that left no pin over 150 ps on the estimate),
-  and in the post-route round; neither has yet run through a detailed
-  route and sign-off. Route-11's post-route round of commit 8af0fc1 stopped
-  on a Tcl error (a load split with no input pin on that port's net), and
-  its final stage was run by hand on the router's result.
-- A reroute with the stock router on a routed database made violations of
-  its own: on route-11's routed database a post-route round of commit
-  1a10205 left 832 and then 820 violations after two passes of 45.7 and
-  41.9 minutes and was stopped, and the router's first pass on the same
-  database with no edit at all left 820, every one naming a clock net that
-  carries the tree's non-default rule (700 against the M2 supply rails).
-  Their cause is the rule read back on the routed taper patches at pins;
-  with the rule taken off the nets that keep their wires, the same pass
-  found 0 violations in a quarter of the CPU time (runs/route-11.rst).
-  flow/eco_ndr.tcl now does that in the post-route round and in B0's
-  rounds; no B0 round has yet run with it.
-- The detailed route takes 3.46 hours at 12 threads, so a `make signoff`
-  with this flow would take about 7 hours, over the 6.5 hours that release
-  1.0 allows. Signoff-01's violations after the router's second pass, per
-  10 um tile, rise with the local pin density (1.8 a tile under 8 pins per
-  um2, 16 at 15 to 17, 28 at 17 to 19) and cell density (3.6 a tile under
-  40% of the free area, 16 at 50 to 70%, 31 at 70 to 80%), and M2
-  end-of-line keep-out is most of every pass: the placement density (0.62
-  against a free-area average of about 50%) is the cause to attack, which
-  needs a new placement and route (runs/route-11.rst).
+- B0 is not signed off. Route-12's B0 (runs/route-12.rst) has clean
+  routing, deck and LVS, setup +7.2 ps, hold +4.2 ps at 10 ps of
+  uncertainty, the ECO bounds (0.21% added, 0.07% moved) and the frozen
+  table, and misses the 110 ps transition limit on one net: 14 pins of
+  net23294 at the fast corner, worst 114.3 ps (108.1 typical, slow
+  worst pin 109.8). The net's 30 loads lie 6 to 17 um from a BUFx16f
+  that cannot be sized up; the rounds split loads only where resizing
+  leaves a net over the limit on their estimate, and this one was not
+  among them. Fifth attempt (b0-03, b0-04, b0-05, signoff-01, route-12);
+  the pending row says so. Its sign-off run also failed routing, drc and
+  lvs on their stale pending rows, which are removed.
+- The rounds' setup repair works where the changed nets have no extracted
+  parasitics, and came out of route-12's reroutes 34 and 42 ps short on
+  the multiplier's carry-save paths (+9 ps estimated, -25.2 and -32.8 ps
+  extracted); the last Vt session of commit 5d38d4f met setup (+7.2 ps)
+  by 7 swaps, but the cause in the rounds is not fixed.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion at
-  the slow corner after routing: 54.9 and 319.7 ps on signoff-01 (54.8
-  and 319.5 ps on route-09) after the clock-tree edits, the third attempt
-  (cts-trial-02, cts-trial-03, route-09). The registers on port paths stay within 16.6 ps of the mean
-  arrival, which sign-off checks and passes.
-- `make signoff NUM_CORES=14` from an empty build/ (run signoff-01,
-  runs/signoff-01.rst) ran synthesis to detailed routing in 2.6 hours at
-  commit 08fea2d, with route-08's figures, and its closing stage was killed
-  for memory in the router's eighth pass at 14 threads. Commit c20f66f
-  stops that router after seven passes, and `make signoff-resume` ran the
-  closing stage again (86.5 minutes) and everything after it. So no single
-  `make signoff` has yet run from an empty build/ to its end without a
-  restart. A0's part of it, without the killed run, takes 5.0 hours to
-  its sign-off verdict.
-- B0 (signoff-01) meets setup (+5.6 ps), hold at 10 ps of uncertainty
-  (+2.1 ps), the ECO bounds and the frozen table, but misses the 110 ps
-  transition limit on two pins (an SRAM data input at 133.1 ps and the
-  port ahb_hrdata[10] at 116.4 ps) after its fourth attempt (b0-03, b0-04,
-  b0-05, signoff-01), and carries A0's routing, DRC and LVS misses with one
-  M4 short of its own reroute. The third round's setup repair brings the
-  SRAM pin back over the limit in both b0-05 and signoff-01.
-- Release 1.0 is not made, since neither revision is signed off, and the
-  release runs have not been made; the release notes (*Schwerin-SCP
+  the slow corner: 44.5 and 308.0 ps on route-12's A0 (38.4 and 192.4 ps
+  fast), a listed miss after its fifth attempt (cts-trial-02,
+  cts-trial-03, route-09, route-11, route-12). Sign-off times the
+  propagated tree with OCV and passes; the registers on port paths stay
+  within 13.8 ps of the mean arrival in func.
+- No single `make signoff` has yet run from an empty build/ to its end
+  with this flow. Route-12 ran `make signoff-resume` from signoff-01's
+  global route in 5.05 hours to B0's verdict; with signoff-01's 55
+  minutes to the global route that makes about 6.0 hours, within the 6.5
+  hours of release 1.0 (runs/route-12.rst). The detailed route took 3.09
+  hours at 12 threads, a little over the 3 hours it is given. A lower
+  placement density (0.56 for 0.62, runs/density-01.rst) cut the densest
+  tiles (12 to 1 tile at 70 to 80% of the free area, 19 to 4 at 17 to 19
+  pins per um2) but cost 32 ps of placed setup; the router's first pass
+  on it, where it is to be judged, has not run.
+- Release 1.0 is not made, since B0 is not signed off, and the release
+  runs (`signoff run --release`, which runs every check and allows no
+  pending row) have not been made; the release notes (*Schwerin-SCP
   release notes*, in doc/) list the two revisions and their state.
 
 ## Tools
