@@ -206,19 +206,25 @@ cells, cell area, utilization            61,745 placed cells, 8,524.1 um2,
                                          60.76%
 =======================================  ===================================
 
-net23294 is driven by wire23305, a BUFx16f (SLVT) that the flow's repair
-had put on a long wire, and reaches 30 B inputs of NAND2x1 and OR2x2 cells
-spread over x 80 to 91 um and y 49 to 57 um, 6 to 17 um west of the
-driver: 19.4 to 29.2 fF as OpenSTA's report_net gives the range, 7.7 fF
-of it wire (a NAND2x1 B input reads 0.51 to 0.92 fF). The driver is
-already the largest buffer, so the rounds' resizing cannot help. The
-wire's resistance is the same at every corner (sign-off reads the same
-wire capacitance at slow and fast), so a corner with larger pin loads
-and a quicker driver reads the far pins slowest, which is what the fast
-corner shows here. Splitting
-the loads over buffers near them is the fix, which the rounds' transition
-repair makes only for nets that resizing leaves over the limit on its
-estimate, and this one was not among them in either round.
+net23294 and its driver are B0's own. In A0 the 30 loads (B inputs of
+NAND2x1 and OR2x2 cells, spread over x 80 to 91 um and y 49 to 57 um)
+sat on net17566 at up to 131.9 ps. Round 1's transition repair buffered
+net17566 by the resizer's repair_net ("net17566 repaired with 1
+buffers"), which put one BUFx16f (wire23305) ahead of all 30 loads, 6 to
+17 um east of them. The new net had no parasitics until the round's
+reroute and extraction, so the round's estimate took it as met; extracted,
+it read 134.1 ps. In round 2 its driver was already the largest buffer,
+and the repair named in the log is of net23231, the net ahead of that
+buffer (one more buffer), which left the 30 loads behind one buffer at
+116.0 ps; the Vt session's swaps took it to 114.3 ps. OpenSTA's
+report_net gives the net 19.4 to 29.2 fF, 7.7 fF of it wire. The wire's
+resistance is the same at every corner (sign-off reads the same wire
+capacitance at slow and fast), and the fast corner, with the larger pin
+loads at the far end (a NAND2x1 B input reads 0.51 to 0.92 fF), reads
+the far pins slowest. The fix to make is to split such a net's loads
+over buffers placed near them (eco_split_loads, groups of up to 12)
+rather than to put one buffer ahead of them, since a net made by the
+round is judged on an estimate that has no wire; it is not yet made.
 
 Own checks on B0 (scripts/own_checks.sh --slew-limit 110): cells added
 0.21% and moved 0.07% of A0's (limits 3% and 2%), hold buffers 677 (0.81%

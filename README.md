@@ -217,10 +217,12 @@ Open:
   uncertainty, the ECO bounds (0.21% added, 0.07% moved) and the frozen
   table, and misses the 110 ps transition limit on one net: 14 pins of
   net23294 at the fast corner, worst 114.3 ps (108.1 typical, slow
-  worst pin 109.8). The net's 30 loads lie 6 to 17 um from a BUFx16f
-  that cannot be sized up; the rounds split loads only where resizing
-  leaves a net over the limit on their estimate, and this one was not
-  among them. Fifth attempt (b0-03, b0-04, b0-05, signoff-01, route-12);
+  worst pin 109.8). The net is B0's own: round 1's transition repair
+  put one BUFx16f ahead of all 30 loads of A0's net17566 (131.9 ps), and
+  judged the new net on an estimate that had no wire for it; extracted it
+  read 134.1 ps, round 2 and the Vt swaps took it to 114.3 ps. The fix,
+  splitting such loads over buffers placed near them, is not yet made.
+  Fifth attempt (b0-03, b0-04, b0-05, signoff-01, route-12);
   the pending row says so. Its sign-off run also failed routing, drc and
   lvs on their stale pending rows, which are removed.
 - The rounds' setup repair works where the changed nets have no extracted
