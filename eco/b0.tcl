@@ -3,7 +3,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # The first round reads A0's final database and its parasitics. The second
 # reads the first round's result and the parasitics extracted from it, and
-# edits only where the first round left a miss.
+# runs only where the first round left a transition or hold miss. A setup
+# miss alone is left to the Vt session that follows (eco/b0_vt.tcl), which
+# needs no reroute: in route-12's B0 the second round's setup repair took
+# setup from -25.2 to -32.8 ps once extracted, for 32 minutes, and the Vt
+# session took it to +7.2 ps (a trial on the first round's result: +2.7 ps).
 set round [expr {[info exists ::env(SCP_B0_ROUND)] ? $::env(SCP_B0_ROUND) : 1}]
 if {$round == 1} {
   set base $::env(SCP_ECO_BASE)
@@ -29,13 +33,14 @@ set started [clock seconds]
 set before [eco_figures "b0 round $round before"]
 if {$round > 1} {
   set needed [expr {[lindex [dict get $before slew] 1] > 0}]
-  foreach name {setup_slow hold_slow hold_fast} {
+  foreach name {hold_slow hold_fast} {
     if {[lindex [dict get $before $name] 0] < 0} {
       set needed 1
     }
   }
   if {!$needed} {
-    puts "b0: round $round: transition, setup and hold met on the extracted parasitics, no edit"
+    puts "b0: round $round: transition and hold met on the extracted parasitics, no edit\
+      (setup [lindex [dict get $before setup_slow] 0] ps goes to the Vt session)"
     exit
   }
 }

@@ -246,7 +246,7 @@ proc eco_resize_slew {{rounds 3} {headroom 0.95}} {
           puts "eco: [get_full_name $net] is a clock net and stays as it is"
           continue
         }
-        if {![eco_repair_net $net]} {
+        if {![eco_repair_net $net $buffered]} {
           eco_split_loads $net $buffered
         }
         incr buffered
@@ -560,10 +560,20 @@ proc eco_thaw_undo {freed} {
 # the limit. Its loads are freed for that, as for a split (below). B0's second
 # run had split such nets among buffers halfway between the driver and the
 # loads, which left the scan-enable tree's far buffers at 151 ps (b0-04).
+# A net that the repair makes is judged on pin loads alone, since it has no
+# parasitics until the round's reroute and extraction: in route-12's B0 the
+# repair put one BUFx16f ahead of all 30 loads of net17566, which the round
+# took as met and which read 134.1 ps extracted (net23294). So each net that
+# the repair makes with more loads than a split gives one buffer (12) has its
+# loads split among buffers near them (eco_split_loads).
 # Returns the number of cells that the repair added.
-proc eco_repair_net {net} {
+proc eco_repair_net {net {index 0}} {
   set block [ord::get_db_block]
   set before [llength [$block getInsts]]
+  set old_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+  }
   set loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] { get_full_name $pin }]
   set frozen [eco_free_loads $loads]
   set name [get_full_name $net]
@@ -571,6 +581,24 @@ proc eco_repair_net {net} {
     puts "eco: $name not repaired: $message"
   }
   eco_thaw_undo $frozen
+  set split 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set new_net [get_nets -quiet [[$iterm getNet] getName]]
+        if {[llength $new_net] == 1 && \
+            [llength [get_pins -quiet -of_objects $new_net -filter "direction == input"]] > 12} {
+          puts "eco: [get_full_name $new_net], made by the repair of $name, has\
+            [llength [get_pins -quiet -of_objects $new_net -filter "direction == input"]] loads"
+          eco_split_loads $new_net ${index}_r$split
+          incr split
+        }
+      }
+    }
+  }
   set added [expr {[llength [$block getInsts]] - $before}]
   puts "eco: $name repaired with $added buffers, [format %.1f [eco_net_slew [get_nets $name]]] ps at the driver's net"
   return $added
