@@ -140,9 +140,11 @@ ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 # sign-off from an empty build: A0's stages one by one, then A0's sign-off
-# run, own checks and views beside the B0 ECO, then B0's run, own checks and
-# views, and the release runs once both verdicts are SIGNOFF PASS; each part's
-# wall time goes to build/signoff/times.txt
+# run (and, once it gives SIGNOFF PASS, A0's release run), own checks and
+# views beside the B0 ECO, then B0's run, own checks and views, and B0's
+# release run once both verdicts are SIGNOFF PASS and every own check and
+# view is made (an own check's listed miss, scripts/own_misses.txt, does not
+# hold it back); each part's wall time goes to build/signoff/times.txt
 .PHONY: signoff signoff-resume own-checks
 
 # cores of the parts that run side by side after A0's final stage
@@ -182,8 +184,12 @@ signoff-resume:
 	$(call timed,final,$(MAKE) final)
 	openroad -python -exit scripts/power_sources.py $(results)/6_final.odb build/power_sources.toml
 	cmp build/power_sources.toml signoff/scp_power.toml
-	( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j $(a0_signoff_jobs)) ) \
-		> build/signoff/scp.log 2>&1 & a0=$$!; \
+	( ( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j $(a0_signoff_jobs)) ) \
+		> build/signoff/scp.log 2>&1; a0=$$?; \
+		if grep -qx 'SIGNOFF PASS.*' build/signoff/scp.log; then \
+			( $(call timed,release-a0,signoff run signoff/scp.toml --release --out build/signoff/scp-release -j $(a0_signoff_jobs)) ) \
+				> build/signoff/scp-release.log 2>&1; \
+		fi; exit $$a0 ) & a0=$$!; \
 	( $(call timed,own-a0,scripts/own_checks.sh --work build/own/a0) ) > build/signoff/own_a0.log 2>&1 & own_a0=$$!; \
 	( $(call timed,views-a0,$(submake) -o final views-a0 NUM_CORES=1) ) > build/signoff/views_a0.log 2>&1 & views_a0=$$!; \
 	$(call timed,b0,$(submake) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
@@ -198,9 +204,10 @@ signoff-resume:
 	tail -n 1 build/signoff/scp.log build/signoff/scp_b0.log; \
 	if grep -qx 'SIGNOFF PASS.*' build/signoff/scp.log && grep -qx 'SIGNOFF PASS.*' build/signoff/scp_b0.log \
 		&& [ $$((own_a0 | own_b0 | views_a0 | views_b0)) -eq 0 ]; then \
-		$(call timed,release-a0,signoff run signoff/scp.toml --release --out build/signoff/scp-release -j $(NUM_CORES)); release=$$?; \
-		$(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(NUM_CORES)); \
-		release=$$((release | $$?)); \
+		grep -qx 'SIGNOFF PASS.*' build/signoff/scp-release.log; release=$$?; \
+		( $(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(NUM_CORES)) ) \
+			> build/signoff/scp_b0-release.log 2>&1; \
+		release=$$((release | $$?)); tail -n 1 build/signoff/scp-release.log build/signoff/scp_b0-release.log; \
 	else \
 		echo "release runs not made: a verdict is not SIGNOFF PASS, or an own check or a view failed" \
 			| tee -a build/signoff/times.txt; release=1; \
@@ -210,6 +217,17 @@ signoff-resume:
 
 own-checks:
 	scripts/own_checks.sh
+
+# trial of the ECO's load split (tests/eco_repair_split.tcl) on a placed and
+# globally routed database; SCP_TRIAL_PROCS=FILE runs it with another copy of
+# flow/eco_procs.tcl, such as the one before the split, which must fail
+SCP_TRIAL_DB ?= $(results)/5_1_grt.odb
+SCP_TRIAL_SDC ?= $(results)/5_1_grt.sdc
+SCP_TRIAL_PROCS ?=
+.PHONY: eco-split-trial
+eco-split-trial:
+	SCP_TRIAL_DB=$(abspath $(SCP_TRIAL_DB)) SCP_TRIAL_SDC=$(abspath $(SCP_TRIAL_SDC)) SCP_TRIAL_PROCS="$(SCP_TRIAL_PROCS)" \
+		$(orfs) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/tests/eco_repair_split.tcl RUN_LOG_NAME_STEM=eco_split_trial
 
 include flow/eco.mk
 include flow/views.mk

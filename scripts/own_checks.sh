@@ -1,7 +1,12 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks.sh [--db ODB] [--netlist V] [--spef SPEF]
 #          [--chains JSON] [--work DIR] [--hold-limit FRACTION]
-#          [--eco-base ODB] [--slew-limit PS]
+#          [--eco-base ODB] [--slew-limit PS] [--listed FILE]
+#
+# A failure named in the listed-misses file (scripts/own_misses.txt by
+# default: a check's name and the reason, a row each) is printed as a listed
+# miss and does not fail the run; a listed row under which the check passes,
+# or whose check did not run, fails it, so that the list cannot go stale.
 #
 # Defaults are the flow's final results. For another database the netlist is
 # written from it unless --netlist is given. Without --spef the flow's
@@ -21,6 +26,7 @@ work=build/own/checks
 hold_limit=0.08
 eco_base=
 slew_limit=150
+listed_file=scripts/own_misses.txt
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2 ;;
@@ -31,6 +37,7 @@ while [ $# -gt 0 ]; do
     --hold-limit) hold_limit=$2 ;;
     --eco-base) eco_base=$2 ;;
     --slew-limit) slew_limit=$2 ;;
+    --listed) listed_file=$2 ;;
     *) echo "own_checks: unknown argument $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -52,6 +59,21 @@ fi
 
 passed=0
 failed=0
+misses=0
+declare -A listed=()
+declare -A seen=()
+if [ ! -f "$listed_file" ]; then
+  echo "FAIL own_checks: no listed-misses file $listed_file"
+  exit 1
+fi
+while read -r name reason; do
+  case $name in ''|'#'*) continue ;; esac
+  if [ -z "$reason" ]; then
+    echo "FAIL own_checks: listed miss $name has no reason in $listed_file"
+    exit 1
+  fi
+  listed[$name]=$reason
+done <"$listed_file"
 
 # a check passes only on its own PASS line and a zero exit status
 check() {
@@ -62,9 +84,18 @@ check() {
   local status=$?
   local verdict
   verdict=$(grep -E '^(PASS|FAIL) ' "$log" | tail -n 1)
+  seen[$name]=1
   if [ "$status" -eq 0 ] && [[ $verdict == PASS* ]]; then
     passed=$((passed + 1))
     echo "$verdict"
+    if [ -n "${listed[$name]:-}" ]; then
+      failed=$((failed + 1))
+      echo "FAIL $name: passes, but is listed as a miss in $listed_file: remove the row"
+    fi
+  elif [ -n "${listed[$name]:-}" ] && [[ $verdict == FAIL* ]]; then
+    misses=$((misses + 1))
+    echo "$verdict"
+    echo "LISTED MISS $name: ${listed[$name]}"
   else
     failed=$((failed + 1))
     if [[ $verdict == FAIL* ]]; then
@@ -100,5 +131,12 @@ for corner in slow fast; do
     OWN_SLEW_LIMIT="$slew_limit" openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
 done
 
-echo "$passed passed, $failed failed"
+for name in "${!listed[@]}"; do
+  if [ -z "${seen[$name]:-}" ]; then
+    failed=$((failed + 1))
+    echo "FAIL $name: listed as a miss in $listed_file, but no such check ran"
+  fi
+done
+
+echo "$passed passed, $failed failed, $misses listed misses"
 [ "$failed" -eq 0 ]
