@@ -90,8 +90,9 @@ endef
 
 # The stock router runs to its end at a thread count of its own, since its
 # result depends on the thread count and its stubborn-tile passes take memory
-# by the thread. Its passes go to reports/router_passes.txt.
-route_threads ?= 12
+# by the thread. Its passes go to reports/router_passes.txt. At 14 threads,
+# alone on the machine, its peak was 25.0 GB (signoff-02).
+route_threads ?= 14
 
 define route_steps
 $(orfs) NUM_CORES=$(route_threads) do-5_2_route

@@ -948,11 +948,12 @@ their detailed route, and their first closing rounds read a setup WNS of
 +2.1 ps and 70 pins over 150 ps (worst 215.9 ps) on the extracted
 parasitics, as signoff-01's did.
 
-The stock router runs at a thread count of its own (``route_threads``, 12),
+The stock router runs at a thread count of its own (``route_threads``, 14),
 since its result depends on the thread count and its memory grows with it:
 the stubborn-tile passes of a reroute around held wires took 42 to 45 GB at
 10 to 14 threads, while the stock router's own passes, its stubborn-tile
-pass included, peaked at 25.5 GB at 12 threads (route-11). scripts/router_passes.py writes each pass's violations by
+pass included, peaked at 25.5 GB at 12 threads (route-11) and 25.0 GB at
+14 threads (signoff-02, at a placement density of 0.56). scripts/router_passes.py writes each pass's violations by
 rule and layer, time and memory to reports/router_passes.txt.
 
 After the router, the stage ``route-eco`` (flow/route_eco.tcl) reads the

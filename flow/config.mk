@@ -39,7 +39,12 @@ export TAPCELL_TCL = $(hooks)/tapcell.tcl
 export PDN_TCL = $(project)/flow/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# 0.56 rather than 0.62: the router's violations a 10 um tile rise with the
+# tile's cell and pin density (route-11), and at 0.56 tiles at 70 to 80% of
+# their free area fell from 12 to 1 (density-01); run signoff-02 routed at it
+# in 47.8 minutes of passes and met setup after the tree's and the global
+# route's repairs, which took back the 32 ps of placed slack it lost.
+export PLACE_DENSITY = 0.56
 # The placer's routability mode estimated 1.02 against its 1.01 target on the
 # split multiplier, inflated cells in eleven rounds and spread the intake,
 # decode and stall logic over the die: placed WNS -300 ps (run place-07)
