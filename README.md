@@ -35,43 +35,43 @@ a reason from a report, a review or a failing test.
 
 Figures come from the runs named in the table (records in runs/) and the
 commit given with each. Signoff-02 is `make signoff` from an empty build/ of
-commit 7ab3968 with the edits that commits b6455d1, b024d47 and COMMIT_REC
+commit 7ab3968 with the edits that commits b6455d1, b024d47 and fa4a5c9
 hold (placement density 0.56, the router at 14 threads, the B0 load split,
-the listed misses), so that its flow is that of COMMIT_REC; every stage
+the listed misses), so that its flow is that of fa4a5c9; every stage
 from synthesis to B0's views ran in it (runs/signoff-02.rst).
 
 | target (A0, signoff-02) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.0 ps / +198.1 ps / +268.1 ps, TNS 0; shift +753.6 ps (slow) | signoff-02 | COMMIT_REC |
-| hold: fast / typical / slow corner | 0 or better | func +9.2 / +16.0 / +24.5 ps, shift +6.0 / +8.9 / +16.0 ps | signoff-02 | COMMIT_REC |
-| data-net transition: slow / typical / fast | at most 150 ps | 146.9 ps / 133.0 ps / 131.7 ps, no pin over | signoff-02 | COMMIT_REC |
-| register clock-pin slew, typical corner | at most 60 ps | worst 51.2 ps, none over | signoff-02 | COMMIT_REC |
-| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 38.1 ps in func and shift (slow corner) | signoff-02 | COMMIT_REC |
-| detailed routing | 0 violations | 0: the stock router's passes left 17,029, 2,059, 1,289, 25, 4, 4 and 0 (47.8 min at 14 threads, peak 25.0 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | signoff-02 | COMMIT_REC |
-| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 25,296 markers in 16 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-02 | COMMIT_REC |
-| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.61% at 66.7 mW | signoff-02 | COMMIT_REC |
-| SLVT share (own check) | at most 28% | 7.67% of cells (4,749 of 61,904) | signoff-02 | COMMIT_REC |
-| hold buffers (own check) | under 4% of cell area at A0 | 762, 0.91% of cell area | signoff-02 | COMMIT_REC |
-| utilization after routing | recorded | 60.86% (8,545.0 um2 of cells, 61,904 placed cells) | signoff-02 | COMMIT_REC |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 59.6 / 48.2 ps and 337.8 / 210.6 ps: not met, a listed miss (scripts/own_misses.txt) after its sixth attempt (route-12: 44.5 and 308.0 ps slow); sign-off times the propagated tree with OCV and passes | signoff-02 | COMMIT_REC |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | 9 passed, 0 failed, 2 listed misses (the clock tree at two corners, above) | signoff-02 | COMMIT_REC |
-| wall time of `make signoff` | about 6.5 hours at most | 1 h 58 min to B0's verdict: synthesis 3.7 min, floorplan 1.2, placement 6.2, clock tree 2.6, global route 10.3, route-prep 2.3, detailed route 48.9 (14 threads), post-route round 1.9 (no edit), final stage 2.8; beside the B0 ECO: A0's sign-off run 18.2 (4 jobs), own checks 3.9, views 7.3; B0 ECO 28.5 (9 threads); B0's sign-off run 9.3 (10 jobs), own checks 4.3, views 6.8 | signoff-02 | COMMIT_REC |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 27 passed; not applicable: lock (no locked limits beside the run's clone; `signoff lock` in the project's checkout: LOCK PASS), frozen, antenna, rebuilt, levels, faults, record | signoff-02 | COMMIT_REC |
-| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp: 29 passed (lock and record compared); 13.1 min at 7 jobs, on signoff-02's build in the project's checkout | signoff-02 | COMMIT_REC |
+| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.0 ps / +198.1 ps / +268.1 ps, TNS 0; shift +753.6 ps (slow) | signoff-02 | fa4a5c9 |
+| hold: fast / typical / slow corner | 0 or better | func +9.2 / +16.0 / +24.5 ps, shift +6.0 / +8.9 / +16.0 ps | signoff-02 | fa4a5c9 |
+| data-net transition: slow / typical / fast | at most 150 ps | 146.9 ps / 133.0 ps / 131.7 ps, no pin over | signoff-02 | fa4a5c9 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 51.2 ps, none over | signoff-02 | fa4a5c9 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 38.1 ps in func and shift (slow corner) | signoff-02 | fa4a5c9 |
+| detailed routing | 0 violations | 0: the stock router's passes left 17,029, 2,059, 1,289, 25, 4, 4 and 0 (47.8 min at 14 threads, peak 25.0 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | signoff-02 | fa4a5c9 |
+| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 25,296 markers in 16 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-02 | fa4a5c9 |
+| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.61% at 66.7 mW | signoff-02 | fa4a5c9 |
+| SLVT share (own check) | at most 28% | 7.67% of cells (4,749 of 61,904) | signoff-02 | fa4a5c9 |
+| hold buffers (own check) | under 4% of cell area at A0 | 762, 0.91% of cell area | signoff-02 | fa4a5c9 |
+| utilization after routing | recorded | 60.86% (8,545.0 um2 of cells, 61,904 placed cells) | signoff-02 | fa4a5c9 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 59.6 / 48.2 ps and 337.8 / 210.6 ps: not met, a listed miss (scripts/own_misses.txt) after its sixth attempt (route-12: 44.5 and 308.0 ps slow); sign-off times the propagated tree with OCV and passes | signoff-02 | fa4a5c9 |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | 9 passed, 0 failed, 2 listed misses (the clock tree at two corners, above) | signoff-02 | fa4a5c9 |
+| wall time of `make signoff` | about 6.5 hours at most | 1 h 58 min to B0's verdict: synthesis 3.7 min, floorplan 1.2, placement 6.2, clock tree 2.6, global route 10.3, route-prep 2.3, detailed route 48.9 (14 threads), post-route round 1.9 (no edit), final stage 2.8; beside the B0 ECO: A0's sign-off run 18.2 (4 jobs), own checks 3.9, views 7.3; B0 ECO 28.5 (9 threads); B0's sign-off run 9.3 (10 jobs), own checks 4.3, views 6.8 | signoff-02 | fa4a5c9 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 27 passed; not applicable: lock (no locked limits beside the run's clone; `signoff lock` in the project's checkout: LOCK PASS), frozen, antenna, rebuilt, levels, faults, record | signoff-02 | fa4a5c9 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp: 29 passed (lock and record compared); 13.1 min at 7 jobs, on signoff-02's build in the project's checkout | signoff-02 | fa4a5c9 |
 
 | target (B0, signoff-02, on signoff-02's A0 database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +3.8 ps / +197.0 ps / +268.7 ps, TNS 0; shift +753.0 ps (slow) | signoff-02 | COMMIT_REC |
-| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.2 / +11.0 / +19.1 ps, shift +1.9 / +3.1 / +11.6 ps | signoff-02 | COMMIT_REC |
-| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.2 ps / 106.6 ps, no pin over (A0: 663 pins on 126 nets over 110 ps, worst 146.9 ps) | signoff-02 | COMMIT_REC |
-| register clock-pin slew, typical corner | at most 60 ps | 51.2 ps | signoff-02 | COMMIT_REC |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.26% added, 0.08% moved (sign-off: 164 added, 94 resized, 52 moved) | signoff-02 | COMMIT_REC |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 762 (0.91% of cell area), 7.68% | signoff-02 | COMMIT_REC |
-| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-02 | COMMIT_REC |
-| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-02 | COMMIT_REC |
-| B0 ECO wall time | two rounds, about 45 minutes | 28.5 min at 9 threads: round 1 12 min (router 10 min), round 2 11 min (router 9 min), Vt session (no swap) and final report | signoff-02 | COMMIT_REC |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 28 passed, in the repeat of its run on the same build with the stale pending row removed (7.5 min, 14 jobs); in `make signoff`: SIGNOFF FAIL, 27 passed, electrical failed only on that row | signoff-02 | COMMIT_REC |
-| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock and record compared); 13.5 min at 7 jobs, beside A0's | signoff-02 | COMMIT_REC |
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +3.8 ps / +197.0 ps / +268.7 ps, TNS 0; shift +753.0 ps (slow) | signoff-02 | fa4a5c9 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.2 / +11.0 / +19.1 ps, shift +1.9 / +3.1 / +11.6 ps | signoff-02 | fa4a5c9 |
+| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.2 ps / 106.6 ps, no pin over (A0: 663 pins on 126 nets over 110 ps, worst 146.9 ps) | signoff-02 | fa4a5c9 |
+| register clock-pin slew, typical corner | at most 60 ps | 51.2 ps | signoff-02 | fa4a5c9 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.26% added, 0.08% moved (sign-off: 164 added, 94 resized, 52 moved) | signoff-02 | fa4a5c9 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 762 (0.91% of cell area), 7.68% | signoff-02 | fa4a5c9 |
+| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-02 | fa4a5c9 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-02 | fa4a5c9 |
+| B0 ECO wall time | two rounds, about 45 minutes | 28.5 min at 9 threads: round 1 12 min (router 10 min), round 2 11 min (router 9 min), Vt session (no swap) and final report | signoff-02 | fa4a5c9 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 28 passed, in the repeat of its run on the same build with the stale pending row removed (7.5 min, 14 jobs); in `make signoff`: SIGNOFF FAIL, 27 passed, electrical failed only on that row | signoff-02 | fa4a5c9 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock and record compared); 13.5 min at 7 jobs, beside A0's | signoff-02 | fa4a5c9 |
 
 Route-12 (runs/route-12.rst, commit 51f22b5, at a placement density of
 0.62 on signoff-01's global route) gave A0 SIGNOFF PASS with setup +3.4 ps,
