@@ -208,6 +208,8 @@ Closed:
   the clock tree's listed miss no longer holds back the release runs of
   `make signoff`; a listed row whose check passes or does not run fails
   (seen on a test list).
+- CI of commit cb3fe59 (`.ci/run` on a clean clone, NUM_CORES=12, nothing
+  beside it) gave 5 passed, 0 failed in 7.3 minutes.
 
 Open:
 
