@@ -41,31 +41,52 @@ Revisions
      - ``build/b0/scp_b0.odb`` and ``scp_b0.gds``
      - ``signoff/scp_b0.toml``
 
-Status
-~~~~~~
+Release commit and run
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 is not yet made, and the repository carries no v1.0 tag. Run
-signoff-02 (runs/signoff-02.rst; its flow is that of commit fa4a5c9) was
-``make signoff`` from an empty build, 1 h 58 min to B0's verdict. It gave
-SIGNOFF PASS for A0 and SIGNOFF FAIL for B0 on a stale pending row alone;
-with the row removed, B0's sign-off run on the same build gave SIGNOFF
-PASS, and the release runs of both revisions, made after it on that
-build, gave SIGNOFF PASS (scp 29 passed, scp_b0 30 passed). The release is
-made by one ``make signoff`` of the present commit that gives all four by
-itself.
+Release 1.0 is made from commit f27a748, by run signoff-03
+(runs/signoff-03.rst): ``make signoff NUM_CORES=8`` from an empty build/
+on a clean checkout of that commit, nothing edited or copied in, on
+2026-12-22 from 17:33:47 to 20:03:40 UTC (2 h 29.9 min). The tag v1.0 marks
+the commit that records the run; it differs from f27a748 only in the
+README, this note and runs/, so its flow, constraints, RTL and sign-off
+configurations are those of the release commit.
 
-What a user of the two databases of signoff-02 gets:
+Verdicts, all from that one run:
 
-* A0, signed off: setup +3.0 ps and hold +6.0 ps at their worst corners,
-  worst transition 146.9 ps against 150, clock slew 51.2 ps, IR drop
-  2.88%, routing, DRC and LVS clean. The clock tree misses the plan's 30
-  ps of skew and 300 ps of insertion (59.6 and 337.8 ps at the slow
-  corner, own check, listed miss after its sixth attempt), which sign-off,
-  timing the propagated tree with OCV, passes.
-* B0, signed off: setup +3.8 ps and hold +1.9 ps at 10 ps of uncertainty,
-  worst transition 109.9 ps against 110, 0.26% of cells added and 0.08%
-  moved, hold buffers 0.91% of cell area, the frozen table kept, routing,
-  DRC and LVS clean.
+.. list-table::
+   :header-rows: 1
 
-The figures of each revision and the runs that made them are in the
-README's tables.
+   * - revision
+     - sign-off run (``--record``)
+     - release run (``--release``)
+   * - A0
+     - SIGNOFF PASS scp, 28 passed (21.7 min)
+     - SIGNOFF PASS scp, 29 passed, lock and record compared (21.2 min)
+   * - B0
+     - SIGNOFF PASS scp_b0, 29 passed (10.7 min)
+     - SIGNOFF PASS scp_b0, 30 passed, lock and record compared (11.4 min)
+
+What a user of the two databases gets (signoff-03; every figure equals
+signoff-02's):
+
+* A0: setup WNS +3.0 ps (func, slow corner; TNS 0), hold +9.2 ps (func)
+  and +6.0 ps (shift) at the fast corner, worst transition 146.9 / 133.0
+  / 131.7 ps (slow / typical / fast) against 150, clock-pin slew 51.2 ps,
+  IR drop 2.88%, routing, DRC and LVS clean; 61,904 cells, 8,545.0 um2,
+  60.86% of the core; hold buffers 0.91% of cell area.
+* B0: setup WNS +3.8 ps, hold at 10 ps of uncertainty +4.2 ps (func) and
+  +1.9 ps (shift) at the fast corner, worst transition 109.9 / 104.2 /
+  106.6 ps against 110, 0.26% of cells added and 0.08% moved, hold buffers
+  0.91% of cell area, the frozen table kept, routing, DRC and LVS clean.
+
+Listed miss (own check, not a sign-off item): the clock tree misses the
+plan's 30 ps of skew and 300 ps of insertion, with 59.6 and 337.8 ps at the
+slow corner on A0 (48.2 and 210.6 ps fast). The best routed figure was
+route-11's 43.9 and 307.4 ps at the placement density of 0.62. What limits
+it: the tree is balanced on a wire estimate, while after routing the
+register tree's and the clock-gate tree's branches come out early by
+different amounts (cts-trial-03), so no single wire model balances both;
+the lower density that lets the router finish spreads the sinks further.
+Sign-off times the propagated tree with OCV and passes. The other open
+items are listed in the README.

@@ -13,19 +13,22 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from B0's final database of run signoff-02 (macros
-red, flops dark blue, other cells and fill light blue, buffers orange):
-`make signoff` from an empty build/ (runs/signoff-02.rst), 1 hour 58
-minutes from synthesis to B0's verdict. **A0 is signed off: SIGNOFF PASS
-scp (27 passed) in signoff-02**, with setup +3.0 ps and hold +6.0 ps at
-their worst corners, no pin over the 150 ps transition limit (worst 146.9
-ps) and the layout clean (0 router-rule violations, 0 deck markers judged,
-LVS with no short or open). **B0, the ECO on that database, is signed off:
-SIGNOFF PASS scp_b0 (28 passed)**, with setup +3.8 ps, hold +4.2 ps at 10 ps
-of uncertainty and no pin over the 110 ps limit (worst 109.9 ps), in a
-repeat of its sign-off run on the same build after its stale pending row
-was removed: in the `make signoff` itself B0's verdict was SIGNOFF FAIL on
-that row alone. The release runs (`signoff run --release`, which also compares the lock and the record and allows no open item), made on the same build in the project's checkout, gave **SIGNOFF PASS scp (29 passed)** and **SIGNOFF PASS scp_b0 (30 passed)**. Release 1.0 is not yet tagged: the issue's bar is one `make signoff` that gives both verdicts and the release runs by itself, and this one needed B0's run repeated after the stale row was removed (Open).
+The picture is drawn from B0's final database of run signoff-03 (macros
+red, flops dark blue, other cells and fill light blue, buffers orange).
+**Release 1.0 is made by run signoff-03** (runs/signoff-03.rst): one `make
+signoff` from an empty build/ on a clean checkout of commit f27a748, 2 h 29.9
+min from synthesis to B0's release verdict, which gave by itself
+**SIGNOFF PASS scp (28 passed)** for A0 and **SIGNOFF PASS scp_b0 (29
+passed)** for B0, and the release runs (`signoff run --release`, which also
+compare the lock and the record and allow no open item) **SIGNOFF PASS scp
+(29 passed)** and **SIGNOFF PASS scp_b0 (30 passed)**. A0 meets setup by
++3.0 ps and hold by +6.0 ps at their worst corners, with no pin over the 150
+ps transition limit (worst 146.9 ps) and a clean layout (0 router-rule
+violations, 0 deck markers judged, LVS with no short or open). B0, the ECO
+on A0's routed database, meets setup by +3.8 ps and hold by +1.9 ps at 10 ps
+of uncertainty, with no pin over the 110 ps limit (worst 109.9 ps), 0.26% of
+cells added and 0.08% moved. The release is tagged v1.0; its release note is
+doc/release.rst. The clock tree's plan targets stay a listed miss (Open).
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
@@ -34,44 +37,45 @@ a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Signoff-02 is `make signoff` from an empty build/ of
-commit 7ab3968 with the edits that commits b6455d1, b024d47 and fa4a5c9
-hold (placement density 0.56, the router at 14 threads, the B0 load split,
-the listed misses), so that its flow is that of fa4a5c9; every stage
-from synthesis to B0's views ran in it (runs/signoff-02.rst).
+commit given with each. Signoff-03 is `make signoff` from an empty build/
+on a clean checkout of commit f27a748, with nothing edited or copied in;
+every stage from synthesis to B0's release run ran in it
+(runs/signoff-03.rst). Its figures equal those of signoff-02 (commit
+fa4a5c9, whose flow files are those of f27a748) to the last digit; only
+wall times differ.
 
-| target (A0, signoff-02) | goal | result | run | commit |
+| target (A0, signoff-03) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.0 ps / +198.1 ps / +268.1 ps, TNS 0; shift +753.6 ps (slow) | signoff-02 | fa4a5c9 |
-| hold: fast / typical / slow corner | 0 or better | func +9.2 / +16.0 / +24.5 ps, shift +6.0 / +8.9 / +16.0 ps | signoff-02 | fa4a5c9 |
-| data-net transition: slow / typical / fast | at most 150 ps | 146.9 ps / 133.0 ps / 131.7 ps, no pin over | signoff-02 | fa4a5c9 |
-| register clock-pin slew, typical corner | at most 60 ps | worst 51.2 ps, none over | signoff-02 | fa4a5c9 |
-| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 38.1 ps in func and shift (slow corner) | signoff-02 | fa4a5c9 |
-| detailed routing | 0 violations | 0: the stock router's passes left 17,029, 2,059, 1,289, 25, 4, 4 and 0 (47.8 min at 14 threads, peak 25.0 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | signoff-02 | fa4a5c9 |
-| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 25,296 markers in 16 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-02 | fa4a5c9 |
-| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.61% at 66.7 mW | signoff-02 | fa4a5c9 |
-| SLVT share (own check) | at most 28% | 7.67% of cells (4,749 of 61,904) | signoff-02 | fa4a5c9 |
-| hold buffers (own check) | under 4% of cell area at A0 | 762, 0.91% of cell area | signoff-02 | fa4a5c9 |
-| utilization after routing | recorded | 60.86% (8,545.0 um2 of cells, 61,904 placed cells) | signoff-02 | fa4a5c9 |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 59.6 / 48.2 ps and 337.8 / 210.6 ps: not met, a listed miss (scripts/own_misses.txt) after its sixth attempt (route-12: 44.5 and 308.0 ps slow); sign-off times the propagated tree with OCV and passes | signoff-02 | fa4a5c9 |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | 9 passed, 0 failed, 2 listed misses (the clock tree at two corners, above) | signoff-02 | fa4a5c9 |
-| wall time of `make signoff` | about 6.5 hours at most | 1 h 58 min to B0's verdict: synthesis 3.7 min, floorplan 1.2, placement 6.2, clock tree 2.6, global route 10.3, route-prep 2.3, detailed route 48.9 (14 threads), post-route round 1.9 (no edit), final stage 2.8; beside the B0 ECO: A0's sign-off run 18.2 (4 jobs), own checks 3.9, views 7.3; B0 ECO 28.5 (9 threads); B0's sign-off run 9.3 (10 jobs), own checks 4.3, views 6.8 | signoff-02 | fa4a5c9 |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 27 passed; not applicable: lock (no locked limits beside the run's clone; `signoff lock` in the project's checkout: LOCK PASS), frozen, antenna, rebuilt, levels, faults, record | signoff-02 | fa4a5c9 |
-| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp: 29 passed (lock and record compared); 13.1 min at 7 jobs, on signoff-02's build in the project's checkout | signoff-02 | fa4a5c9 |
+| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.0 ps / +198.1 ps / +268.1 ps, TNS 0; shift +753.6 ps (slow) | signoff-03 | f27a748 |
+| hold: fast / typical / slow corner | 0 or better | func +9.2 / +16.0 / +24.5 ps, shift +6.0 / +8.9 / +16.0 ps | signoff-03 | f27a748 |
+| data-net transition: slow / typical / fast | at most 150 ps | 146.9 ps / 133.0 ps / 131.7 ps, no pin over | signoff-03 | f27a748 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 51.2 ps, none over | signoff-03 | f27a748 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 38.1 ps in func and shift (slow corner) | signoff-03 | f27a748 |
+| detailed routing | 0 violations | 0: the stock router's passes left 17,029, 2,059, 1,289, 25, 4, 4 and 0 (53.3 min at 14 threads, peak 25.9 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | signoff-03 | f27a748 |
+| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 25,296 markers in 16 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-03 | f27a748 |
+| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.61% at 66.7 mW | signoff-03 | f27a748 |
+| SLVT share (own check) | at most 28% | 7.67% of cells (4,749 of 61,904) | signoff-03 | f27a748 |
+| hold buffers (own check) | under 4% of cell area at A0 | 762, 0.91% of cell area | signoff-03 | f27a748 |
+| utilization after routing | recorded | 60.86% (8,545.0 um2 of cells, 61,904 placed cells) | signoff-03 | f27a748 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 59.6 / 48.2 ps and 337.8 / 210.6 ps: not met, a listed miss (scripts/own_misses.txt) after its sixth attempt (route-12: 44.5 and 308.0 ps slow); sign-off times the propagated tree with OCV and passes | signoff-03 | f27a748 |
+| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | 9 passed, 0 failed, 2 listed misses (the clock tree at two corners, above) | signoff-03 | f27a748 |
+| wall time of `make signoff` | about 6.5 hours at most | 2 h 29.9 min from the empty build to B0's release verdict: synthesis 3.3 min, floorplan 1.0, placement 5.8, clock tree 2.6, global route 10.4, route-prep 2.3, detailed route 54.5 (14 threads), post-route round 2.2 (no edit), final stage 2.9; beside the B0 ECO: A0's sign-off run 21.7 (4 jobs), then A0's release run 21.2 (4 jobs), own checks 4.6, views 8.2; B0 ECO 32.9 (9 threads); B0's sign-off run 10.7 (10 jobs), own checks 5.6, views 8.5; B0's release run 11.4 (8 jobs) | signoff-03 | f27a748 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 28 passed (lock compared, 2 of 2); not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-03 | f27a748 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp: 29 passed (lock 2 of 2 and record 20 of 20 compared); 21.2 min at 4 jobs, inside `make signoff` | signoff-03 | f27a748 |
 
-| target (B0, signoff-02, on signoff-02's A0 database) | goal | result | run | commit |
+| target (B0, signoff-03, on signoff-03's A0 database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +3.8 ps / +197.0 ps / +268.7 ps, TNS 0; shift +753.0 ps (slow) | signoff-02 | fa4a5c9 |
-| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.2 / +11.0 / +19.1 ps, shift +1.9 / +3.1 / +11.6 ps | signoff-02 | fa4a5c9 |
-| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.2 ps / 106.6 ps, no pin over (A0: 663 pins on 126 nets over 110 ps, worst 146.9 ps) | signoff-02 | fa4a5c9 |
-| register clock-pin slew, typical corner | at most 60 ps | 51.2 ps | signoff-02 | fa4a5c9 |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.26% added, 0.08% moved (sign-off: 164 added, 94 resized, 52 moved) | signoff-02 | fa4a5c9 |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 762 (0.91% of cell area), 7.68% | signoff-02 | fa4a5c9 |
-| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-02 | fa4a5c9 |
-| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-02 | fa4a5c9 |
-| B0 ECO wall time | two rounds, about 45 minutes | 28.5 min at 9 threads: round 1 12 min (router 10 min), round 2 11 min (router 9 min), Vt session (no swap) and final report | signoff-02 | fa4a5c9 |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 28 passed, in the repeat of its run on the same build with the stale pending row removed (7.5 min, 14 jobs); in `make signoff`: SIGNOFF FAIL, 27 passed, electrical failed only on that row | signoff-02 | fa4a5c9 |
-| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock and record compared); 13.5 min at 7 jobs, beside A0's | signoff-02 | fa4a5c9 |
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +3.8 ps / +197.0 ps / +268.7 ps, TNS 0; shift +753.0 ps (slow) | signoff-03 | f27a748 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.2 / +11.0 / +19.1 ps, shift +1.9 / +3.1 / +11.6 ps | signoff-03 | f27a748 |
+| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.2 ps / 106.6 ps, no pin over (A0: 663 pins on 126 nets over 110 ps, worst 146.9 ps) | signoff-03 | f27a748 |
+| register clock-pin slew, typical corner | at most 60 ps | 51.2 ps | signoff-03 | f27a748 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.26% added, 0.08% moved (sign-off: 164 added, 94 resized, 52 moved) | signoff-03 | f27a748 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 762 (0.91% of cell area), 7.68% | signoff-03 | f27a748 |
+| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-03 | f27a748 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-03 | f27a748 |
+| B0 ECO wall time | two rounds, about 45 minutes | 32.9 min at 9 threads, beside A0's sign-off and release runs: round 1 15 min (router 12 min), round 2 12 min (router 10 min), Vt session (no swap) and final report | signoff-03 | f27a748 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 29 passed (lock compared, 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-03 | f27a748 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock 2 of 2 and record 20 of 20 compared); 11.4 min at 8 jobs, inside `make signoff` after both verdicts | signoff-03 | f27a748 |
 
 Route-12 (runs/route-12.rst, commit 51f22b5, at a placement density of
 0.62 on signoff-01's global route) gave A0 SIGNOFF PASS with setup +3.4 ps,
@@ -203,41 +207,55 @@ Closed:
   near them, since the round judges such a net with no wire (route-12's
   net23294); `make eco-split-trial` shows it on a global-routed database and
   fails with the procedures before the change. A second round now runs only
-  for a transition or hold miss. B0 took 28.5 minutes in two rounds.
+  for a transition or hold miss.
 - Own checks read a listed-misses file (scripts/own_misses.txt), so that
   the clock tree's listed miss no longer holds back the release runs of
   `make signoff`; a listed row whose check passes or does not run fails
   (seen on a test list).
+- **Release 1.0, run signoff-03** (runs/signoff-03.rst): one `make
+  signoff` from an empty build/ on a clean checkout of commit f27a748, 2 h
+  29.9 min, gave SIGNOFF PASS scp (28 passed) and SIGNOFF PASS scp_b0 (29
+  passed), and inside it the release runs gave SIGNOFF PASS scp (29 passed)
+  and SIGNOFF PASS scp_b0 (30 passed), lock and record compared; A0's
+  release run ran beside the B0 ECO (the recipe of b024d47). Every figure
+  equals signoff-02's; the release note is doc/release.rst, and the tag is
+  v1.0.
 - CI of commit cb3fe59 (`.ci/run` on a clean clone, NUM_CORES=12, nothing
   beside it) gave 5 passed, 0 failed in 7.3 minutes.
 
 Open:
 
-- Release 1.0 is not tagged. The release bar is one `make signoff` that
-  gives both verdicts and the release runs by itself; in signoff-02 B0's
-  verdict failed on its stale pending row alone, and B0's sign-off run and
-  both release runs were made after it on the same build. The next `make
-  signoff` of this commit, about 2.5 hours with the release runs, is that
-  run.
-- signoff-02's top-level recipe was the earlier one, which makes A0's
-  release run only after both verdicts; the recipe of commit b024d47 (A0's
-  release run beside the B0 ECO) has not run yet.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion:
-  59.6 and 337.8 ps at the slow corner on signoff-02's A0 (48.2 and 210.6
+  59.6 and 337.8 ps at the slow corner on signoff-03's A0 (48.2 and 210.6
   ps fast), a listed miss after its sixth attempt (cts-trial-02,
-  cts-trial-03, route-09, route-11, route-12, signoff-02), worse than
-  route-12's 44.5 and 308.0 ps at the lower density. Sign-off times the
-  propagated tree with OCV and passes.
+  cts-trial-03, route-09, route-11, route-12, signoff-02; signoff-03
+  repeats signoff-02's tree). The best routed figure is route-11's 43.9 ps
+  and 307.4 ps (route-12: 44.5 and 308.0 ps), at the placement density of
+  0.62. What limits it, as measured in cts-trial-03: the tree is balanced
+  on a wire estimate, and after routing the register tree's branches come
+  out 8.9 to 16.2 ps early and the clock-gate tree's 0 to 12.5 ps, with the
+  router putting most clock wire on M3 and M4 rather than M5 and M6, so no
+  single wire model balances both trees; the lower placement density of
+  0.56, which spreads the pin-dense tiles so that the router finishes in
+  under an hour, spreads the sinks too and widened the figures. Sign-off times the propagated
+  tree with OCV and passes.
 - The rounds' setup repair works where the changed nets have no extracted
   parasitics (route-12: +9 ps estimated, -25.2 ps extracted); in
-  signoff-02 it came out +6.9 and +3.8 ps, and the Vt session stands behind
+  signoff-03 it came out +6.9 and +3.8 ps, and the Vt session stands behind
   it, but the cause is not fixed.
 - The load split was judged on placement estimates (worst 49.7 ps on the
-  nets it makes) and on signoff-02's B0 (no pin over 110 ps); the split
-  buffers' nets still have no wire when a round judges them.
-- A0's release run and B0's sign-off runs read runs/signoff.csv, which
-  each --record run rewrites at its end; b024d47's recipe runs A0's release
-  beside B0's work, and a read during B0's record write is not ruled out.
+  nets it makes) and on the B0 of signoff-02 and signoff-03 (no pin over
+  110 ps); the split buffers' nets still have no wire when a round judges
+  them.
+- A0's release run reads runs/signoff.csv, which B0's --record run
+  rewrites at its end; in signoff-03 the two ended within about a minute of
+  each other (19:42 and 19:43), and a read during the write is not ruled
+  out. The figures written were equal to those read, so the result did not
+  depend on it there.
+- The own check's figure of hold endpoints under 5 ps (scripts/
+  eco_figures.tcl) times B0 with A0's func constraints, not with B0's 10 ps
+  of hold uncertainty, so on B0 it is not B0's hold figure; B0's hold is
+  sign-off's (+1.9 ps).
 
 ## Tools
 
