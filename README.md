@@ -220,8 +220,9 @@ Closed:
   release run ran beside the B0 ECO (the recipe of b024d47). Every figure
   equals signoff-02's; the release note is doc/release.rst, and the tag is
   v1.0.
-- CI of commit cb3fe59 (`.ci/run` on a clean clone, NUM_CORES=12, nothing
-  beside it) gave 5 passed, 0 failed in 7.3 minutes.
+- CI of commit 4bf8784, the release record tagged v1.0 (`.ci/run` on a
+  clean clone, NUM_CORES=12, nothing beside it), gave 5 passed, 0 failed in
+  8.1 minutes.
 
 Open:
 
