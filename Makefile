@@ -58,6 +58,7 @@ $(stamps)/global-place.done: $(stamps)/place.sha $(stamps)/floorplan.done
 	$(orfs) do-3_2_place_iop
 	$(orfs) do-3_3_place_gp
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=3_3_checks
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_3_spares
 	cp $< $@
 
 $(stamps)/place.done: $(stamps)/global-place.done
@@ -196,7 +197,7 @@ signoff-resume:
 	$(call timed,b0,$(submake) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
 	wait $$a0; a0=$$?; \
 	( $(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
-		--work build/own/b0 --eco-base $(results)/6_final.odb --slew-limit 110) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
+		--work build/own/b0 --eco-base $(results)/6_final.odb --slew-limit 110 --sdc-extra constraints/b0.sdc) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
 	( $(call timed,views-b0,$(submake) -o final views-b0 NUM_CORES=2) ) > build/signoff/views_b0.log 2>&1 & views_b0=$$!; \
 	( $(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(b0_signoff_jobs)) ) \
 		> build/signoff/scp_b0.log 2>&1; b0_verdict=$$?; \

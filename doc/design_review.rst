@@ -249,3 +249,46 @@ plan's words, the difference and its test are listed below.
      - minor
      - The plan's stage table and hazard text were corrected.
      - *Schwerin-SCP plan*, pipeline section.
+
+Review of the spare cells and revision B1
+-----------------------------------------
+
+Spare cells are placed in the base layers, so that later functional changes
+can be made in metal alone. Revision B1 is the first such change. The cases
+below concern the spares in the flow and the way B1 is built from the
+released sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R18
+     - Spare scan flops belong to no chain, and the flow stops on them. The scan order step counts every SDFH instance and stops when the chains hold fewer, and the floorplan check fails in the same way. The placement checks report the tied clock and data pins of the spare flops as unconstrained. A spare flop marked dont_touch stops the tree builder (ODB-0370).
+     - serious
+     - Every spare cell's name begins with ``spare_``. The spares are inserted after the placement checks, and every script that counts flops or cells counts them apart. They are placed fixed, and the spare flops are not marked dont_touch. The spare check (scripts/spare_check.py) and the ECO count find them unchanged at the final databases of A0 and B0.
+     - A0 and B0 through ``make signoff`` with the spares, and the spare check at both final databases (planned).
+   * - R19
+     - One set of vectors cannot serve both functions. The directed run writes CREDITS and the faults run writes FAULT_PC 1, and both expect OKAY. On B1's RTL the bench fails with an unexpected ERROR, and with vectors made for B1, A0 and B0 fail instead.
+     - serious
+     - The test and model changes are part of B1's patch and are applied to a copy together with the RTL. B1's design file names the patched bench and its runs. The design file of A0 and B0 stays as released.
+     - The ``readonly`` run, which must fail on B0's RTL and pass on B1's, and the bench in all three sign-off runs (planned).
+   * - R20
+     - B1 cannot be selected by a top-level parameter. The design file has no parameter key, the bench may not override one, and the parameter would change the frozen RTL from which A0 and B0 are rebuilt.
+     - serious
+     - The RTL and test change is a patch in eco/ that make applies to a copy of the sources. B1's synthesis for equivalence and its design file read the copy.
+     - ``make b1`` from a clean checkout, and B1's equivalence and rtl checks (planned).
+   * - R21
+     - The reroute recipe leaves out two steps that B0 needed. The non-default rules of the kept clock nets must be taken off around detailed_route, or 820 spacing violations remain (run route-11). The router can also stop with DRT-1231 on untouched nets until their wires are destroyed as well.
+     - serious
+     - B1 reuses B0's procedures that take the rules off and put them back. It destroys the wires of every net that the router names and reports those nets among the rerouted ones.
+     - B1's router passes and the routing group of its sign-off run (planned).
+   * - R22
+     - A write decode beside the core side's access_error taps access_address bits that also drive the register files' read index into EX. That is a full-cycle path in the congested centre, with only +3.8 ps of slack in B0, and B1 can neither resize a cell nor change its threshold voltage to win it back.
+     - serious
+     - The decode joins the AHB slave's address phase, beside its bad-transfer decode, on ``hclk`` paths that have 2.5 ns and the two-cycle ERROR states already. The spare grid places an island beside the slave.
+     - B1's setup and transition at sign-off, and the distance from each used spare to its join point (planned).

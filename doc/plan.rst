@@ -682,6 +682,76 @@ reaches a macro pin, and no macro output drives a port, so the early macro
 clocks never sit on a port path. ``hclk`` has a small tree of its own along
 the north edge.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later functional change or a
+timing fix can be made in metal alone. They are grouped in islands of 34
+cells, all in the LVT flavor of the flops and the clock buffers, since a
+metal-only change cannot swap a cell's Vt afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - per island
+     - use
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - two-input logic, and any function in two levels
+   * - INVx2
+     - 4
+     - polarity, and the select of a mux
+   * - AOI21x1, OAI21x1
+     - 2 each
+     - an and-or or or-and term in one stage
+   * - AOI22x1
+     - 2
+     - two product terms in one stage
+   * - AO22x1
+     - 2
+     - a 2:1 mux with an inverter on its select, since the kit holds no mux cell
+   * - BUFx2, BUFx4f
+     - 2 each
+     - a repeater or a split load, at two strengths
+   * - HB2xp67, HB4xp67
+     - 2 each
+     - hold delay, the cells that the hold repair uses
+   * - SDFHx1
+     - 2
+     - a state bit, of the master of every other flop
+   * - TIELOx1
+     - 3
+     - the tie of every spare input, some 20 inputs each
+   * - TIEHIx1
+     - 1
+     - a constant one for a change
+
+An island is three rows tall and 5.1 um wide (3.59 um2), with one site
+between cells for pin access. Its cells are fixed, their inputs tied low,
+clocks and scan pins of the flops included, and their outputs open. The
+spare flops are on no clock tree and in no scan chain, and they are not
+don't-touch, because a don't-touch flop stops the tree builder (ODB-0370).
+Every spare's name starts with ``spare_``, and every script that counts
+flops or cells counts the spares apart.
+
+The islands stand on a grid of 20 um pitch, offset 10 um from the core's
+south-west corner, so that a point of the standard-cell area is at most
+14 um from a grid point. A grid point inside a macro with its 2 um halo,
+inside a channel's blockage or in the east strip of the output stage takes
+no island. Each island is placed, fixed, at the free place nearest its point,
+among the taps and macros, before the placed cells are legalized around it.
+A column of islands follows the west side of the east strip, at the grid's
+heights, since the strip itself holds none, and one island stands beside the
+AHB slave's state register, where the slave decodes a transfer's address
+phase. Where a point of the standard-cell area, channels aside, still lies
+over 20 um from an island's centre, an island is added at the free place
+nearest it. The step is flow/spares.tcl, run after the placement checks in
+the placement stage, and it stops unless the spares take 1.5 to 3% of the
+standard-cell area. It writes each spare's master and place to
+reports/spares.tsv, against which scripts/spare_check.py holds every later
+database.
+
 Timing budgets
 --------------
 
@@ -1007,3 +1077,27 @@ followed by constraints/b0.sdc, which raises the hold uncertainty to 10 ps and
 sets the 110 ps transition limit. scripts/eco_count.py counts the cells added,
 removed, resized and moved against A0 and the hold buffers, and fails above
 3% added or 2% moved, or at 8% of cell area in hold buffers.
+
+Metal-only change, B1
+~~~~~~~~~~~~~~~~~~~~~
+
+B1 changes the function in metal alone, on B0's final database: a write to a
+read-only register is answered with ERROR and has no effect (interface
+manual, section Configuration registers). No cell is added, moved, resized
+or removed, fill included. The change is joined at the AHB slave's address
+phase, where the slave already refuses another size or an unaligned address
+with the two-cycle ERROR response, on ``hclk`` paths with 2.5 ns. The
+read-only decode needs only the address and the direction. It is not joined
+at the core side's access decode, because the access address bits there
+also drive the register files' read index into EX, a full-cycle path in the
+congested centre with +3.8 ps in B0, which a metal-only change could not win
+back.
+
+The RTL, model and test changes are one patch, eco/b1.patch, which make
+applies to a copy under build/b1/, so that A0 and B0 are still built from
+the released files. B1's equivalence check compares its final netlist with
+the copy's synthesis. The stage ``make b1`` maps the decode onto spare cells
+beside the slave and rewires them in the incremental flow of B0's rounds.
+B1 is held to B0's limits (10 ps hold uncertainty, 110 ps transition) by
+signoff/scp_b1.toml, whose [frozen] table keeps ports, pins, pin order,
+outline, clock tree and base layers from B0's database.

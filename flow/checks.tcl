@@ -8,6 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set failures {}
+set spare_findings {}
 
 # constraint files, where a name that matches nothing is an error
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -46,13 +47,19 @@ foreach constraints {flow func shift} {
   }
 
   # unconstrained endpoints and ports, under the flow's own constraints
+  # The spare flops' clock and data pins are tied low, so their findings are
+  # counted apart.
   if {$constraints eq "flow"} {
     set titles {input_delay output_delay clock endpoints loops generated_clocks}
     set flags {{1 0 0 0 0 0 0} {0 1 0 0 0 0 0} {0 0 0 1 0 0 0} {0 0 0 0 1 0 0} {0 0 0 0 0 1 0} {0 0 0 0 0 0 1}}
     foreach title $titles flag $flags {
       foreach finding [sta::check_timing_cmd {*}$flag] {
         foreach item [lrange $finding 1 end] {
-          lappend failures "unconstrained $title: $item"
+          if {[string match spare_* $item]} {
+            dict incr spare_findings $title
+          } else {
+            lappend failures "unconstrained $title: $item"
+          }
         }
       }
     }
@@ -112,6 +119,20 @@ foreach net {VDD VSS} {
     lappend failures "grid $net: $message"
   }
 }
+
+# spare cells
+set spare_count 0
+set spare_area 0
+set unit [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr spare_count
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+  }
+}
+puts [format "checks: spare cells: %d, area %.1f um2, counted apart, unconstrained pins of them: %s" \
+  $spare_count $spare_area [expr {[dict size $spare_findings] ? $spare_findings : "none"}]]
 
 if {[llength $failures]} {
   puts "checks: [llength $failures] failures"

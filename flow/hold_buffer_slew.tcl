@@ -2,7 +2,7 @@ set hold_slew_limit 110.0
 set hold_buffers 0
 set hold_over {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match HB* [[$inst getMaster] getName]]} {
+  if {![string match HB* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr hold_buffers

@@ -382,15 +382,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend old_chains $flops
 }
 
+# spare flops stand outside every chain
 set scan_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    } else {
+      incr scan_count
+    }
   }
 }
 if {$scan_count != [dict size $traced]} {
   error "scan_order: the chains hold [dict size $traced] of $scan_count scan flops"
 }
+puts "scan_order: $scan_count scan flops in the chains, $spare_count spare flops outside them"
 
 # clock and place of each flop
 set leaf_of [dict create]

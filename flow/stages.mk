@@ -30,7 +30,7 @@ $(eval $(call stage,floorplan,synth, \
 	MAX_ROUTING_LAYER SKIP_REPORT_METRICS))
 
 $(eval $(call stage,place,floorplan, \
-	flow/hooks/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/padding.tcl \
+	flow/hooks/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/spares.tcl flow/padding.tcl \
 	flow/report_place.tcl $(constraint_files) constraints/func.sdc constraints/shift.sdc, \
 	PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL GPL_ROUTABILITY_DRIVEN PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL SCP_SCAN_REPORT))
 

@@ -33,3 +33,4 @@ density-01,2026-12-22,51f22b5 with PLACE_DENSITY 0.56 (worktree; not committed),
 route-12,2026-12-22,3be4d81 to the detailed route; 51f22b5 from the post-route round (same inputs) on signoff-01's global route (08fea2d),A0 final database and GDS; sign-off run; views,+3.4,0,+9.2,0 on every layer (signoff-01's global route),"router 18,613 / 2,502 / 1,649 / 24 / 3 / 3 / 0 in seven passes (182.2 min at 12 threads, peak 26.1 GB); post-route round: no edit; sign-off 0 router-rule violations, 0 deck markers judged, 0 shorts and opens",8509,"SIGNOFF PASS: 27 passed; worst transition 143.9 ps; clock tree 44.5 / 308.0 ps slow (own check, listed miss); make signoff-resume from the global route"
 signoff-02,2026-12-22,7ab3968 with the edits of b6455d1 and b024d47 and PLACE_DENSITY 0.56 and route_threads 14 (the content of the commit that records it),make signoff from an empty build: A0 and B0 with sign-off runs own checks and views; B0 sign-off repeated and release runs after it,+3.0,0,+6.0,0 on every layer,"router 17,029 / 2,059 / 1,289 / 25 / 4 / 4 / 0 in seven passes (47.8 min at 14 threads, peak 25.0 GB); post-route round: no edit; sign-off 0 router-rule violations, 0 deck markers judged, 0 shorts and opens",8545,"A0 SIGNOFF PASS 27 passed; B0 SIGNOFF FAIL in the make on its stale pending row alone, SIGNOFF PASS 28 passed once removed; release runs SIGNOFF PASS 29 and 30 passed; make signoff 1 h 58 min; clock tree 59.6 / 337.8 ps slow (own check, listed miss)"
 signoff-03,2026-12-22,f27a748,"release 1.0: make signoff from an empty build in a clean checkout: A0 and B0 with sign-off runs, own checks, views and release runs",+3.0,0,+6.0,0 on every layer,"router 17,029 / 2,059 / 1,289 / 25 / 4 / 4 / 0 in seven passes (53.3 min at 14 threads, peak 25.9 GB); post-route round: no edit; sign-off 0 router-rule violations, 0 deck markers judged, 0 shorts and opens",8545,"A0 SIGNOFF PASS 28 passed, release SIGNOFF PASS 29 passed; B0 SIGNOFF PASS 29 passed, release SIGNOFF PASS 30 passed; make signoff 2 h 29.9 min; every figure equal to signoff-02; clock tree 59.6 / 337.8 ps slow (own check, listed miss)"
+spares-01,2026-12-23,3816a76 with the spare-cell step and the scan order and hold-buffer edits (the content of the commit that records it),"A0 and B0 with spare cells: make signoff-resume from placement on; sign-off runs of A0 and B0 and A0 release run",+7.6,0,+9.8,0 on every layer,"router 17,067 / 2,152 / 1,116 / 24 / 3 / 2 / 2 / 0 in eight passes (58.0 min at 14 threads, peak 27.0 GB); post-route round: 1 resize; sign-off 0 router-rule violations, 0 deck markers judged, 0 shorts and opens",8691,"44 islands, 1,496 spare cells, 157.8 um2 (1.82% of cell area); A0 SIGNOFF PASS 27 passed, release SIGNOFF PASS 28 passed; B0 SIGNOFF PASS 28 passed (setup +8.1, hold +4.9 ps); lock not compared (copy); B0 release run not made (own checks of the copy)"

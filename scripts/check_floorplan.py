@@ -2,6 +2,8 @@
 #
 # ODB defaults to the latest placed database in BUILD_DIR (build/flow). The
 # exit status is 1 on a violation and also on a missing or unreadable input.
+# Spare cells (spare_*) are counted apart, outside the placed utilization and
+# the flop count of the chains.
 
 import fnmatch
 import json
@@ -22,6 +24,7 @@ CHAIN_COUNT = 16
 CORE_CHAINS = 15
 LAYERS = ("M2", "M7")
 PLACED = ("PLACED", "FIRM", "LOCKED", "COVER")
+SPARE = "spare_"
 
 EDGES = {
     "left": ["bundle_*"],
@@ -72,11 +75,16 @@ def outline(block, synthesized):
              f"within {UTILIZATION_TOLERANCE:.0%}")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         fail(f"outline: core is {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, planned {ASPECT}")
-    placed = sum(area(block, inst.getMaster()) for inst in block.getInsts() if inst.isPlaced())
+    placed = sum(area(block, inst.getMaster()) for inst in block.getInsts()
+                 if inst.isPlaced() and not inst.getName().startswith(SPARE))
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE)]
+    spare_area = sum(area(block, inst.getMaster()) for inst in spares)
     if placed / (width * height) > PLACED_UTILIZATION_LIMIT:
         fail(f"outline: placed utilization {placed / (width * height):.1%} is over {PLACED_UTILIZATION_LIMIT:.0%}")
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um, sized at {sized:.1%}, "
           f"placed {placed / (width * height):.1%}")
+    print(f"check_floorplan: spare cells: {len(spares)}, area {spare_area:.1f} um2 "
+          f"({spare_area / (width * height):.1%} of the core), counted apart")
 
 
 def macros_of(block):
@@ -260,10 +268,17 @@ def chains(block, work):
     core = lengths[:CORE_CHAINS]
     if core and max(core) - min(core) > 1:
         fail(f"scan: core_clk chains hold {min(core)} to {max(core)} flops, not balanced")
-    flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFF", "SDFH", "SDFL")))
+    flops = spare_flops = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getName().startswith(("DFF", "SDFH", "SDFL")):
+            if inst.getName().startswith(SPARE):
+                spare_flops += 1
+            else:
+                flops += 1
     if sum(lengths) != flops:
         fail(f"scan: chains hold {sum(lengths)} of {flops} flops")
-    print(f"check_floorplan: {len(lengths)} chains, {min(lengths)} to {max(lengths)} flops")
+    print(f"check_floorplan: {len(lengths)} chains, {min(lengths)} to {max(lengths)} flops, "
+          f"{spare_flops} spare flops counted apart")
 
 
 def routing_layers(project):

@@ -1,21 +1,28 @@
 # usage, from the project root: OWN_DB=ODB OWN_CORNER=slow|fast [OWN_SPEF=SPEF]
-#   [OWN_INSERTION=PS] [OWN_SKEW=PS] openroad -exit scripts/clock_tree.tcl
+#   [OWN_SDC_EXTRA=SDC] [OWN_INSERTION=PS] [OWN_SKEW=PS]
+#   openroad -exit scripts/clock_tree.tcl
 
 set ::env(OWN_CHECK) clock_tree
 source scripts/timing_setup.tcl
 set insertion_limit [expr {[info exists ::env(OWN_INSERTION)] ? $::env(OWN_INSERTION) : 300}]
 set skew_limit [expr {[info exists ::env(OWN_SKEW)] ? $::env(OWN_SKEW) : 30}]
 
-# register clock pins of each clock, without macros and clock gates; the
-# macro clocks hang on early taps by design
+# register clock pins of each clock, without macros, clock gates and spare
+# flops; the macro clocks hang on early taps by design
 sta::worst_slack_cmd max
 set figures {}
 set missed 0
+set spare_sinks 0
 foreach clock {core_clk hclk} {
   set latencies {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_sinks
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -40,5 +47,6 @@ foreach clock {core_clk hclk} {
 }
 
 set verdict [expr {$missed ? "FAIL" : "PASS"}]
-puts "$verdict clock_tree $corner: [join $figures {, }] (limits $insertion_limit and $skew_limit ps, $parasitics)"
+puts "$verdict clock_tree $corner: [join $figures {, }] (limits $insertion_limit and $skew_limit ps,\
+  $constraints, $parasitics), spare flops on a clock counted apart: $spare_sinks"
 exit $missed

@@ -2,6 +2,7 @@
 # usage: scripts/own_checks.sh [--db ODB] [--netlist V] [--spef SPEF]
 #          [--chains JSON] [--work DIR] [--hold-limit FRACTION]
 #          [--eco-base ODB] [--slew-limit PS] [--listed FILE]
+#          [--spares TSV] [--used FILE] [--sdc-extra SDC] [--threads N]
 #
 # A failure named in the listed-misses file (scripts/own_misses.txt by
 # default: a check's name and the reason, a row each) is printed as a listed
@@ -13,7 +14,11 @@
 # 6_final.spef is read where it exists, and parasitics are extracted or
 # estimated otherwise. With --eco-base, the database is also counted as an
 # ECO on that start database. Every data pin and output port is held to the
-# transition limit (150 ps, A0's; B0's is 110 ps) at each corner.
+# transition limit (150 ps, A0's; B0's is 110 ps) at each corner. The timing
+# checks read constraints/func.sdc and then --sdc-extra, which a revision
+# with constraints of its own names (constraints/b0.sdc for B0). The spare
+# cells are held to the manifest of the placement step (--spares), and the
+# spares that a metal-only change has used are listed with --used.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,6 +32,10 @@ hold_limit=0.08
 eco_base=
 slew_limit=150
 listed_file=scripts/own_misses.txt
+spares=build/flow/reports/asap7/scp/base/spares.tsv
+used=
+sdc_extra=
+threads=4
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2 ;;
@@ -38,6 +47,10 @@ while [ $# -gt 0 ]; do
     --eco-base) eco_base=$2 ;;
     --slew-limit) slew_limit=$2 ;;
     --listed) listed_file=$2 ;;
+    --spares) spares=$2 ;;
+    --used) used=$2 ;;
+    --sdc-extra) sdc_extra=$2 ;;
+    --threads) threads=$2 ;;
     *) echo "own_checks: unknown argument $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -108,12 +121,13 @@ check() {
   fi
 }
 
-python_db=(openroad -python -exit -no_splash -threads 4)
+python_db=(openroad -python -exit -no_splash -threads "$threads")
 check scan_shift 900 python3 scripts/scan_shift.py "$netlist" "$chains" "$work/scan_shift"
 check reset_check 300 python3 scripts/reset_check.py "$work/reset_check"
 check slvt_share 300 "${python_db[@]}" scripts/slvt_share.py "$db"
 check hold_buffer_share 300 "${python_db[@]}" scripts/hold_buffer_share.py "$db" "$hold_limit"
 check utilization 300 "${python_db[@]}" scripts/utilization.py "$db"
+check spare_check 300 "${python_db[@]}" scripts/spare_check.py "$db" "$spares" ${used:+--used "$used"}
 if [ -n "$eco_base" ]; then
   check eco_count 300 "${python_db[@]}" scripts/eco_count.py "$eco_base" "$db"
 fi
@@ -121,14 +135,14 @@ fi
 # one corner per session
 for script in clock_tree eco_figures; do
   for corner in slow fast; do
-    check "${script}_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" \
-      openroad -exit -no_splash -threads 4 "scripts/$script.tcl"
+    check "${script}_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" OWN_SDC_EXTRA="$sdc_extra" \
+      openroad -exit -no_splash -threads "$threads" "scripts/$script.tcl"
   done
 done
 
 for corner in slow fast; do
-  check "slew_check_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" \
-    OWN_SLEW_LIMIT="$slew_limit" openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
+  check "slew_check_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" OWN_SDC_EXTRA="$sdc_extra" \
+    OWN_SLEW_LIMIT="$slew_limit" openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl
 done
 
 for name in "${!listed[@]}"; do

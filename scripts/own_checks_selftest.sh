@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/own_checks_selftest.sh [--db ODB] [--netlist V] [--chains JSON]
-#          [--work DIR]
+#          [--work DIR] [--spares TSV] [--threads N]
 #
 # Feeds every own check a bad input and passes only when each of them fails.
 set -uo pipefail
@@ -11,12 +11,16 @@ db=$results/6_final.odb
 netlist=$results/6_final.v
 chains=build/flow/reports/scan/chains.json
 work=build/own/selftest
+spares=build/flow/reports/asap7/scp/base/spares.tsv
+threads=4
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2 ;;
     --netlist) netlist=$2 ;;
     --chains) chains=$2 ;;
     --work) work=$2 ;;
+    --spares) spares=$2 ;;
+    --threads) threads=$2 ;;
     *) echo "own_checks_selftest: unknown argument $1" >&2; exit 2 ;;
   esac
   shift 2
@@ -49,7 +53,7 @@ expect_failure() {
 # bad inputs
 truncated=$work/truncated.odb
 head -c 200000 "$db" >"$truncated"
-python_db=(openroad -python -exit -no_splash -threads 4)
+python_db=(openroad -python -exit -no_splash -threads "$threads")
 
 expect_failure scan_broken_chain 900 python3 scripts/scan_shift.py "$netlist" "$chains" "$work/scan" --break-chain 3
 swapped=$work/swapped_chains.json
@@ -88,15 +92,73 @@ expect_failure eco_count_truncated_db 300 "${python_db[@]}" scripts/eco_count.py
 expect_failure utilization_limit_low 300 "${python_db[@]}" scripts/utilization.py "$db" 0.1
 expect_failure utilization_truncated_db 300 "${python_db[@]}" scripts/utilization.py "$truncated"
 expect_failure clock_tree_limits_zero 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_INSERTION=0 OWN_SKEW=0 \
-  openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl
+  openroad -exit -no_splash -threads "$threads" scripts/clock_tree.tcl
 expect_failure clock_tree_missing_spef 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SPEF="$work/missing.spef" \
-  openroad -exit -no_splash -threads 4 scripts/clock_tree.tcl
+  openroad -exit -no_splash -threads "$threads" scripts/clock_tree.tcl
 expect_failure eco_figures_truncated_db 600 env OWN_DB="$truncated" OWN_CORNER=fast \
-  openroad -exit -no_splash -threads 4 scripts/eco_figures.tcl
+  openroad -exit -no_splash -threads "$threads" scripts/eco_figures.tcl
+expect_failure eco_figures_missing_sdc 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SDC_EXTRA="$work/missing.sdc" \
+  openroad -exit -no_splash -threads "$threads" scripts/eco_figures.tcl
 expect_failure slew_check_limit_low 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_SLEW_LIMIT=20 \
-  openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
+  openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl
 expect_failure slew_check_no_limit 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SLEW_LIMIT=none \
-  openroad -exit -no_splash -threads 4 scripts/slew_check.tcl
+  openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl
+
+# spares: one moved a site east, one input joined to logic, a row dropped
+# from the manifest. A bad input that cannot be made counts as not seen.
+cat >"$work/edit_spares.py" <<'EDIT'
+import sys
+import odb
+mode, source, manifest, target = sys.argv[1:5]
+database = odb.dbDatabase.create()
+odb.read_db(database, source)
+block = database.getChip().getBlock()
+names = [line.split("\t")[0] for line in open(manifest).read().splitlines()[1:]]
+spares = [block.findInst(name) for name in names if block.findInst(name) is not None]
+logic = [inst for inst in spares if not inst.getMaster().getName().startswith("TIE")]
+if not logic:
+    sys.exit("edit_spares: no spare of the manifest in the database")
+spare = logic[0]
+if mode == "move":
+    x, y = spare.getLocation()
+    status = spare.getPlacementStatus()
+    spare.setPlacementStatus("PLACED")
+    spare.setLocation(x + next(iter(block.getRows())).getSite().getWidth(), y)
+    spare.setPlacementStatus(status)
+    print(f"edit_spares: {spare.getName()} moved one site east")
+else:
+    pin = next(iterm for iterm in spare.getITerms() if iterm.isInputSignal())
+    net = next(iterm.getNet() for inst in block.getInsts() if not inst.getName().startswith("spare_")
+               and inst.getMaster().getType() == "CORE"
+               for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None)
+    pin.disconnect()
+    pin.connect(net)
+    print(f"edit_spares: {spare.getName()}/{pin.getMTerm().getName()} joined to {net.getName()}")
+odb.write_db(database, target)
+EDIT
+spare_case() {
+  local name=$1 mode=$2
+  shift 2
+  if "${python_db[@]}" "$work/edit_spares.py" "$mode" "$db" "$spares" "$work/spare_$mode.odb" \
+      >"$work/edit_spares_$mode.log" 2>&1 && [ -f "$work/spare_$mode.odb" ]; then
+    expect_failure "$name" 300 "$@"
+  else
+    missed=$((missed + 1))
+    echo "NOT seen to fail, $name: the bad input was not made, see $work/edit_spares_$mode.log"
+  fi
+}
+spare_case spare_check_moved move "${python_db[@]}" scripts/spare_check.py "$work/spare_move.odb" "$spares"
+spare_case spare_check_joined join "${python_db[@]}" scripts/spare_check.py "$work/spare_join.odb" "$spares"
+spare_case eco_count_spare_moved move "${python_db[@]}" scripts/eco_count.py "$db" "$work/spare_move.odb"
+dropped=$work/spares_dropped.tsv
+if awk -F '\t' 'NR > 1 && $2 !~ /^TIE/ && !dropped++ { next } { print } END { exit !dropped }' \
+    "$spares" >"$dropped" 2>/dev/null; then
+  expect_failure spare_check_unlisted 300 "${python_db[@]}" scripts/spare_check.py "$db" "$dropped"
+else
+  missed=$((missed + 1))
+  echo "NOT seen to fail, spare_check_unlisted: no row to drop in $spares"
+fi
+expect_failure spare_check_truncated_db 300 "${python_db[@]}" scripts/spare_check.py "$truncated" "$spares"
 
 echo "$seen seen to fail, $missed not"
 [ "$missed" -eq 0 ]

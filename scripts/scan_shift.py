@@ -2,7 +2,8 @@
 # usage: scripts/scan_shift.py NETLIST CHAINS_JSON WORK_DIR [--break-chain N]
 #
 # The exit status is 1 on a mismatch at any scan_out and also when the
-# netlist, the chain record or a tool is missing.
+# netlist, the chain record or a tool is missing. Spare scan flops (spare_*)
+# belong to no chain and are counted apart.
 
 import json
 import os
@@ -26,6 +27,7 @@ MACRO_MODELS = [os.path.join(PROJECT, "tb", "macros", name)
                 for name in ("fakeram_256x64.sv", "fakeram7_128x64.sv", "fakeregfile_64x64.sv")]
 PATTERN = 96
 TIMEOUT = 600
+SPARE = "spare_"
 
 
 def fail(message):
@@ -260,7 +262,8 @@ def main():
 
     # chains in the netlist against the record
     cells = instances(netlist)
-    scan_cells = {name for name, (cell, _, _, _) in cells.items() if cell.startswith("SDFH")}
+    scan_cells = {name for name, (cell, _, _, _) in cells.items() if cell.startswith("SDFH") and not name.startswith(SPARE)}
+    spare_flops = sum(1 for name, (cell, _, _, _) in cells.items() if cell.startswith("SDFH") and name.startswith(SPARE))
     # the database escapes brackets in names, the netlist escapes whole names
     for entry in record:
         entry["flops"] = [name.replace("\\", "") for name in entry["flops"]]
@@ -325,7 +328,7 @@ def main():
     counts = [cycles - length + 1 for length in lengths]
     bad = [chain for chain, (checked, wrong) in results.items() if wrong or checked != counts[chain]]
     summary = (f"{len(recorded)} flops in 16 chains of {min(lengths)} to {max(lengths)}, "
-               f"{min(counts)} to {max(counts)} bits checked a chain")
+               f"{min(counts)} to {max(counts)} bits checked a chain, spare scan flops counted apart: {spare_flops}")
     if bad:
         details = ", ".join(f"chain {chain} {results[chain][1]} of {results[chain][0]} wrong" for chain in bad)
         print(f"FAIL scan_shift: {summary}, {details}")

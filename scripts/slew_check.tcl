@@ -1,10 +1,12 @@
 # usage, from the project root: OWN_DB=ODB OWN_CORNER=slow|fast
-#   OWN_SLEW_LIMIT=PS [OWN_SPEF=SPEF] openroad -exit scripts/slew_check.tcl
+#   OWN_SLEW_LIMIT=PS [OWN_SPEF=SPEF] [OWN_SDC_EXTRA=SDC]
+#   openroad -exit scripts/slew_check.tcl
 #
 # Lists every pin and output port of a data net whose transition is over the
 # limit at the corner, and fails on any. Clock nets are left to sign-off's
-# clock-pin slew limit. A net without a pin, or a pin whose transition cannot
-# be read, fails the check.
+# clock-pin slew limit, and the spare cells' tie nets (spare_*) are counted
+# apart. A net without a pin, or a pin whose transition cannot be read, fails
+# the check.
 
 set ::env(OWN_CHECK) slew_check
 source scripts/timing_setup.tcl
@@ -17,8 +19,13 @@ sta::worst_slack_cmd max
 set over {}
 set pins_read 0
 set worst 0.0
+set spare_pins 0
 foreach net [get_nets -hierarchical *] {
   set pins [get_pins -quiet -of_objects $net]
+  if {[string match spare_* [get_full_name $net]]} {
+    incr spare_pins [llength $pins]
+    continue
+  }
   set clock 0
   foreach pin $pins {
     if {[sta::is_clock $pin]} {
@@ -66,8 +73,8 @@ if {!$pins_read} {
 foreach entry [lsort -real -decreasing -index 1 $over] {
   puts [format "over: %s %.1f ps" [lindex $entry 0] [lindex $entry 1]]
 }
-set summary [format "%d of %d data pins and ports over %s ps of transition at the %s corner (worst %.1f ps, %s)" \
-  [llength $over] $pins_read $limit $corner $worst $parasitics]
+set summary [format "%d of %d data pins and ports over %s ps of transition at the %s corner (worst %.1f ps, %s, %s), spare tie pins counted apart: %d" \
+  [llength $over] $pins_read $limit $corner $worst $constraints $parasitics $spare_pins]
 if {[llength $over]} {
   puts "FAIL slew_check $corner: $summary"
   exit 1

@@ -1,6 +1,7 @@
 # usage: openroad -python -exit scripts/slvt_share.py ODB [LIMIT]
 #
-# LIMIT is a fraction. Fill, decap and tap cells are not counted.
+# LIMIT is a fraction. Fill, decap and tap cells are not counted, and spare
+# cells (spare_*) are counted apart.
 
 import os
 import sys
@@ -8,6 +9,7 @@ import sys
 import odb
 
 PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP")
+SPARE = "spare_"
 
 
 def fail(message):
@@ -28,13 +30,17 @@ block = database.getChip().getBlock() if database.getChip() else None
 if block is None:
     fail(f"{path} holds no design")
 
-cells = slvt = 0
-area = slvt_area = 0
+cells = slvt = spares = 0
+area = slvt_area = spare_area = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or master.getType().startswith(PHYSICAL):
         continue
     size = master.getWidth() * master.getHeight()
+    if inst.getName().startswith(SPARE):
+        spares += 1
+        spare_area += size
+        continue
     cells += 1
     area += size
     if master.getName().endswith("_SL"):
@@ -44,7 +50,8 @@ if not cells:
     fail(f"{path} holds no standard cells")
 
 share = slvt / cells
+units = block.getDbUnitsPerMicron() ** 2
 figure = (f"{slvt} of {cells} cells SLVT ({share:.2%}, limit {limit:.0%}), "
-          f"{slvt_area / area:.2%} of cell area")
+          f"{slvt_area / area:.2%} of cell area; spare cells: {spares}, area {spare_area / units:.1f} um2, counted apart")
 print(f"{'PASS' if share <= limit else 'FAIL'} slvt_share: {figure}")
 sys.exit(0 if share <= limit else 1)

@@ -35,9 +35,20 @@ if {![file exists $database]} {
 }
 read_db $database
 
-# sign-off constraints with the propagated tree
+# sign-off constraints with the propagated tree, then the revision's own
+# (OWN_SDC_EXTRA, such as constraints/b0.sdc), in their order
 set ::clock_tree_built 1
 source constraints/func.sdc
+set constraints func.sdc
+if {[info exists ::env(OWN_SDC_EXTRA)]} {
+  foreach extra $::env(OWN_SDC_EXTRA) {
+    if {![file exists $extra]} {
+      own_fail $check "$extra is missing"
+    }
+    source $extra
+    append constraints " + [file tail $extra]"
+  }
+}
 
 # parasitics: the flow's SPEF where it is given, else extracted from the
 # detailed routing, else estimated from placement with the flow's clock layer

@@ -1,6 +1,7 @@
 # usage: openroad -python -exit scripts/utilization.py ODB [LIMIT]
 #
 # LIMIT is a fraction. Fill and decap cells are not counted, tap cells are.
+# Spare cells (spare_*) are counted apart and are not part of the share.
 
 import os
 import sys
@@ -8,6 +9,7 @@ import sys
 import odb
 
 FILL = ("CORE_SPACER",)
+SPARE = "spare_"
 
 
 def fail(message):
@@ -34,8 +36,8 @@ core_area = core.dx() * core.dy() / units
 if not core_area:
     fail(f"{path} has no core area")
 
-cells = macros = 0
-unplaced = 0
+cells = macros = spare_area = 0
+unplaced = spares = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.getType().startswith(FILL):
@@ -43,7 +45,10 @@ for inst in block.getInsts():
     if not inst.isPlaced():
         unplaced += 1
     size = master.getWidth() * master.getHeight() / units
-    if master.isBlock():
+    if inst.getName().startswith(SPARE):
+        spares += 1
+        spare_area += size
+    elif master.isBlock():
         macros += size
     else:
         cells += size
@@ -52,6 +57,6 @@ if unplaced:
 
 share = (cells + macros) / core_area
 figure = (f"{cells:.1f} um2 of cells and {macros:.1f} um2 of macros in {core_area:.1f} um2 of core "
-          f"({share:.2%}, limit {limit:.0%})")
+          f"({share:.2%}, limit {limit:.0%}); spare cells: {spares}, area {spare_area:.1f} um2, counted apart")
 print(f"{'PASS' if share <= limit else 'FAIL'} utilization: {figure}")
 sys.exit(0 if share <= limit else 1)
