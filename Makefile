@@ -233,3 +233,5 @@ eco-split-trial:
 
 include flow/eco.mk
 include flow/views.mk
+
+include flow/b1_source.mk

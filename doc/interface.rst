@@ -516,6 +516,24 @@ is not halted or for a context that is not present, and any access while the
 core domain is in reset. Addresses that are not listed read 0 and ignore
 writes.
 
+Writes to the read-only registers (access RO below) differ between
+revisions. Reads are the same in every revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - write to a read-only register
+   * - A0, B0 (release 1.0)
+     - completes with OKAY and has no effect
+   * - B1 and later
+     - completes with ERROR and has no effect
+
+The read-only registers are ID, STATUS, CREDITS, QUEUE_HEAD_PC,
+QUEUE_HEAD_TAG, BLOCK_FAULT_PC and FAULT_PC c of each present context. The
+fault record addresses of a context that is not present are not listed, so a
+write to them completes with OKAY in every revision.
+
 .. list-table::
    :header-rows: 1
 

@@ -36,14 +36,26 @@ signoff_step() {
   grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
 }
 
+# B1's function checks on its patched copy, read as signoff_step reads them
+b1_step() {
+  make --no-print-directory test-b1 NUM_CORES=4 b1_test_out=build/ci/test-b1 | tee build/ci/test-b1.log
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' build/ci/test-b1.log
+}
+
 mkdir -p build/ci
 
-# the function checks run beside the flow, on threads of their own
-rm -f build/ci/function.status
+# The function checks run beside the flow, on threads of their own. B1's
+# follow A0's on the same four threads, since the flow and A0's run already
+# fill CI's cores.
+rm -f build/ci/function.status build/ci/test-b1.status
 (
-  signoff_step build/ci/function 4 --only lock,design,bench,coverage,mutants
+  signoff_step build/ci/function 4 --only lock,design,bench,coverage,mutants > build/ci/function.out 2>&1
   echo $? > build/ci/function.status
-) > build/ci/function.out 2>&1 &
+  b1_step > build/ci/test-b1.out 2>&1
+  echo $? > build/ci/test-b1.status
+) &
 function_pid=$!
 
 function_result() {
@@ -52,11 +64,18 @@ function_result() {
   [ -f build/ci/function.status ] && [ "$(cat build/ci/function.status)" = 0 ]
 }
 
+b1_result() {
+  wait "$function_pid"
+  cat build/ci/test-b1.out
+  [ -f build/ci/test-b1.status ] && [ "$(cat build/ci/test-b1.status)" = 0 ]
+}
+
 step vectors python3 model/generate.py --check
 step flow make global-place NUM_CORES="$cores"
 step early signoff_step build/ci/early "$cores" --early "$results/3_3_place_gp.odb"
 step floorplan openroad -python -exit scripts/check_floorplan.py build/flow "$results/3_3_place_gp.odb"
 step function function_result
+step test-b1 b1_result
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
