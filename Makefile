@@ -141,40 +141,53 @@ test:
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
-# sign-off from an empty build: A0's stages one by one, then A0's sign-off
-# run (and, once it gives SIGNOFF PASS, A0's release run), own checks and
-# views beside the B0 ECO, then B0's run, own checks and views, and B0's
-# release run once both verdicts are SIGNOFF PASS and every own check and
+# sign-off from an empty build: A0's stages one by one, then the revisions'
+# sign-off runs, own checks and views, and each revision's release run once
+# its verdict and both of the others' are SIGNOFF PASS and every own check and
 # view is made (an own check's listed miss, scripts/own_misses.txt, does not
-# hold it back); each part's wall time goes to build/signoff/times.txt
+# hold it back); each part's wall time goes to build/signoff/times.txt.
+# A --record run writes runs/signoff.csv, which a --release run reads, so no
+# run reads it while another writes it: A0's record run, then A0's release
+# run beside the B0 and B1 ECOs, then B0's and B1's record runs one after the
+# other, then both release runs side by side.
 .PHONY: signoff signoff-resume own-checks
+
+# The release is made at these thread counts. The flow's results depend on
+# them, so another NUM_CORES gives another database, which repeats at that
+# setting but not the release's figures.
+release_cores := 8
 
 # cores of the parts that run side by side after A0's final stage
 a0_signoff_jobs ?= 4
 b0_cores ?= 9
-b0_signoff_jobs ?= 10
+b1_threads ?= 4
+record_jobs ?= 10
+release_jobs ?= 7
 
 timed = start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> build/signoff/times.txt; \
 	[ $$status -eq 0 ]
 
+passed = grep -qx 'SIGNOFF PASS.*' build/signoff/$(1).log
+
 # A view target is made with -o final, so that it does not bring the stamps
-# up to date while the B0 ECO's make reads them. The parts after A0's final
+# up to date while the ECOs' make reads them. The parts after A0's final
 # stage call make through submake, since make -n runs every line that names
 # $(MAKE), and would then start the sign-off runs.
 submake = $(MAKE)
 
 signoff:
-	rm -rf $(work) build/b0 build/views build/signoff build/own
-	$(submake) signoff-resume
+	rm -rf $(work) build/b0 build/b1 build/views build/signoff build/own
+	$(submake) signoff-resume NUM_CORES=$(release_cores)
 
 # The same from where a make signoff stopped: the flow's stages restart by
 # their stamps, so a finished stage whose inputs are unchanged takes seconds,
 # and everything after A0's final stage is made again.
 signoff-resume:
-	mkdir -p build/signoff build/b0
-	rm -rf build/b0/* build/views build/own build/signoff/scp*
-	echo "started $$(date -u '+%Y-%m-%d %H:%M') at commit $$(git rev-parse --short HEAD)" >> build/signoff/times.txt
+	mkdir -p build/signoff build/b0 build/b1
+	rm -rf build/b0/* build/b1/scp_b1.* build/views build/own build/signoff/scp*
+	echo "started $$(date -u '+%Y-%m-%d %H:%M') at commit $$(git rev-parse --short HEAD)," \
+		"NUM_CORES=$(NUM_CORES), router $(route_threads), B0 $(b0_cores), B1 $(b1_threads) threads" >> build/signoff/times.txt
 	$(call timed,synth,$(MAKE) synth)
 	$(call timed,floorplan,$(MAKE) floorplan)
 	$(call timed,place,$(MAKE) place)
@@ -188,34 +201,47 @@ signoff-resume:
 	cmp build/power_sources.toml signoff/scp_power.toml
 	( ( $(call timed,signoff-a0,signoff run signoff/scp.toml --record --out build/signoff/scp -j $(a0_signoff_jobs)) ) \
 		> build/signoff/scp.log 2>&1; a0=$$?; \
-		if grep -qx 'SIGNOFF PASS.*' build/signoff/scp.log; then \
+		if $(call passed,scp); then \
 			( $(call timed,release-a0,signoff run signoff/scp.toml --release --out build/signoff/scp-release -j $(a0_signoff_jobs)) ) \
 				> build/signoff/scp-release.log 2>&1; \
 		fi; exit $$a0 ) & a0=$$!; \
 	( $(call timed,own-a0,scripts/own_checks.sh --work build/own/a0) ) > build/signoff/own_a0.log 2>&1 & own_a0=$$!; \
 	( $(call timed,views-a0,$(submake) -o final views-a0 NUM_CORES=1) ) > build/signoff/views_a0.log 2>&1 & views_a0=$$!; \
 	$(call timed,b0,$(submake) b0 NUM_CORES=$(b0_cores)); b0=$$?; \
-	wait $$a0; a0=$$?; \
+	( $(call timed,b1,$(submake) -o final b1-synth b1 NUM_CORES=$(b1_threads)) ) > build/signoff/b1.log 2>&1 & b1=$$!; \
 	( $(call timed,own-b0,scripts/own_checks.sh --db build/b0/scp_b0.odb --spef build/b0/scp_b0.spef \
-		--work build/own/b0 --eco-base $(results)/6_final.odb --slew-limit 110 --sdc-extra constraints/b0.sdc) ) > build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
+		--work build/own/b0 --eco-base $(results)/6_final.odb --slew-limit 110 --sdc-extra constraints/b0.sdc) ) \
+		> build/signoff/own_b0.log 2>&1 & own_b0=$$!; \
 	( $(call timed,views-b0,$(submake) -o final views-b0 NUM_CORES=2) ) > build/signoff/views_b0.log 2>&1 & views_b0=$$!; \
-	( $(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(b0_signoff_jobs)) ) \
+	wait $$a0; a0=$$?; \
+	( $(call timed,signoff-b0,signoff run signoff/scp_b0.toml --record --out build/signoff/scp_b0 -j $(record_jobs)) ) \
 		> build/signoff/scp_b0.log 2>&1; b0_verdict=$$?; \
+	wait $$b1; b1=$$?; \
+	( $(call timed,own-b1,scripts/own_checks.sh --db build/b1/scp_b1.odb --spef build/b1/scp_b1.spef \
+		--work build/own/b1 --eco-base build/b0/scp_b0.odb --slew-limit 110 --sdc-extra constraints/b0.sdc \
+		--used build/b1/spares_used.txt) ) > build/signoff/own_b1.log 2>&1 & own_b1=$$!; \
+	( $(call timed,views-b1,$(submake) -o final views-b1 NUM_CORES=2) ) > build/signoff/views_b1.log 2>&1 & views_b1=$$!; \
+	( $(call timed,signoff-b1,signoff run signoff/scp_b1.toml --record --out build/signoff/scp_b1 -j $(record_jobs)) ) \
+		> build/signoff/scp_b1.log 2>&1; b1_verdict=$$?; \
 	wait $$own_a0; own_a0=$$?; wait $$views_a0; views_a0=$$?; \
 	wait $$own_b0; own_b0=$$?; wait $$views_b0; views_b0=$$?; \
-	tail -n 1 build/signoff/scp.log build/signoff/scp_b0.log; \
-	if grep -qx 'SIGNOFF PASS.*' build/signoff/scp.log && grep -qx 'SIGNOFF PASS.*' build/signoff/scp_b0.log \
-		&& [ $$((own_a0 | own_b0 | views_a0 | views_b0)) -eq 0 ]; then \
-		grep -qx 'SIGNOFF PASS.*' build/signoff/scp-release.log; release=$$?; \
-		( $(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(NUM_CORES)) ) \
-			> build/signoff/scp_b0-release.log 2>&1; \
-		release=$$((release | $$?)); tail -n 1 build/signoff/scp-release.log build/signoff/scp_b0-release.log; \
+	wait $$own_b1; own_b1=$$?; wait $$views_b1; views_b1=$$?; \
+	tail -n 1 build/signoff/scp.log build/signoff/scp_b0.log build/signoff/scp_b1.log; \
+	if $(call passed,scp) && $(call passed,scp_b0) && $(call passed,scp_b1) \
+		&& [ $$((own_a0 | own_b0 | own_b1 | views_a0 | views_b0 | views_b1)) -eq 0 ]; then \
+		$(call passed,scp-release); release=$$?; \
+		( $(call timed,release-b0,signoff run signoff/scp_b0.toml --release --out build/signoff/scp_b0-release -j $(release_jobs)) ) \
+			> build/signoff/scp_b0-release.log 2>&1 & release_b0=$$!; \
+		( $(call timed,release-b1,signoff run signoff/scp_b1.toml --release --out build/signoff/scp_b1-release -j $(release_jobs)) ) \
+			> build/signoff/scp_b1-release.log 2>&1; release=$$((release | $$?)); \
+		wait $$release_b0; release=$$((release | $$?)); \
+		tail -n 1 build/signoff/scp-release.log build/signoff/scp_b0-release.log build/signoff/scp_b1-release.log; \
 	else \
 		echo "release runs not made: a verdict is not SIGNOFF PASS, or an own check or a view failed" \
 			| tee -a build/signoff/times.txt; release=1; \
 	fi; \
 	cat build/signoff/times.txt; \
-	exit $$((a0 | b0 | b0_verdict | own_a0 | own_b0 | views_a0 | views_b0 | release))
+	exit $$((a0 | b0 | b1 | b0_verdict | b1_verdict | own_a0 | own_b0 | own_b1 | views_a0 | views_b0 | views_b1 | release))
 
 own-checks:
 	scripts/own_checks.sh
@@ -235,3 +261,4 @@ include flow/eco.mk
 include flow/views.mk
 
 include flow/b1_source.mk
+include flow/b1.mk

@@ -553,7 +553,9 @@ exits with status 1 when any check fails. A check that cannot run (a missing
 tool or file, a crash, a time-out or an output line that it cannot read) also
 fails. Another database is given with ``--db``, and its netlist is then
 written from it unless ``--netlist`` is given. ``--spef``, ``--chains`` and
-``--hold-limit`` set the other inputs. The OpenROAD sessions use four threads,
+``--hold-limit`` set the other inputs. Every check counts the spare cells
+(instances named ``spare_*``) apart from the cells, flops and nets that it
+measures. The OpenROAD sessions use four threads,
 and each timing session loads one corner.
 
 .. list-table::
@@ -588,9 +590,13 @@ and each timing session loads one corner.
      - clock_tree.tcl
      - Latest and mean clock arrival at the register clock pins of ``core_clk`` and of ``hclk``, and the skew between the latest and the earliest of them, under constraints/func.sdc with propagated clocks. Macro clock pins are left out, because they are clocked early by design, and so are clock gates.
      - 300 ps insertion, 30 ps skew
+   * - spare_check
+     - spare_check.py
+     - Every spare cell of the placement step's manifest (reports/spares.tsv) with its master, place, orientation and fixed status; every input of an unused spare on a tie-low net of the spares, every output open, no other pin on those nets and no spare that the manifest lacks. ``--used FILE`` names the spares that a metal-only change joined to logic, which must still keep master and place.
+     - all in place
    * - eco_figures_fast
      - eco_figures.tcl
-     - Endpoints with less than 5 ps of hold slack at the fast corner, which size the B0 hold repair.
+     - Endpoints with less than 5 ps of hold slack at the fast corner, which size the B0 hold repair. Each revision is timed with its own constraints: B0 and B1 add constraints/b0.sdc (``--sdc-extra``).
      - none, reported
    * - eco_figures_slow
      - eco_figures.tcl

@@ -4,6 +4,8 @@ a0_db := $(results)/6_final.odb
 a0_gds := $(results)/6_final.gds
 b0_db := build/b0/scp_b0.odb
 b0_gds := build/b0/scp_b0.gds
+b1_db := build/b1/scp_b1.odb
+b1_gds := build/b1/scp_b1.gds
 
 # one openroad session through the flow's make, so that it reads the platform
 # files and library lists that the block was built with
@@ -50,8 +52,9 @@ endef
 # they run again
 $(a0_db) $(a0_gds): | final
 $(b0_gds): $(b0_db)
+$(b1_gds): $(b1_db)
 
-$(foreach revision,a0 b0,$(eval $(call revision_views,$(revision))))
+$(foreach revision,a0 b0 b1,$(eval $(call revision_views,$(revision))))
 
 .PHONY: views
-views: views-a0 views-b0
+views: views-a0 views-b0 views-b1

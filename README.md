@@ -30,6 +30,19 @@ of uncertainty, with no pin over the 110 ps limit (worst 109.9 ps), 0.26% of
 cells added and 0.08% moved. The release is tagged v1.0; its release note is
 doc/release.rst. The clock tree's plan targets stay a listed miss (Open).
 
+Since release 1.0 the base layers carry spare cells (44 islands, 1,496
+cells, 157.8 um2, 1.82% of the cell area; doc/plan.rst, section Spare
+cells), and a third revision, **B1**, changes the function in metal alone on
+B0's final database: a write to a read-only register is answered with ERROR
+(doc/interface.rst, section Configuration registers). In run spares-01 A0
+and B0 were rebuilt with the spares and gave **SIGNOFF PASS scp (27
+passed)**, A0's release run **SIGNOFF PASS (28 passed)** and **SIGNOFF PASS
+scp_b0 (28 passed)**; in run b1-02, B1 on that B0 gave **SIGNOFF PASS scp_b1
+(29 passed)** with 15 spares beside the AHB slave and no base-layer change.
+Release 1.1, one `make signoff` from an empty build/ that makes all three
+revisions and their release runs, has not been run yet (Open), so release
+1.0 stays the released state.
+
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
 at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
 a reason from a report, a review or a failing test.
@@ -77,6 +90,26 @@ wall times differ.
 | sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 29 passed (lock compared, 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-03 | f27a748 |
 | release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock 2 of 2 and record 20 of 20 compared); 11.4 min at 8 jobs, inside `make signoff` after both verdicts | signoff-03 | f27a748 |
 
+The rows below come from the work towards release 1.1, at commit 7c0f723
+(spare cells) and the commit that records run b1-02 (B1's stage). They are
+not yet figures of one `make signoff`.
+
+| target (spares-01 and b1-02) | goal | result | run |
+|---|---|---|---|
+| spare cells | about 2% of the cell area, islands within about 20 um | 44 islands of 34 cells, 1,496 cells, 157.8 um2, 1.82% of A0's cell area; farthest point of the standard-cell area 19.7 um from an island (channels and the east strip aside; the strip's farthest 25.4 um) | spares-01 |
+| spares unchanged at A0's and B0's final databases (own check) | all | 1,496 of 1,496 in place, tied and open; B0's ECO added, moved, resized or removed none | spares-01 |
+| A0 with spares: setup slow, hold fast func / shift, worst transition | WNS 0, 0, 150 ps | +7.6 ps (TNS 0), +9.8 / +9.8 ps, 141.4 ps | spares-01 |
+| B0 with spares: setup slow, hold fast at 10 ps func / shift, worst transition | WNS 0, 0, 110 ps | +8.1 ps (TNS 0), +4.9 / +4.9 ps, 109.9 ps; 176 added, 89 resized, 48 moved | spares-01 |
+| cost of the spares against signoff-03 | recorded | placed WNS -27.3 against -24.7 ps, router 58.0 against 53.3 min (17,067 / 2,152 / 1,116 / 24 / 3 / 2 / 2 / 0), utilization 60.81% (61.54% with the spares) against 60.86% | spares-01 |
+| A0, A0 release, B0 sign-off | SIGNOFF PASS | **SIGNOFF PASS** 27, 28 and 28 passed (lock not compared in that copy; B0's release run not made) | spares-01 |
+| B1: cells added, moved, resized, removed; base layers | none; kept | 0, 0, 0, 0; frozen 6 of 6 (ports, pins, pin order, outline, clock tree, base layers) | b1-02 |
+| B1: spares used, nets rerouted, distance to the join | recorded | 15 of island 0 (NOR2 4, NAND2 2, AO22 2, AOI21 2, OAI21 2, AOI22 1, INV 2), 2.1 to 6.2 um from the join's driver; 30 nets changed, 33 rerouted by sign-off's count | b1-02 |
+| B1: setup slow, hold fast at 10 ps func / shift, worst transition | WNS 0, 0, 110 ps | +8.1 ps (TNS 0), +4.9 / +4.9 ps, 109.9 ps | b1-02 |
+| B1: routing, deck, LVS | clean | 0 violations (router 31, 4, 4, 0 in 22 min), 0 markers judged, 0 shorts and opens | b1-02 |
+| B1: bench | one bundle and one vector instruction a cycle, 12 runs at most | 1 and 1; 11 runs, the readonly run failing on B0's RTL and passing on B1's (b1-function-01) | b1-02 |
+| B1 stage wall time | recorded | 27.6 min at 4 threads | b1-02 |
+| B1 sign-off | SIGNOFF PASS | **SIGNOFF PASS** scp_b1: 29 passed (lock 2 of 2) | b1-02 |
+
 Route-12 (runs/route-12.rst, commit 51f22b5, at a placement density of
 0.62 on signoff-01's global route) gave A0 SIGNOFF PASS with setup +3.4 ps,
 and a B0 that missed the 110 ps limit on one net (114.3 ps), the net that
@@ -116,7 +149,7 @@ Closed:
 
 - The specification in doc/: the plan with its sizes and margins, the
   interface manual, the integration notes, and the review table with every
-  finding R1 to R17, the two counterexamples of the Murphi models, the four
+  finding R1 to R22, the two counterexamples of the Murphi models, the four
   cases of a second review of the plan and the review of the execute-stage
   RTL against the changed plan (F1 to F7), each with its covering test or
   run.
@@ -224,6 +257,20 @@ Closed:
   clean clone, NUM_CORES=12, nothing beside it), gave 5 passed, 0 failed in
   8.1 minutes.
 
+- Spare cells in the base layers (flow/spares.tcl in the placement stage,
+  commit 7c0f723): every flop and cell count takes them apart, and
+  scripts/spare_check.py holds them to the manifest of the placement step
+  (seen to fail on a moved spare and on a spare input joined to logic).
+  The own check's hold figure now times each revision with its own
+  constraints (B0 and B1: constraints/b0.sdc on top of each mode's).
+- B1's function as a patch (eco/b1.patch, applied by `make b1-source` to a
+  copy under build/b1), its design file and bench run in CI (`make
+  test-b1`), and the B1 stage `make b1` in metal alone (eco/b1.tcl).
+- `make signoff` orders the runs that touch runs/signoff.csv: A0's record
+  run, then A0's release run beside the ECOs, then B0's and B1's record
+  runs one after the other, then both release runs, so that no run reads
+  the file while another writes it.
+
 Open:
 
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion:
@@ -239,7 +286,8 @@ Open:
   single wire model balances both trees; the lower placement density of
   0.56, which spreads the pin-dense tiles so that the router finishes in
   under an hour, spreads the sinks too and widened the figures. Sign-off times the propagated
-  tree with OCV and passes.
+  tree with OCV and passes. With the spares (spares-01) the tree reads 64.4 and 332.0 ps
+  at the slow corner.
 - The rounds' setup repair works where the changed nets have no extracted
   parasitics (route-12: +9 ps estimated, -25.2 ps extracted); in
   signoff-03 it came out +6.9 and +3.8 ps, and the Vt session stands behind
@@ -248,15 +296,16 @@ Open:
   nets it makes) and on the B0 of signoff-02 and signoff-03 (no pin over
   110 ps); the split buffers' nets still have no wire when a round judges
   them.
-- A0's release run reads runs/signoff.csv, which B0's --record run
-  rewrites at its end; in signoff-03 the two ended within about a minute of
-  each other (19:42 and 19:43), and a read during the write is not ruled
-  out. The figures written were equal to those read, so the result did not
-  depend on it there.
-- The own check's figure of hold endpoints under 5 ps (scripts/
-  eco_figures.tcl) times B0 with A0's func constraints, not with B0's 10 ps
-  of hold uncertainty, so on B0 it is not B0's hold figure; B0's hold is
-  sign-off's (+1.9 ps).
+- Release 1.1 is not made: one `make signoff` from an empty build/ on a
+  clean checkout, which now runs A0, B0 and B1 with the spares and their
+  release runs (about 3 hours by the parts' times above), has not been run.
+  spares-01 ran from placement on in a copy of the working tree, whose own
+  checks were release 1.0's, and B1 was made and signed off outside that
+  make (b1-02). B1's views and B1's release run have not been made.
+- The spare check (scripts/spare_check.py) takes every net named spare_* for
+  a tie net, so a later change must not leave a used spare on such a net.
+- The east strip of the output stage holds no spare by the plan, and its
+  farthest point lies 25.4 um from an island.
 
 ## Tools
 
@@ -272,25 +321,29 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 |---|---|
 | `make ci` | the test command: vectors, bench, coverage and mutants, the flow through global placement, the early sign-off run and the floorplan check; ends with a line `N passed, N failed` |
 | `make test` | `signoff run` of lock, design, bench, coverage and mutants |
+| `make b1-source`, `make test-b1`, `make b1-synth` | B1's sources (release 1.0's files with eco/b1.patch applied, under build/b1/src), B1's design, bench, coverage and mutants, and B1's synthesis for its equivalence check |
 | `make vectors` | regenerates tb/vectors from model/ and tests/cases |
 | `make model` | runs the Murphi models of the store-ordering protocol |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, under build/flow |
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global routing, the stock detailed router run to its end (its passes in build/flow/reports/asap7/scp/base/router_passes.txt), and the final database, netlist and GDS |
 | `make route-prep` | the closing edits on the global route, before the detailed route: clock-tree edits, then transition, setup and hold repair on the global router's estimate |
 | `make route-eco` | the post-route round: edits only where the extracted parasitics still miss a limit, rerouted by the stock router with every other wire a regular wire |
-| `make b0` | the B0 ECO on A0's final database, under build/b0 |
+| `make b0`, `make b1` | the B0 ECO on A0's final database, under build/b0, and the metal-only B1 on B0's final database, under build/b1 (`B1_BASE=FILE` starts it from another database) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | from an empty build/: A0's stages one at a time through its post-route round and final stage, then A0's sign-off run, own checks and views beside the B0 ECO, then B0's sign-off run, own checks and views, and the release runs once both verdicts are SIGNOFF PASS, with each part's wall time in build/signoff/times.txt (run `make signoff NUM_CORES=14`) |
-| `make signoff-resume` | the same as `make signoff` from where a stopped one ended: the flow's stages restart by their stamps, and everything after A0's final stage is made again (run `make signoff-resume NUM_CORES=14`) |
+| `make signoff` | from an empty build/: A0's stages one at a time through its post-route round and final stage, then A0's sign-off and release runs beside the B0 and B1 ECOs, the own checks and views of each revision, B0's and B1's sign-off runs, and the release runs of B0 and B1 once every verdict is SIGNOFF PASS, with each part's wall time in build/signoff/times.txt. It runs at the release's thread counts (NUM_CORES 8, the router 14, B0 9, B1 4) whatever NUM_CORES is given |
+| `make signoff-resume` | the same from where a stopped one ended: the flow's stages restart by their stamps, and everything after A0's final stage is made again; it runs at the NUM_CORES given (default 8) |
 | `make eco-split-trial` | the trial of the B0 load split on a globally routed database (tests/eco_repair_split.tcl); `SCP_TRIAL_PROCS=FILE` runs it with another copy of the ECO procedures |
-| `make views-a0`, `make views-b0`, `make views` | the hand-off views of each revision from its final database, under build/views |
+| `make views-a0`, `make views-b0`, `make views-b1`, `make views` | the hand-off views of each revision from its final database, under build/views |
 
-The flow runs on 8 threads (`NUM_CORES`), so its results repeat; the
-detailed router runs at 14 threads of its own (`route_threads`), whatever
-`NUM_CORES` is, since its result depends on the thread count and its memory
-grows with it, and `make signoff NUM_CORES=14` runs the rest at 14. Route-08 was
-placed at 8 threads, built its tree at 3 and its global route at 4, and was
-routed in detail and closed at 14.
+The flow runs on 8 threads (`NUM_CORES`), and the detailed router at 14
+threads of its own (`route_threads`), B0's ECO at 9 and B1's at 4. The
+placer, the repairs and the router give results that depend on the thread
+count, so only these counts repeat the release's databases and figures:
+`make signoff` uses them whatever is given on its command line. Another
+`NUM_CORES` (through `make signoff-resume` or a stage's target) gives
+another database, which repeats at that count but may differ from the
+release's by some picoseconds of slack and by the router's violations at
+each pass.
 
 Each stage of the flow (synth, floorplan, place, cts, grt, route-prep,
 route, route-eco, final) is
