@@ -83,8 +83,9 @@ Not done in this run
 
 eco/b1.tcl was edited while this run was going (its trials on a development
 database went on beside it), so the committed script is not exactly the
-one that this run read. Run b1-03 repeats the stage with the committed
-script on the same B0.
+one that this run read. Run b1-03, meant to repeat the stage with the
+committed script, read a half-edited copy of it and stopped after the
+detailed route (runs/b1-03.rst).
 
 
 B1's views and its release run, and ``make b1`` as part of one ``make

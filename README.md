@@ -266,6 +266,9 @@ Closed:
 - B1's function as a patch (eco/b1.patch, applied by `make b1-source` to a
   copy under build/b1), its design file and bench run in CI (`make
   test-b1`), and the B1 stage `make b1` in metal alone (eco/b1.tcl).
+- CI of commit f32862c (`.ci/run` on a clean clone, NUM_CORES=8, beside a
+  B1 run): 6 passed, 0 failed in 11.6 minutes, with B1's function run
+  (`make test-b1`) among them.
 - `make signoff` orders the runs that touch runs/signoff.csv: A0's record
   run, then A0's release run beside the ECOs, then B0's and B1's record
   runs one after the other, then both release runs, so that no run reads
@@ -301,7 +304,10 @@ Open:
   release runs (about 3 hours by the parts' times above), has not been run.
   spares-01 ran from placement on in a copy of the working tree, whose own
   checks were release 1.0's, and B1 was made and signed off outside that
-  make (b1-02). B1's views and B1's release run have not been made.
+  make (b1-02), with a revision of eco/b1.tcl before the committed one;
+  the committed script has not yet run to its end on B0 (b1-03 read a
+  half-edited copy and stopped after the detailed route). B1's views and
+  B1's release run have not been made.
 - The spare check (scripts/spare_check.py) takes every net named spare_* for
   a tie net, so a later change must not leave a used spare on such a net.
 - The east strip of the output stage holds no spare by the plan, and its
