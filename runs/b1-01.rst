@@ -5,9 +5,9 @@ This run developed ``make b1`` (eco/b1.tcl, flow/b1.mk) and ``make
 b1-synth``. It ran on a development database, not on the B0 that the flow
 builds with spares: release 1.0's B0 with the 44 spare islands of a
 placement trial put into its free sites after routing, fillers removed
-around them and the spare tie nets left unrouted. The netlist is B0's, so
-the join and the mapping are those of the real B0, while the places of the
-spares and the routing around them are not.
+around them and the spare tie nets left unrouted. Its logic is that of
+B0, so the join and the mapping carry over to the B0 built with spares,
+while the places of the spares and the routing around them do not.
 
 The stage ran as::
 
@@ -54,8 +54,8 @@ bad_new            OAI21x1   bad or (hwrite and read_only), to the old loads
 =================  ========  ==================================================
 
 The haddr[6:2] decode is a tree of seven gates, the smallest with a
-two-input gate at its top that a search over trees of these cells found. Before routing, the
-stage evaluates the rewired connections of the database for all 4,096
+two-input gate at its top that a search over trees of these cells found.
+Before routing, the stage evaluates the rewired connections of the database for all 4,096
 values of ``haddr[11:2]``, ``hwrite`` and the old decode, and 23 cases
 through STA's simulation (4,119 cases, no miss). Both checks stop the
 stage on a wrong input: with ``lower_or``'s B2 on haddr5 in place of haddr6
@@ -64,10 +64,11 @@ expected decode read as ``hsize != 3'b011`` the join was refused.
 
 On B0's parasitics, the paths through the join have 1,170.6 ps of setup
 slack at the slow corner (to state bit 1) and 14.5 ps of hold slack at the
-fast corner (to state bit 3). The new term lies beside the old decode on
-these ``hclk`` paths, so it adds delay to neither the hold path nor, beyond
-that budget, the setup path. These two figures come from a session of the
-final script, which prints them since this run.
+fast corner (to state bit 3). The old decode now reaches the state logic
+through an inverter and the OAI21, and the new term through up to six
+gates, so these paths only grow longer, which can cost setup but not hold.
+The two figures come from a session of the final script, which prints them
+since this run.
 
 Spares used
 -----------
@@ -126,7 +127,7 @@ The second attempt started from a copy of the development database in
 which the wires of the 165 nets named in those violations and of
 ``_002108_`` were destroyed, as if they had been routed around the spares.
 The stage routed 324 nets: 30 of the change and 298 without wires (132 tie
-nets, 166 prepared ones, four of them among the 30). The router's passes,
+nets and 166 prepared ones, four of which are also among the 30). The router's passes,
 with the kept clock nets' non-default rules off (537 nets):
 
 ====  ==============  ==========  =======  =======
@@ -156,16 +157,16 @@ equiv        PASS     6 of 6, against ``make b1-synth``'s netlist
 rtl          PASS     6 of 6, against the patched RTL
 structure    PASS     7 of 7, no entry for the spares
 crossings    PASS     9 of 9, no entry for the spares
-frozen       PASS     6 of 6; 0 cells added, removed, resized or moved;
-                      360 nets rerouted
+frozen       PASS     6 of 6, with 0 cells added, removed, resized or moved
+                      and 360 nets rerouted
 routing      PASS     5 of 5, 0 router violations
-slack        PASS     36 of 36; setup func +3.5 / +199.5 / +270.3 ps
+slack        PASS     36 of 36, setup func +3.5 / +199.5 / +270.3 ps
                       (slow / typical / fast), hold at the fast corner
                       +4.2 ps (func) and +3.6 ps (shift)
 electrical   FAIL     11 of 13: place19118/A at 110.3 ps, slow corner,
                       both modes
 lvs          PASS     7 of 7
-drc          PASS     on 46 of the 228 windows that sign-off draws
+drc          PASS     3 of 3, on 46 of the die's 228 windows
 ===========  =======  ====================================================
 
 The other timing groups (corners, parasitics, clocks, sdc, constrained,
@@ -176,7 +177,7 @@ The transition miss is not the change's. Net ``_025984_`` (an AND3x4 at
 x = 62 um driving 13 loads out to x = 22 um, 70 um from island 0) keeps its
 wire exactly as in B0, and its extracted capacitance rose from 9.681 to
 9.756 fF because two of the prepared nets (``_037870_``, ``net22504``) were
-routed beside it. On the B0 built with spares no such net is routed again.
+routed beside it. The B0 built with spares needs no such preparation.
 
 What is open
 ------------
@@ -185,5 +186,6 @@ The development database needed a preparation (the wires across the
 inserted spares) that the B0 built with spares does not, and the transition
 miss above comes from it. DRT-1231 was met and handled on the first
 attempt, and the in-session retry then ran to its end, so the retry itself
-works. The stage holds no transition repair with spare buffers, since none
-was needed.
+works. The stage holds no timing repair with spare buffers, since the
+change's own paths need none and the one miss of this run lies outside
+them.

@@ -310,6 +310,10 @@ Open:
   B1's release run have not been made.
 - The spare check (scripts/spare_check.py) takes every net named spare_* for
   a tie net, so a later change must not leave a used spare on such a net.
+- The B1 stage holds no timing repair of its own: b1-02 needed none, and a
+  later change that misses timing would need one with the spare buffers and
+  hold cells. The branch for a join that carries the inverse of the decode
+  has not run.
 - The east strip of the output stage holds no spare by the plan, and its
   farthest point lies 25.4 um from an island.
 
