@@ -271,24 +271,24 @@ released sources.
      - Spare scan flops belong to no chain, and the flow stops on them. The scan order step counts every SDFH instance and stops when the chains hold fewer, and the floorplan check fails in the same way. The placement checks report the tied clock and data pins of the spare flops as unconstrained. A spare flop marked dont_touch stops the tree builder (ODB-0370).
      - serious
      - Every spare cell's name begins with ``spare_``. The spares are inserted after the placement checks, and every script that counts flops or cells counts them apart. They are placed fixed, and the spare flops are not marked dont_touch. The spare check (scripts/spare_check.py) and the ECO count find them unchanged at the final databases of A0 and B0.
-     - Run spares-01: A0 and B0 rebuilt with the spares, SIGNOFF PASS for both, and the spare check passing at both final databases (1,496 of 1,496 unchanged). One ``make signoff`` from an empty build with them is planned (release 1.1).
+     - Run spares-01: A0 and B0 rebuilt with the spares, SIGNOFF PASS for both, and the spare check passing at both final databases (1,496 of 1,496 unchanged). Run signoff-04 (release 1.1), one ``make signoff`` from an empty build: the same, with SIGNOFF PASS for A0, B0 and their release runs.
    * - R19
      - One set of vectors cannot serve both functions. The directed run writes CREDITS and the faults run writes FAULT_PC 1, and both expect OKAY. On B1's RTL the bench fails with an unexpected ERROR, and with vectors made for B1, A0 and B0 fail instead.
      - serious
      - The test and model changes are part of B1's patch and are applied to a copy together with the RTL. B1's design file names the patched bench and its runs. The design file of A0 and B0 stays as released.
-     - The ``readonly`` run fails on B0's RTL and passes on B1's (run b1-function-01); the bench passed in A0's and B0's sign-off runs of spares-01 and in B1's of b1-02.
+     - The ``readonly`` run fails on B0's RTL and passes on B1's (run b1-function-01); the bench passed in A0's and B0's sign-off runs of spares-01 and in B1's of b1-02; in signoff-04 the bench passed in all six sign-off runs, B1's with the readonly run.
    * - R20
      - B1 cannot be selected by a top-level parameter. The design file has no parameter key, the bench may not override one, and the parameter would change the frozen RTL from which A0 and B0 are rebuilt.
      - serious
      - The RTL and test change is a patch in eco/ that make applies to a copy of the sources. B1's synthesis for equivalence and its design file read the copy.
-     - B1's equivalence and rtl checks passed in run b1-02 against the patched copy's synthesis. ``make b1`` from a clean checkout, inside one ``make signoff``, is planned (release 1.1).
+     - B1's equivalence and rtl checks passed in run b1-02 against the patched copy's synthesis. Run signoff-04: ``make b1-synth b1`` from a clean checkout inside one ``make signoff``, and B1's equiv (224 outputs, 8,335 registers) and rtl checks passed.
    * - R21
      - The reroute recipe leaves out two steps that B0 needed. The non-default rules of the kept clock nets must be taken off around detailed_route, or 820 spacing violations remain (run route-11). The router can also stop with DRT-1231 on untouched nets until their wires are destroyed as well.
      - serious
      - B1 reuses B0's procedures that take the rules off and put them back. It destroys the wires of every net that the router names and reports those nets among the rerouted ones.
-     - Run b1-02: the router ended at 0 violations (31, 4, 4, 0) with no DRT-1231 stop, and the routing group of B1's sign-off run passed.
+     - Run b1-02: the router ended at 0 violations (31, 4, 4, 0) with no DRT-1231 stop, and the routing group of B1's sign-off run passed; signoff-04 repeated it with the committed stage script (31, 4, 4, 0 in 22 min).
    * - R22
      - A write decode beside the core side's access_error taps access_address bits that also drive the register files' read index into EX. That is a full-cycle path in the congested centre, with only +3.8 ps of slack in B0, and B1 can neither resize a cell nor change its threshold voltage to win it back.
      - serious
      - The decode joins the AHB slave's address phase, beside its bad-transfer decode, on ``hclk`` paths that have 2.5 ns and the two-cycle ERROR states already. The spare grid places an island beside the slave.
-     - Run b1-02: setup +8.1 ps and worst transition 109.9 ps at sign-off, and the 15 used spares 2.1 to 6.2 um from the join's driver.
+     - Run b1-02: setup +8.1 ps and worst transition 109.9 ps at sign-off, and the 15 used spares 2.1 to 6.2 um from the join's driver; signoff-04 gave the same.

@@ -226,12 +226,17 @@ each other macro.
 Hand-off views
 --------------
 
-Both revisions, A0 and B0, are delivered with the same set of views, built
-from the revision's routed database. ``make views-a0`` reads the flow's final
-database and GDS (``6_final.odb``, ``6_final.gds``), ``make views-b0`` reads
-the database and GDS of the B0 change (``build/b0/scp_b0.odb``,
-``scp_b0.gds``), and ``make views`` builds both. The views are written to
-``build/views/a0`` and ``build/views/b0`` and are not kept in the repository.
+The three revisions, A0, B0 and B1, are delivered with the same set of
+views, built from the revision's routed database. ``make views-a0`` reads the
+flow's final database and GDS (``6_final.odb``, ``6_final.gds``), ``make
+views-b0`` reads the database and GDS of the B0 change (``build/b0/scp_b0.odb``,
+``scp_b0.gds``), ``make views-b1`` those of the metal-only B1 change
+(``build/b1/scp_b1.odb``, ``scp_b1.gds``), and ``make views`` builds all
+three. The views are written to ``build/views/a0``, ``build/views/b0`` and
+``build/views/b1`` and are not kept in the repository. B1 has B0's pins,
+abstract and base layers; its ports behave as B0's except for the AHB
+response to a write to a read-only register (*Schwerin-SCP interface*,
+section *Configuration registers*).
 Each view is written in an OpenROAD session of its own, with the platform
 files of the installed flow. The sessions that write a SPEF, a Liberty model
 or a timing report load the Liberty of one corner only. The SS corner is the

@@ -21,6 +21,8 @@ COLORS = {
     "pins": (120, 30, 30),
     "soft": (250, 220, 120),
     "port": (20, 140, 40),
+    "spare": (40, 170, 120),
+    "spare_used": (210, 40, 170),
 }
 
 
@@ -79,6 +81,10 @@ def main():
             for iterm in inst.getITerms():
                 if iterm.getSigType() not in ("POWER", "GROUND"):
                     fill(bounds(iterm.getBBox()), COLORS["pins"])
+        elif inst.getName().startswith("spare_"):
+            # a spare whose output drives a net has been taken into the logic
+            used = any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
+            fill(bounds(inst.getBBox()), COLORS["spare_used" if used else "spare"], grow=1 if used else 0)
         elif name.startswith("TAPCELL"):
             fill(bounds(inst.getBBox()), COLORS["tap"])
         elif name.startswith(("SDFH", "DFF")):

@@ -13,102 +13,119 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn from B0's final database of run signoff-03 (macros
-red, flops dark blue, other cells and fill light blue, buffers orange).
-**Release 1.0 is made by run signoff-03** (runs/signoff-03.rst): one `make
-signoff` from an empty build/ on a clean checkout of commit f27a748, 2 h 29.9
-min from synthesis to B0's release verdict, which gave by itself
-**SIGNOFF PASS scp (28 passed)** for A0 and **SIGNOFF PASS scp_b0 (29
-passed)** for B0, and the release runs (`signoff run --release`, which also
-compare the lock and the record and allow no open item) **SIGNOFF PASS scp
-(29 passed)** and **SIGNOFF PASS scp_b0 (30 passed)**. A0 meets setup by
-+3.0 ps and hold by +6.0 ps at their worst corners, with no pin over the 150
-ps transition limit (worst 146.9 ps) and a clean layout (0 router-rule
-violations, 0 deck markers judged, LVS with no short or open). B0, the ECO
-on A0's routed database, meets setup by +3.8 ps and hold by +1.9 ps at 10 ps
-of uncertainty, with no pin over the 110 ps limit (worst 109.9 ps), 0.26% of
-cells added and 0.08% moved. The release is tagged v1.0; its release note is
-doc/release.rst. The clock tree's plan targets stay a listed miss (Open).
+The picture is drawn from B1's final database of run signoff-04 (macros
+red, flops dark blue, other cells and fill light blue, buffers orange, spare
+cells green, the spares that B1 uses magenta, near the north edge).
 
-Since release 1.0 the base layers carry spare cells (44 islands, 1,496
-cells, 157.8 um2, 1.82% of the cell area; doc/plan.rst, section Spare
-cells), and a third revision, **B1**, changes the function in metal alone on
-B0's final database: a write to a read-only register is answered with ERROR
-(doc/interface.rst, section Configuration registers). In run spares-01 A0
-and B0 were rebuilt with the spares and gave **SIGNOFF PASS scp (27
-passed)**, A0's release run **SIGNOFF PASS (28 passed)** and **SIGNOFF PASS
-scp_b0 (28 passed)**; in run b1-02, B1 on that B0 gave **SIGNOFF PASS scp_b1
-(29 passed)** with 15 spares beside the AHB slave and no base-layer change.
-Release 1.1, one `make signoff` from an empty build/ that makes all three
-revisions and their release runs, has not been run yet (Open), so release
-1.0 stays the released state.
+**Release 1.1 is made by run signoff-04** (runs/signoff-04.rst): one `make
+signoff` from an empty build/ on a clean clone of commit 0a35498, 3 h 1.6
+min from synthesis to the last release verdict, which gave by itself
+**SIGNOFF PASS scp (28 passed)** for A0, **SIGNOFF PASS scp_b0 (29
+passed)** for B0 and **SIGNOFF PASS scp_b1 (29 passed)** for B1, and the
+three release runs (`signoff run --release`, which also compare the lock
+and the record and allow no open item) **SIGNOFF PASS scp (29 passed)**,
+**SIGNOFF PASS scp_b0 (30 passed)** and **SIGNOFF PASS scp_b1 (30
+passed)**. Its release note is doc/release.rst; the tag v1.1 marks the
+commit that records the run.
+
+- **A0** carries spare cells in its base layers: 44 islands of 34 fixed,
+  tied LVT cells, 1,496 cells, 157.8 um2, 1.82% of the cell area, on a 20
+  um grid (*Schwerin-SCP plan*, section Spare cells). It meets setup by +7.6 ps
+  and hold by +9.8 ps at their worst corners, with no pin over the 150 ps
+  transition limit (worst 141.4 ps) and a clean layout.
+- **B0**, the ECO on A0's routed database, meets setup by +8.1 ps and hold
+  by +4.9 ps at 10 ps of uncertainty, with no pin over 110 ps (worst 109.9
+  ps), 0.28% of cells added and 0.08% moved, and every spare unchanged.
+- **B1** changes the function in metal alone on B0's final database: from
+  B1 on, a write to a read-only register is answered with the two-cycle
+  ERROR response and has no effect (*Schwerin-SCP interface*, section
+  Configuration registers). Fifteen spares of the island beside the AHB
+  slave, 2.1 to 6.2 um from the decode that they join, and 30 changed nets
+  (33 rerouted by sign-off's count) make it, with no cell added, moved,
+  resized or removed and the base layers kept; at the slow corner and at
+  hold its figures are B0's (setup +8.1 ps, hold +4.9 ps, worst
+  transition 109.9 ps).
+
+Release 1.0 (run signoff-03, commit f27a748, tag v1.0 on commit 4bf8784)
+handed off A0 and B0 without spares; its figures are in runs/signoff-03.rst
+and doc/release.rst. The clock tree's plan targets stay a listed miss
+(Open).
 
 The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
-at a core of 184.68 x 115.56 um in flow/floorplan.py. Later RTL changes need
+at a core of 184.68 x 115.56 um in flow/floorplan.py. B1's change is a patch
+(eco/b1.patch) that make applies to a copy under build/b1, so that make
+still rebuilds A0 and B0 from release 1.0's function. Later RTL changes need
 a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Signoff-03 is `make signoff` from an empty build/
-on a clean checkout of commit f27a748, with nothing edited or copied in;
-every stage from synthesis to B0's release run ran in it
-(runs/signoff-03.rst). Its figures equal those of signoff-02 (commit
-fa4a5c9, whose flow files are those of f27a748) to the last digit; only
-wall times differ.
+commit given with each. Signoff-04 is `make signoff` from an empty build/
+on a clean clone of commit 0a35498, with nothing edited or copied in; every
+stage from synthesis to B1's release run ran in it (runs/signoff-04.rst).
+Its figures of A0 and B0 equal those of spares-01, and B1's those of b1-02,
+to the last digit; only wall times differ.
 
-| target (A0, signoff-03) | goal | result | run | commit |
+| target (A0, signoff-04) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup, extracted, func: slow / typical / fast corner | WNS 0 or better | +3.0 ps / +198.1 ps / +268.1 ps, TNS 0; shift +753.6 ps (slow) | signoff-03 | f27a748 |
-| hold: fast / typical / slow corner | 0 or better | func +9.2 / +16.0 / +24.5 ps, shift +6.0 / +8.9 / +16.0 ps | signoff-03 | f27a748 |
-| data-net transition: slow / typical / fast | at most 150 ps | 146.9 ps / 133.0 ps / 131.7 ps, no pin over | signoff-03 | f27a748 |
-| register clock-pin slew, typical corner | at most 60 ps | worst 51.2 ps, none over | signoff-03 | f27a748 |
-| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 38.1 ps in func and shift (slow corner) | signoff-03 | f27a748 |
-| detailed routing | 0 violations | 0: the stock router's passes left 17,029, 2,059, 1,289, 25, 4, 4 and 0 (53.3 min at 14 threads, peak 25.9 GB); sign-off: 0 rule violations, 0 shorts, 0 opens | signoff-03 | f27a748 |
-| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 25,296 markers in 16 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-03 | f27a748 |
-| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.61% at 66.7 mW | signoff-03 | f27a748 |
-| SLVT share (own check) | at most 28% | 7.67% of cells (4,749 of 61,904) | signoff-03 | f27a748 |
-| hold buffers (own check) | under 4% of cell area at A0 | 762, 0.91% of cell area | signoff-03 | f27a748 |
-| utilization after routing | recorded | 60.86% (8,545.0 um2 of cells, 61,904 placed cells) | signoff-03 | f27a748 |
-| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 59.6 / 48.2 ps and 337.8 / 210.6 ps: not met, a listed miss (scripts/own_misses.txt) after its sixth attempt (route-12: 44.5 and 308.0 ps slow); sign-off times the propagated tree with OCV and passes | signoff-03 | f27a748 |
-| own checks: scan shift, reset, SLVT, hold-buffer share, utilization, transition (150 ps) | pass | 9 passed, 0 failed, 2 listed misses (the clock tree at two corners, above) | signoff-03 | f27a748 |
-| wall time of `make signoff` | about 6.5 hours at most | 2 h 29.9 min from the empty build to B0's release verdict: synthesis 3.3 min, floorplan 1.0, placement 5.8, clock tree 2.6, global route 10.4, route-prep 2.3, detailed route 54.5 (14 threads), post-route round 2.2 (no edit), final stage 2.9; beside the B0 ECO: A0's sign-off run 21.7 (4 jobs), then A0's release run 21.2 (4 jobs), own checks 4.6, views 8.2; B0 ECO 32.9 (9 threads); B0's sign-off run 10.7 (10 jobs), own checks 5.6, views 8.5; B0's release run 11.4 (8 jobs) | signoff-03 | f27a748 |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 28 passed (lock compared, 2 of 2); not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-03 | f27a748 |
-| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp: 29 passed (lock 2 of 2 and record 20 of 20 compared); 21.2 min at 4 jobs, inside `make signoff` | signoff-03 | f27a748 |
+| setup, extracted, func: slow / typical / fast | WNS 0 or better | +7.6 ps / +179.1 ps / +253.7 ps, TNS 0; shift +753.6 ps (slow) | signoff-04 | 0a35498 |
+| hold: fast / typical / slow | 0 or better | func +9.8 / +15.6 / +19.1 ps, shift +9.8 / +15.6 / +19.1 ps | signoff-04 | 0a35498 |
+| data-net transition: slow / typical / fast | at most 150 ps | 141.4 ps / 124.4 ps / 126.5 ps, no pin over | signoff-04 | 0a35498 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 42.5 ps, none over | signoff-04 | 0a35498 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 33.3 ps (func, core_clk, slow corner) | signoff-04 | 0a35498 |
+| detailed routing | 0 violations | 0: the stock router's passes left 17,067, 2,152, 1,116, 24, 3, 2, 2 and 0 (54.3 min at 14 threads, peak 25.5 GB); sign-off: 0 rule violations, 0 shorts, 0 of 62,586 signal nets open | signoff-04 | 0a35498 |
+| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 25,348 markers in 17 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-04 | 0a35498 |
+| static IR drop | at most 3% per rail | VDD 2.88%, VSS 2.61% at 66.9 mW | signoff-04 | 0a35498 |
+| spare cells | about 2% of the cell area (1.5% to 3%), every point within about 20 um of an island | 44 islands of 34 cells (NAND2x1 176, NOR2x1 176, INVx2 176, AOI21x1 88, OAI21x1 88, AOI22x1 88, AO22x1 88, BUFx2 88, BUFx4f 88, HB2xp67 88, HB4xp67 88, SDFHx1 88, TIELOx1 132, TIEHIx1 44): 1,496 cells, 157.8 um2, 1.82% of A0's cell area; 20 um grid at an offset of 10 um; farthest point of the standard-cell area 19.7 um from an island, the east strip's 25.4 um (Open) | signoff-04 | 0a35498 |
+| spares unchanged at A0's final database (own check) | all | 1,496 of 1,496 in place, tied and open, 0 used; the scan chains hold 8,335 flops and none of the 88 spare flops | signoff-04 | 0a35498 |
+| cost of the spares against release 1.0 (signoff-03) | recorded | cells 61,849 against 61,904 and area 8,533.3 against 8,545.0 um2 (spares apart), utilization 60.81% (61.54% with the spares) against 60.86%, placed WNS -27.3 against -24.7 ps, setup at sign-off +7.6 against +3.0 ps, router 54.3 against 53.3 min of passes, eight passes against seven, and a post-route resize (11.4 against 2.2 min) | signoff-04, signoff-03 | 0a35498, f27a748 |
+| SLVT share (own check) | at most 28% | 7.65% of cells (4,730 of 61,849, spares apart) | signoff-04 | 0a35498 |
+| hold buffers (own check) | under 4% of cell area at A0 | 694, 0.83% of cell area | signoff-04 | 0a35498 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 64.4 / 49.0 ps and 332.0 / 205.0 ps: not met, a listed miss (scripts/own_misses.txt); best routed figure route-11's 43.9 and 307.4 ps; sign-off times the propagated tree with OCV and passes | signoff-04 | 0a35498 |
+| own checks | pass | 10 passed, 0 failed, 2 listed misses (the clock tree at two corners) | signoff-04 | 0a35498 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 28 passed (lock 2 of 2); not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-04 | 0a35498 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp: 29 passed (lock 2 of 2, record 20 of 20); 21.9 min at 4 jobs | signoff-04 | 0a35498 |
 
-| target (B0, signoff-03, on signoff-03's A0 database) | goal | result | run | commit |
+| target (B0, signoff-04, on signoff-04's A0 database) | goal | result | run | commit |
 |---|---|---|---|---|
-| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +3.8 ps / +197.0 ps / +268.7 ps, TNS 0; shift +753.0 ps (slow) | signoff-03 | f27a748 |
-| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.2 / +11.0 / +19.1 ps, shift +1.9 / +3.1 / +11.6 ps | signoff-03 | f27a748 |
-| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.2 ps / 106.6 ps, no pin over (A0: 663 pins on 126 nets over 110 ps, worst 146.9 ps) | signoff-03 | f27a748 |
-| register clock-pin slew, typical corner | at most 60 ps | 51.2 ps | signoff-03 | f27a748 |
-| cells added and moved against A0 (own check) | at most 3% and 2% | 0.26% added, 0.08% moved (sign-off: 164 added, 94 resized, 52 moved) | signoff-03 | f27a748 |
-| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 762 (0.91% of cell area), 7.68% | signoff-03 | f27a748 |
-| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-03 | f27a748 |
-| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-03 | f27a748 |
-| B0 ECO wall time | two rounds, about 45 minutes | 32.9 min at 9 threads, beside A0's sign-off and release runs: round 1 15 min (router 12 min), round 2 12 min (router 10 min), Vt session (no swap) and final report | signoff-03 | f27a748 |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 29 passed (lock compared, 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-03 | f27a748 |
-| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock 2 of 2 and record 20 of 20 compared); 11.4 min at 8 jobs, inside `make signoff` after both verdicts | signoff-03 | f27a748 |
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +8.1 ps / +179.6 ps / +254.1 ps, TNS 0; shift +758.5 ps (slow) | signoff-04 | 0a35498 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.9 / +10.7 / +14.2 ps, shift +4.9 / +10.7 / +14.2 ps | signoff-04 | 0a35498 |
+| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 103.6 ps / 108.1 ps, no pin over (A0: 635 pins on 121 nets over 110 ps, worst 141.4 ps) | signoff-04 | 0a35498 |
+| register clock-pin slew, typical corner | at most 60 ps | 42.9 ps | signoff-04 | 0a35498 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.28% added, 0.08% moved (sign-off: 176 added, 89 resized, 48 moved, 487 nets rerouted); spares: 0 added, moved, resized or removed, 1,496 of 1,496 unchanged | signoff-04 | 0a35498 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 694 (0.83% of cell area), 7.66% | signoff-04 | 0a35498 |
+| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-04 | 0a35498 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 opens; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-04 | 0a35498 |
+| B0 ECO wall time | two rounds, about 45 minutes | 35.0 min at 9 threads, beside A0's sign-off run: round 1 15 min (router 12 min), round 2 14 min (router 11 min), Vt session (no swap) and final report | signoff-04 | 0a35498 |
+| own checks | pass | 11 passed, 0 failed, 2 listed misses (the clock tree: 63.9 / 331.5 ps slow); hold endpoints under 5 ps timed with B0's constraints: 1 (4.9 ps) | signoff-04 | 0a35498 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 29 passed (lock 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-04 | 0a35498 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock 2 of 2, record 20 of 20); 13.3 min at 7 jobs, beside B1's | signoff-04 | 0a35498 |
 
-The rows below come from the work towards release 1.1, at commit 7c0f723
-(spare cells) and the commit that records run b1-02 (B1's stage). They are
-not yet figures of one `make signoff`.
+| target (B1, signoff-04, on signoff-04's B0 database) | goal | result | run | commit |
+|---|---|---|---|---|
+| function | a write to a read-only register answers ERROR and has no effect; reads and other writes as B0 | B1's bench (11 runs, 12 at most) passes at 1 bundle and 1 vector instruction a cycle; the readonly run, which writes every read-only register of every present context, fails on B0's RTL and passes on B1's (b1-function-01); rtl 224 of 224 outputs and 8,365 registers against B1's RTL, equiv 224 outputs and 8,335 registers against B1's synthesis | signoff-04, b1-function-01 | 0a35498, 57bf96b |
+| base layers | no cell added, moved, resized or removed, fill included | 0, 0, 0, 0; frozen 6 of 6 (ports, pins, pin order, outline, clock tree, base layers) against B0's final database | signoff-04 | 0a35498 |
+| spares used | recorded, near the logic that they join | 15 of island 0 beside the AHB slave: NOR2x1 4, NAND2x1 2, AO22x1 2, AOI21x1 2, OAI21x1 2, AOI22x1 1, INVx2 2; 2.1 to 6.2 um from the join's driver (the slave's bad-transfer decode) | signoff-04 | 0a35498 |
+| nets rerouted | recorded | 30 nets changed (15 with wires), rerouted in the incremental flow with the kept clock nets' rules off; router 31, 4, 4, 0 in 22 min (peak 21.6 GB), no DRT-1231 stop; sign-off counts 33 nets rerouted | signoff-04 | 0a35498 |
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +8.1 ps / +179.6 ps / +253.2 ps, TNS 0; shift +758.6 ps | signoff-04 | 0a35498 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +4.9 / +10.7 / +14.2 ps, shift +4.9 / +10.7 / +14.2 ps | signoff-04 | 0a35498 |
+| data-net transition: slow / typical / fast | at most 110 ps | 109.9 ps / 103.6 ps / 108.1 ps, no pin over | signoff-04 | 0a35498 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 of 62,777 nets open; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-04 | 0a35498 |
+| B1 stage wall time | recorded | 30.2 min at 4 threads: B1's sources and synthesis 2.2 min, the stage 28.0 min (detailed route 22 min) | signoff-04 | 0a35498 |
+| own checks | pass | 11 passed, 0 failed, 2 listed misses (the clock tree, as B0's); spare check 1,496 of 1,496 with the 15 used | signoff-04 | 0a35498 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b1: 29 passed (lock 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-04 | 0a35498 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b1: 30 passed (lock 2 of 2, record 20 of 20); 13.3 min at 7 jobs, beside B0's | signoff-04 | 0a35498 |
 
-| target (spares-01 and b1-02) | goal | result | run |
-|---|---|---|---|
-| spare cells | about 2% of the cell area, islands within about 20 um | 44 islands of 34 cells, 1,496 cells, 157.8 um2, 1.82% of A0's cell area; farthest point of the standard-cell area 19.7 um from an island (channels and the east strip aside; the strip's farthest 25.4 um) | spares-01 |
-| spares unchanged at A0's and B0's final databases (own check) | all | 1,496 of 1,496 in place, tied and open; B0's ECO added, moved, resized or removed none | spares-01 |
-| A0 with spares: setup slow, hold fast func / shift, worst transition | WNS 0, 0, 150 ps | +7.6 ps (TNS 0), +9.8 / +9.8 ps, 141.4 ps | spares-01 |
-| B0 with spares: setup slow, hold fast at 10 ps func / shift, worst transition | WNS 0, 0, 110 ps | +8.1 ps (TNS 0), +4.9 / +4.9 ps, 109.9 ps; 176 added, 89 resized, 48 moved | spares-01 |
-| cost of the spares against signoff-03 | recorded | placed WNS -27.3 against -24.7 ps, router 58.0 against 53.3 min (17,067 / 2,152 / 1,116 / 24 / 3 / 2 / 2 / 0), utilization 60.81% (61.54% with the spares) against 60.86% | spares-01 |
-| A0, A0 release, B0 sign-off | SIGNOFF PASS | **SIGNOFF PASS** 27, 28 and 28 passed (lock not compared in that copy; B0's release run not made) | spares-01 |
-| B1: cells added, moved, resized, removed; base layers | none; kept | 0, 0, 0, 0; frozen 6 of 6 (ports, pins, pin order, outline, clock tree, base layers) | b1-02 |
-| B1: spares used, nets rerouted, distance to the join | recorded | 15 of island 0 (NOR2 4, NAND2 2, AO22 2, AOI21 2, OAI21 2, AOI22 1, INV 2), 2.1 to 6.2 um from the join's driver; 30 nets changed, 33 rerouted by sign-off's count | b1-02 |
-| B1: setup slow, hold fast at 10 ps func / shift, worst transition | WNS 0, 0, 110 ps | +8.1 ps (TNS 0), +4.9 / +4.9 ps, 109.9 ps | b1-02 |
-| B1: routing, deck, LVS | clean | 0 violations (router 31, 4, 4, 0 in 22 min), 0 markers judged, 0 shorts and opens | b1-02 |
-| B1: bench | one bundle and one vector instruction a cycle, 12 runs at most | 1 and 1; 11 runs, the readonly run failing on B0's RTL and passing on B1's (b1-function-01) | b1-02 |
-| B1 stage wall time | recorded | 27.6 min at 4 threads | b1-02 |
-| B1 sign-off | SIGNOFF PASS | **SIGNOFF PASS** scp_b1: 29 passed (lock 2 of 2) | b1-02 |
+| target (the release) | goal | result | run | commit |
+|---|---|---|---|---|
+| wall time of `make signoff` | about 3.5 hours | 3 h 1.6 min from the empty build to the last release verdict: synthesis 3.2 min, floorplan 0.9, placement 5.7, clock tree 2.8, global route 7.7, route-prep 2.3, detailed route 55.6 (14 threads), post-route round 11.4 (one resize), final stage 3.3; A0's sign-off run 22.8 (4 jobs) and release run 21.9 (4 jobs), own checks 4.3, views 8.1; B0 ECO 35.0 (9 threads), B0's sign-off run 10.0 (10 jobs), own checks 4.6, views 8.1; B1 30.2 (4 threads), B1's sign-off run 10.0 (10 jobs), own checks 4.2, views 6.9; B0's and B1's release runs 13.3 side by side; memory peak 38.7 GB | signoff-04 | 0a35498 |
+| release 1.0 still built from its tag | `.ci/run` passes on v1.0 | 5 passed, 0 failed in 8.1 minutes (clean clone at the tag, NUM_CORES=4) | CI of v1.0 | 4bf8784 |
+
+Release 1.0's figures (run signoff-03, commit f27a748, before the spares):
+A0 setup +3.0 ps, hold +9.2 ps func and +6.0 ps shift, worst transition
+146.9 ps, SIGNOFF PASS 28 and release 29; B0 setup +3.8 ps, hold +4.2 and
++1.9 ps at 10 ps, worst transition 109.9 ps, 0.26% added and 0.08% moved,
+SIGNOFF PASS 29 and release 30 (runs/signoff-03.rst).
 
 Route-12 (runs/route-12.rst, commit 51f22b5, at a placement density of
 0.62 on signoff-01's global route) gave A0 SIGNOFF PASS with setup +3.4 ps,
@@ -274,11 +291,26 @@ Closed:
   runs one after the other, then both release runs, so that no run reads
   the file while another writes it.
 
+- **Release 1.1, run signoff-04** (runs/signoff-04.rst): one `make
+  signoff` from an empty build/ on a clean clone of commit 0a35498, 3 h 1.6
+  min, gave SIGNOFF PASS scp (28 passed), scp_b0 (29 passed) and scp_b1
+  (29 passed), and the release runs SIGNOFF PASS scp (29), scp_b0 (30) and
+  scp_b1 (30), lock and record compared, with every own check and view of
+  the three revisions. The committed B1 stage script ran to its end on B0
+  in it (runs/b1-03.rst had stopped on a half-edited copy). The release
+  note is doc/release.rst; the tags are v1.0 (commit 4bf8784) and v1.1
+  (the commit that records signoff-04). Tags are local to the repository;
+  each marks the commit named here.
+- CI of the tag v1.0 (`.ci/run` on a clean clone at 4bf8784, NUM_CORES=4,
+  beside signoff-04's first stages) gave 5 passed, 0 failed in 8.1
+  minutes, so release 1.0 still builds from its tag.
+
 Open:
 
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion:
-  59.6 and 337.8 ps at the slow corner on signoff-03's A0 (48.2 and 210.6
-  ps fast), a listed miss after its sixth attempt (cts-trial-02,
+  64.4 and 332.0 ps at the slow corner on signoff-04's A0 (49.0 and 205.0
+  ps fast; B0 and B1 63.9 and 331.5 ps), and 59.6 and 337.8 ps on
+  signoff-03's A0 before the spares, a listed miss after its sixth attempt (cts-trial-02,
   cts-trial-03, route-09, route-11, route-12, signoff-02; signoff-03
   repeats signoff-02's tree). The best routed figure is route-11's 43.9 ps
   and 307.4 ps (route-12: 44.5 and 308.0 ps), at the placement density of
@@ -289,8 +321,7 @@ Open:
   single wire model balances both trees; the lower placement density of
   0.56, which spreads the pin-dense tiles so that the router finishes in
   under an hour, spreads the sinks too and widened the figures. Sign-off times the propagated
-  tree with OCV and passes. With the spares (spares-01) the tree reads 64.4 and 332.0 ps
-  at the slow corner.
+  tree with OCV and passes.
 - The rounds' setup repair works where the changed nets have no extracted
   parasitics (route-12: +9 ps estimated, -25.2 ps extracted); in
   signoff-03 it came out +6.9 and +3.8 ps, and the Vt session stands behind
@@ -299,18 +330,10 @@ Open:
   nets it makes) and on the B0 of signoff-02 and signoff-03 (no pin over
   110 ps); the split buffers' nets still have no wire when a round judges
   them.
-- Release 1.1 is not made: one `make signoff` from an empty build/ on a
-  clean checkout, which now runs A0, B0 and B1 with the spares and their
-  release runs (about 3 hours by the parts' times above), has not been run.
-  spares-01 ran from placement on in a copy of the working tree, whose own
-  checks were release 1.0's, and B1 was made and signed off outside that
-  make (b1-02), with a revision of eco/b1.tcl before the committed one;
-  the committed script has not yet run to its end on B0 (b1-03 read a
-  half-edited copy and stopped after the detailed route). B1's views and
-  B1's release run have not been made.
 - The spare check (scripts/spare_check.py) takes every net named spare_* for
   a tie net, so a later change must not leave a used spare on such a net.
-- The B1 stage holds no timing repair of its own: b1-02 needed none, and a
+- The B1 stage holds no timing repair of its own: b1-02 and signoff-04
+  needed none, and a
   later change that misses timing would need one with the spare buffers and
   hold cells. The branch for a join that carries the inverse of the decode
   has not run.
