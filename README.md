@@ -301,6 +301,9 @@ Closed:
   note is doc/release.rst; the tags are v1.0 (commit 4bf8784) and v1.1
   (the commit that records signoff-04). Tags are local to the repository;
   each marks the commit named here.
+- CI of commit 329263f, the release record tagged v1.1 (`.ci/run` on a
+  clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0 failed in 8.0
+  minutes, with B1's function run among them.
 - CI of the tag v1.0 (`.ci/run` on a clean clone at 4bf8784, NUM_CORES=4,
   beside signoff-04's first stages) gave 5 passed, 0 failed in 8.1
   minutes, so release 1.0 still builds from its tag.
