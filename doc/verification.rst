@@ -592,7 +592,7 @@ and each timing session loads one corner.
      - 300 ps insertion, 30 ps skew
    * - spare_check
      - spare_check.py
-     - Every spare cell of the placement step's manifest (reports/spares.tsv) with its master, place, orientation and fixed status; every input of an unused spare on a tie-low net of the spares, every output open, no other pin on those nets and no spare that the manifest lacks. ``--used FILE`` names the spares that a metal-only change joined to logic, which must still keep master and place.
+     - Every spare cell of the placement step's manifest (reports/spares.tsv) with its master, place, orientation and fixed status; every input of an unused spare on a tie net of its own island (a tie net is the output net of one of the manifest's unused tie-lows, not any net named ``spare_*``), every output open, no other pin and no spare of another island on a tie net, no other net with the spare prefix, and no spare that the manifest lacks. ``--used FILE`` names the spares that a metal-only change joined to logic, which must still keep master and place.
      - all in place
    * - eco_figures_fast
      - eco_figures.tcl
@@ -659,6 +659,21 @@ when each of them fails. It takes the same ``--db``, ``--netlist`` and
      - a SPEF path that does not exist
      - FAIL, file missing
    * - slvt_truncated_db, hold_buffer_truncated_db, utilization_truncated_db, eco_figures_truncated_db
+     - the first 200 kB of the database
+     - OpenROAD aborts, no verdict, counted as FAIL
+   * - spare_check_moved, eco_count_spare_moved
+     - the first logic spare of the manifest moved one site east
+     - FAIL, 1 fault (its place); eco_count: spares moved 1
+   * - spare_check_joined
+     - an input of that spare moved to a logic net
+     - FAIL, 1 fault (not on a tie net of its island)
+   * - spare_check_crossed
+     - an input of that spare moved to a tie net of another island
+     - FAIL, 2 faults (a load of another island on the tie net, the input not on its own island's); the check of release 1.1 (tag v1.1) passed it, since it took every ``spare_*`` net for a tie net
+   * - spare_check_unlisted
+     - one logic spare's row dropped from the manifest
+     - FAIL, 5 faults (the unlisted spare, and its four input pins on its island's tie net as a cell outside the manifest)
+   * - spare_check_truncated_db
      - the first 200 kB of the database
      - OpenROAD aborts, no verdict, counted as FAIL
 

@@ -104,8 +104,9 @@ expect_failure slew_check_limit_low 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_SL
 expect_failure slew_check_no_limit 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SLEW_LIMIT=none \
   openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl
 
-# spares: one moved a site east, one input joined to logic, a row dropped
-# from the manifest. A bad input that cannot be made counts as not seen.
+# spares: one moved a site east, one input joined to logic, one input moved
+# to another island's tie net, a row dropped from the manifest. A bad input
+# that cannot be made counts as not seen.
 cat >"$work/edit_spares.py" <<'EDIT'
 import sys
 import odb
@@ -126,6 +127,17 @@ if mode == "move":
     spare.setLocation(x + next(iter(block.getRows())).getSite().getWidth(), y)
     spare.setPlacementStatus(status)
     print(f"edit_spares: {spare.getName()} moved one site east")
+elif mode == "cross":
+    rows = [line.split("\t") for line in open(manifest).read().splitlines()[1:]]
+    island = {row[0]: row[5] for row in rows}
+    pin = next(iterm for iterm in spare.getITerms() if iterm.isInputSignal())
+    net = next(iterm.getNet() for inst in spares if inst.getMaster().getName().startswith("TIELO")
+               and island[inst.getName()] != island[spare.getName()]
+               for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None)
+    pin.disconnect()
+    pin.connect(net)
+    print(f"edit_spares: {spare.getName()}/{pin.getMTerm().getName()} of island {island[spare.getName()]} "
+          f"moved to {net.getName()}")
 else:
     pin = next(iterm for iterm in spare.getITerms() if iterm.isInputSignal())
     net = next(iterm.getNet() for inst in block.getInsts() if not inst.getName().startswith("spare_")
@@ -149,6 +161,7 @@ spare_case() {
 }
 spare_case spare_check_moved move "${python_db[@]}" scripts/spare_check.py "$work/spare_move.odb" "$spares"
 spare_case spare_check_joined join "${python_db[@]}" scripts/spare_check.py "$work/spare_join.odb" "$spares"
+spare_case spare_check_crossed cross "${python_db[@]}" scripts/spare_check.py "$work/spare_cross.odb" "$spares"
 spare_case eco_count_spare_moved move "${python_db[@]}" scripts/eco_count.py "$db" "$work/spare_move.odb"
 dropped=$work/spares_dropped.tsv
 if awk -F '\t' 'NR > 1 && $2 !~ /^TIE/ && !dropped++ { next } { print } END { exit !dropped }' \

@@ -119,32 +119,47 @@ unlisted = sorted(inst.getName() for inst in block.getInsts()
                   if inst.getName().startswith(PREFIX) and inst.getName() not in spares)
 misses += [f"{name} is not in the manifest" for name in unlisted]
 
-# tie nets: a spare tie-low drives them, and only spare inputs load them
-tie_nets = set()
-for net in block.getNets():
-    if not net.getName().startswith(PREFIX):
+# tie nets are the outputs of the unused spare tie-lows, each of its island:
+# a tie-low drives one, only spares of that island load it, and no other net
+# carries the spare prefix
+tie_nets = {}
+for name, inst in found.items():
+    if name in used or not inst.getMaster().getName().startswith("TIELO"):
         continue
-    tie_nets.add(net.getName())
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            tie_nets[iterm.getNet().getName()] = spares[name][4]
+for net in block.getNets():
+    island = tie_nets.get(net.getName())
+    if island is None:
+        if net.getName().startswith(PREFIX):
+            misses.append(f"net {net.getName()} carries the spare prefix and no spare tie-low drives it")
+        continue
     drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    if len(drivers) != 1 or drivers[0].getInst().getName() not in spares \
-            or not drivers[0].getInst().getMaster().getName().startswith("TIELO"):
-        misses.append(f"net {net.getName()} is not driven by exactly one spare tie-low")
+    if len(drivers) != 1:
+        misses.append(f"tie net {net.getName()} has {len(drivers)} drivers")
     for iterm in net.getITerms():
-        if iterm.getInst().getName() not in spares:
-            misses.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()} is on the spare net {net.getName()}")
+        load = iterm.getInst().getName()
+        if load not in spares:
+            misses.append(f"{load}/{iterm.getMTerm().getName()} is on the spare tie net {net.getName()}")
+        elif spares[load][4] != island:
+            misses.append(f"{load}/{iterm.getMTerm().getName()} of island {spares[load][4]} is on "
+                          f"the tie net {net.getName()} of island {island}")
     for bterm in net.getBTerms():
-        misses.append(f"port {bterm.getName()} is on the spare net {net.getName()}")
+        misses.append(f"port {bterm.getName()} is on the spare tie net {net.getName()}")
 
-# unused spares: inputs tied, outputs open, a tie-low's output on its tie net
+# unused spares: inputs on a tie net of their island, outputs open, a
+# tie-low's output on its tie net
 for name, inst in found.items():
     if name in used:
         continue
     tie_low = inst.getMaster().getName().startswith("TIELO")
+    island = spares[name][4]
     for iterm in inst.getITerms():
         net = iterm.getNet()
         pin = f"{name}/{iterm.getMTerm().getName()}"
-        if iterm.isInputSignal() and (net is None or net.getName() not in tie_nets):
-            misses.append(f"{pin} is on {net.getName() if net else 'no net'}, not on a spare tie net")
+        if iterm.isInputSignal() and (net is None or tie_nets.get(net.getName()) != island):
+            misses.append(f"{pin} is on {net.getName() if net else 'no net'}, not on a tie net of island {island}")
         elif iterm.isOutputSignal() and net is not None and not (tie_low and net.getName() in tie_nets):
             misses.append(f"{pin} drives {net.getName()}, not open")
 

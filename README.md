@@ -304,6 +304,14 @@ Closed:
 - CI of commit 329263f, the release record tagged v1.1 (`.ci/run` on a
   clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0 failed in 8.0
   minutes, with B1's function run among them.
+- After release 1.1: the spare check (scripts/spare_check.py) takes a tie
+  net to be the output net of one of the manifest's unused tie-lows, not
+  any net named spare_*, and holds every unused spare's inputs to a tie net
+  of its own island. The release's check passed a spare input moved to
+  another island's tie net; the new case spare_check_crossed of the
+  self-test fails it (2 faults), and the self-test on signoff-04's A0 saw
+  all 25 cases fail in 3.1 minutes. The new check passes signoff-04's A0,
+  B0 and B1 (1,496 of 1,496; B1 with its 15 used).
 - CI of the tag v1.0 (`.ci/run` on a clean clone at 4bf8784, NUM_CORES=4,
   beside signoff-04's first stages) gave 5 passed, 0 failed in 8.1
   minutes, so release 1.0 still builds from its tag.
@@ -333,8 +341,6 @@ Open:
   nets it makes) and on the B0 of signoff-02 and signoff-03 (no pin over
   110 ps); the split buffers' nets still have no wire when a round judges
   them.
-- The spare check (scripts/spare_check.py) takes every net named spare_* for
-  a tie net, so a later change must not leave a used spare on such a net.
 - The B1 stage holds no timing repair of its own: b1-02 and signoff-04
   needed none, and a
   later change that misses timing would need one with the spare buffers and
