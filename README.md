@@ -304,7 +304,8 @@ Closed:
 - CI of commit 329263f, the release record tagged v1.1 (`.ci/run` on a
   clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0 failed in 8.0
   minutes, with B1's function run among them.
-- After release 1.1: the spare check (scripts/spare_check.py) takes a tie
+- After release 1.1 (commit adb8b5c): the spare check
+  (scripts/spare_check.py) takes a tie
   net to be the output net of one of the manifest's unused tie-lows, not
   any net named spare_*, and holds every unused spare's inputs to a tie net
   of its own island. The release's check passed a spare input moved to
