@@ -313,6 +313,8 @@ Closed:
   self-test fails it (2 faults), and the self-test on signoff-04's A0 saw
   all 25 cases fail in 3.1 minutes. The new check passes signoff-04's A0,
   B0 and B1 (1,496 of 1,496; B1 with its 15 used).
+- CI of commit 40830af (`.ci/run` on a clean clone, NUM_CORES=12, nothing
+  beside it): 6 passed, 0 failed in 8.1 minutes.
 - CI of the tag v1.0 (`.ci/run` on a clean clone at 4bf8784, NUM_CORES=4,
   beside signoff-04's first stages) gave 5 passed, 0 failed in 8.1
   minutes, so release 1.0 still builds from its tag.
