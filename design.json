@@ -23,6 +23,7 @@
   "rtl/scp_refill.sv",
   "rtl/scp_regfile.sv",
   "rtl/scp_registers.sv",
+  "rtl/scp_reset_sync.sv",
   "rtl/scp_sram_data.sv",
   "rtl/scp_sram_queue.sv",
   "rtl/scp_sram_tag.sv",

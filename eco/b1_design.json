@@ -23,6 +23,7 @@
   "build/b1/src/rtl/scp_refill.sv",
   "build/b1/src/rtl/scp_regfile.sv",
   "build/b1/src/rtl/scp_registers.sv",
+  "build/b1/src/rtl/scp_reset_sync.sv",
   "build/b1/src/rtl/scp_sram_data.sv",
   "build/b1/src/rtl/scp_sram_queue.sv",
   "build/b1/src/rtl/scp_sram_tag.sv",

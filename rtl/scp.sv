@@ -131,10 +131,12 @@ module scp #(
 
   assign rst = ~core_reset_n_sync;
 
-  scp_sync u_ahb_reset_sync (
-    .clk      (hclk),
-    .async_in (hresetn),
-    .sync_out (ahb_reset_n_sync)
+  // The slave's reset follows hresetn at once, so that no transfer is taken
+  // from a bus whose master is already in reset.
+  scp_reset_sync u_ahb_reset_sync (
+    .clk          (hclk),
+    .reset_n      (hresetn),
+    .sync_reset_n (ahb_reset_n_sync)
   );
 
   assign hrst = ~ahb_reset_n_sync;

@@ -67,10 +67,12 @@ module scp_vector_out (
   logic        offer_valid;
   logic        offer_load;
   logic        load_space;
+  logic        send_ready;
   logic        credit_held;
   logic        send;
 
   logic [7:0]  loads_waiting;
+  logic [7:0]  loads_kept;
   logic        release_head;
   logic        address_front_valid;
   logic [15:0] address_front_tag;
@@ -136,7 +138,8 @@ module scp_vector_out (
   assign offer_valid = out_waiting || move;
   assign offer_load  = out_waiting ? out_load : candidate_load;
   assign load_space  = !loads_waiting[7];
-  assign send        = offer_valid && credit_held && (!offer_load || load_space);
+  assign send_ready  = offer_valid && (!offer_load || load_space);
+  assign send        = send_ready && credit_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,14 +164,23 @@ module scp_vector_out (
   end
 
   // credits
-  // The count is signed, because a CREDIT_INIT lowered below the credits in
-  // flight takes it negative until the engine has returned them. send and
-  // vec_credit arrive late, so they only select among three sums.
+  // The register holds the count less the instruction that vec_valid shows,
+  // since a send is taken off at the edge that raises vec_valid. A credit
+  // returned in this cycle and a CREDIT_INIT change of this cycle already
+  // count in this cycle's send, which sets vec_valid for the next. The count
+  // is signed, because a CREDIT_INIT lowered below the credits in flight
+  // takes it negative until the engine has returned them. vec_credit arrives
+  // late, so it only selects between results made without it.
+  logic [8:0] credits_after_send;
   logic [8:0] credit_sum;
   logic [8:0] credit_next;
+  logic       credit_without_return;
+  logic       credit_with_return;
 
-  assign credit_sum  = credits + credit_change;
-  assign credit_held = !credits[8] && (credits != '0);
+  assign credit_sum            = credits_after_send + credit_change;
+  assign credit_without_return = !credit_sum[8] && (credit_sum != '0);
+  assign credit_with_return    = !credit_sum[8];
+  assign credit_held           = vec_credit ? credit_with_return : credit_without_return;
 
   always_comb begin
     case ({send, vec_credit})
@@ -180,18 +192,23 @@ module scp_vector_out (
 
   always_ff @(posedge clk) begin
     if (rst)
-      credits <= 9'd8;
+      credits_after_send <= 9'd8;
     else
-      credits <= credit_next;
+      credits_after_send <= credit_next;
   end
+
+  // the count as CREDITS reads it, with the instruction that is leaving
+  assign credits = credits_after_send + 9'(vec_valid);
 
   // sent vector loads awaiting release
   always_ff @(posedge clk) begin
     if (rst)
       loads_waiting <= '0;
     else
-      loads_waiting <= loads_waiting + 8'(send && offer_load) - 8'(release_head);
+      loads_waiting <= (send && offer_load) ? loads_kept + 8'd1 : loads_kept;
   end
+
+  assign loads_kept = loads_waiting - 8'(release_head);
 
   scp_address_queue u_address_queue (
     .clk          (clk),
@@ -246,6 +263,23 @@ module scp_vector_out (
   end
 
   // queue head for the registers
+  // In the cycle after an entry is written to an empty queue its row is
+  // still being read from the macros, so its fields come from a copy taken
+  // at the write.
+  logic [31:2] pushed_pc;
+  logic [1:0]  pushed_ctx;
+  logic [15:0] pushed_tag;
+  logic        pushed_load;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      pushed_pc   <= wb_vec_pc;
+      pushed_ctx  <= wb_vec_ctx;
+      pushed_tag  <= wb_vec_tag;
+      pushed_load <= wb_vec_load;
+    end
+  end
+
   always_comb begin
     queue_head_pc   = '0;
     queue_head_ctx  = '0;
@@ -261,6 +295,11 @@ module scp_vector_out (
       queue_head_ctx  = front_ctx;
       queue_head_tag  = front_tag;
       queue_head_load = front_load;
+    end else if (!queue_empty) begin
+      queue_head_pc   = pushed_pc;
+      queue_head_ctx  = pushed_ctx;
+      queue_head_tag  = pushed_tag;
+      queue_head_load = pushed_load;
     end
   end
 
