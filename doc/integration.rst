@@ -26,7 +26,7 @@ Clocks
      - every port except the AHB-Lite port
    * - ``hclk``
      - 400 MHz (2.5 ns)
-     - the fabric's clock, asynchronous to ``core_clk``
+     - the fabric's clock, asynchronous to ``core_clk``; it may stop while no transfer is in progress
      - the AHB-Lite port
    * - both, in scan shift
      - 100 MHz (10 ns)
@@ -45,9 +45,10 @@ arbiter path at the block's mean arrival.
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` are active low and asynchronous. Each passes a
-two-stage synchronizer inside the block, and the wire from the pin to the
-synchronizer is bounded at 1.111 ns. Either can be asserted alone.
+``core_rst_n`` and ``hresetn`` are active low and asynchronous.
+``core_rst_n`` passes a two-stage synchronizer inside the block. ``hresetn``
+resets the AHB slave at once and is released through another. The wire from
+each pin to its synchronizer is bounded at 1.111 ns. Either can be asserted alone.
 
 ``core_rst_n`` must be held low for at least three ``core_clk`` cycles with
 the clock running. The core domain is in reset within three cycles of the fall
@@ -59,12 +60,13 @@ the reset ends. The vector engine and the local-memory arbiter share
 ``core_rst_n`` and must drop their own transfers with it, so that no
 acknowledge, refill beat or credit from before the reset reaches the block
 after it. A core reset returns both ``CREDIT_INIT`` and the block's credit
-count to 8, so the vector engine restarts with 8 credits.
+count to 8, unless a ``CREDIT_INIT`` write in progress at the reset completes
+with OKAY after it, and the vector engine restarts with as many credits.
 
 ``hresetn`` must likewise be held low for at least three ``hclk`` cycles with
 ``hclk`` running. An ``hclk`` reset leaves the core running, and a transfer
-that it cuts is performed once or not at all. A transfer can be started in the
-first ``hclk`` cycle after the reset ends, even after a reset of one cycle.
+that it cuts is performed once, with its data, or not at all. A transfer can
+be started in the first ``hclk`` cycle after the reset ends.
 
 There is no required order between the two resets. A master on the fabric
 that accesses the block while the core domain is in reset receives ERROR, so
@@ -162,6 +164,8 @@ The local-memory side must meet these rules:
   At most one refill is outstanding.
 * The response has no ready. The block takes every beat and every
   acknowledge.
+* Stores keep one a cycle while each acknowledge comes at most four cycles
+  after its request is taken.
 * Transfers are dropped with ``core_rst_n``. The block ignores
   ``lmem_rsp_valid`` and ``lmem_ack`` while its core domain is in reset.
 
@@ -180,9 +184,11 @@ crossing, so each transfer completes after several wait states, and the
 master must accept any number of them. ERROR is returned for a transfer size
 other than a word, an unaligned address, a register-file window access while
 the block is not halted or for a context that is not present, and any access
-while the core domain is in reset. The ERROR response takes the usual two
-cycles. While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is
-taken.
+while the core domain is in reset. A transfer started within three ``hclk``
+cycles before the core reset ends can instead complete with OKAY after it, and
+is then performed once. The ERROR response takes the usual two cycles. From
+the fall of ``hresetn`` until the reset's release, ``ahb_hreadyout`` is high
+and no transfer is taken.
 
 Scan
 ----
@@ -209,14 +215,17 @@ both clocks. Every scan flop has only an inverting output, so each stage
 inverts the shifted data, and the test program must expect a chain's output
 inverted when its length is odd. The chain lengths and their order are
 recorded with the scan run in runs/. The block's clock gates are transparent
-while ``scan_en`` is high.
+while ``scan_en`` is high. The two flops of the AHB reset synchronizer clear
+asynchronously and are on no chain.
 
 Power
 -----
 
 The block's supply pins are its M8 straps, ``VDD`` and ``VSS``. The vector
 core's M9 straps must cross them, and the block's static IR drop is analysed
-with its grid fed at those crossings. The limit of 3% per rail is the block's
+with its grid fed at those crossings. The figures hold for M9 straps that run
+north to south at a 43.2 um pitch, ``VDD`` at 11.88 um and ``VSS`` at 33.48 um
+east of the block's west edge (its origin). The limit of 3% per rail is the block's
 own share from the M8 pins down. The drop in the vector core's grid and the
 die's supply above M8 adds to it and must be budgeted at those levels. The
 block uses M1 to M8, with signals on M2 to M7, so only M9 is free for routing
@@ -370,7 +379,8 @@ those of the flow's ``6_final.spef``. ``scp_power.v`` serves LVS of the
 vector core.
 
 The SDC files hold the block's clocks with their uncertainty (33 ps for
-setup, 5 ps for hold), the port delays, the BUFx4 driver and 4 fF load,
+setup, and for hold 5 ps in A0's files and 10 ps in B0's and B1's), the
+data-net transition limit (150 ps in A0's, 110 ps in B0's and B1's), the port delays, the BUFx4 driver and 4 fF load,
 ``scan_en`` at 0 in func mode, and the bounds on the resets and on the clock
 crossings. They serve to time a model by itself and to check the vector
 core's budgets. The budgets of *Port timing* count from the mean clock

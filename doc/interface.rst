@@ -115,7 +115,7 @@ the two resets and the scan ports.
      - out
      - 32
      - south
-     - store data, on its byte lanes
+     - store data, on its byte lanes; lanes whose byte enable is low carry no defined data
    * - ``lmem_req_wstrb``
      - out
      - 4
@@ -172,7 +172,8 @@ Bundle
 
 A bundle is taken in each cycle in which ``bundle_valid`` and ``bundle_ready``
 are both high (the handshake cycle). ``bundle_data`` must be stable while
-``bundle_valid`` is high and ``bundle_ready`` is low.
+``bundle_valid`` is high and ``bundle_ready`` is low. ``bundle_valid`` may fall
+before a handshake.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +410,10 @@ than it was given. For example, with five of eight slots occupied the count is
 When the queues are empty, a credit is held and the operands are ready, a
 vector instruction whose bundle's handshake is in cycle t leaves in cycle t + 5.
 In steady state one bundle is taken and one vector instruction leaves every
-cycle. A full vector queue (64 entries) stops the intake.
+cycle, while each credit's round trip is at most ``CREDIT_INIT`` cycles and
+each store's acknowledge comes at most four cycles after its request is taken.
+A store hit holds a load or store behind it to the same data macro for a
+cycle, and a divide holds the intake for 34 cycles. A full vector queue (64 entries) stops the intake.
 
 Release of vector loads
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,7 +447,8 @@ Stores
 
 Every store that takes effect is sent as one write request
 (``lmem_req_write`` high) with its word address, its data on its byte lanes and
-its byte enables. Stores are sent in bundle order, across contexts. Local memory
+its byte enables. Lanes whose byte enable is low carry no defined data.
+Stores are sent in bundle order, across contexts. Local memory
 returns one ``lmem_ack`` pulse for each write, in request order, any number of
 cycles later. A store is committed when its acknowledge returns. Up to eight
 stores can be buffered (sent or not yet sent, and not yet acknowledged).
@@ -556,7 +561,7 @@ write to them completes with OKAY in every revision.
      - STATUS
      - RO
      - 
-     - bit 0 HALTED, bit 1 store buffer empty, bit 2 vector and address queues empty, bit 3 a fault record is valid
+     - bit 0 HALTED, bit 1 store buffer empty, bit 2 no vector instruction waits to be sent and no sent vector load waits for its token, bit 3 a fault record is valid
    * - 0x00C
      - CREDIT_INIT
      - RW
@@ -566,22 +571,22 @@ write to them completes with OKAY in every revision.
      - CREDITS
      - RO
      - 8
-     - the credit count, sign-extended from 9 bits to 32
+     - the credit count, sign-extended from 9 bits to 32; in a cycle with ``vec_valid`` high it still counts the instruction that leaves
    * - 0x014
      - QUEUE_HEAD_PC
      - RO
      - 0
-     - the vector queue head's PC (bits 31:2) and context (bits 1:0)
+     - PC (bits 31:2) and context (bits 1:0) of the oldest vector instruction not yet sent, in the output register or the vector queue; 0 while no vector instruction waits
    * - 0x018
      - QUEUE_HEAD_TAG
      - RO
      - 0
-     - bit 31 the vector queue is not empty, bit 16 vector load, bits 15:0 store-count tag
+     - of the same instruction: bit 31 a vector instruction waits, bit 16 vector load, bits 15:0 store-count tag; 0 while no vector instruction waits
    * - 0x020
      - BLOCK_FAULT
      - RW
      - 0
-     - bit 31 valid, bits 9:8 context field, bits 3:0 cause; any write clears the record
+     - bit 31 valid, bits 9:8 context field, bits 3:0 cause; any write clears the record. A record that is not valid reads 0, its PC included
    * - 0x024
      - BLOCK_FAULT_PC
      - RO
@@ -591,7 +596,7 @@ write to them completes with OKAY in every revision.
      - FAULT_CAUSE c
      - RW
      - 0
-     - context c: bit 31 valid, bits 3:0 cause; any write clears the record
+     - context c: bit 31 valid, bits 3:0 cause; any write clears the record. A record that is not valid reads 0, its PC included
    * - 0x044 + 8c
      - FAULT_PC c
      - RO
@@ -670,8 +675,9 @@ Clocks and resets
 -----------------
 
 ``core_clk`` and ``hclk`` are asynchronous. All registers of the core domain
-are reset synchronously from ``core_rst_n`` through a two-stage synchronizer,
-and those of the AHB slave from ``hresetn`` through another. The register files
+are reset synchronously from ``core_rst_n`` through a two-stage synchronizer.
+The AHB slave's reset follows the fall of ``hresetn`` at once and is released
+through another two-stage synchronizer. The register files
 and generators reset to 0. ``core_clk`` must run for at least three cycles
 while ``core_rst_n`` is low, and ``hclk`` likewise while ``hresetn`` is low.
 
@@ -683,7 +689,9 @@ The core domain is in reset from the third ``core_clk`` rising edge at which
 sampled high. A change of ``core_rst_n`` close to a clock edge can be sampled
 one edge later. While it is in reset, ``bundle_ready``, ``vec_valid``, ``vec_release``
 and ``lmem_req_valid`` are low, ``lmem_rsp_valid``, ``lmem_ack`` and
-``vec_credit`` are ignored, and AHB transfers complete with ERROR. Every
+``vec_credit`` are ignored, and AHB transfers complete with ERROR. A transfer
+started within three ``hclk`` cycles before the reset ends can instead
+complete with OKAY after it, and is then performed once. Every
 buffered store and the queued vector instructions are discarded.
 ``core_rst_n`` is shared with the vector engine and the local-memory arbiter,
 which drop their own transfers with it, so no acknowledge, beat or credit of
@@ -691,21 +699,21 @@ before the reset arrives after it.
 
 An AHB transfer that is in progress when the core domain enters reset
 completes either with ERROR or with OKAY after the reset, in which case it is
-performed once. A transfer answered with ERROR has no effect. After a core
-reset the core side of the crossing takes no request until it has seen the
-slave's request low, so a request raised before or during the reset is never
-performed after it. A transfer that the core domain performed just before it
-entered reset can still complete with OKAY up to three ``hclk`` cycles after
-``core_rst_n`` falls, or with ERROR, and the reset then clears what it wrote.
-The first bundle, AHB access or local-memory response in the cycle after the
-reset ends is taken normally.
+performed once. A transfer answered with ERROR has no effect. An OKAY within
+three ``hclk`` cycles after ``core_rst_n`` falls belongs to a transfer
+performed before the reset, which clears what it wrote. A later OKAY belongs
+to a transfer performed once after the reset. The first bundle or
+local-memory response in the cycle after the reset ends is taken normally, and
+so is an AHB access in the first ``hclk`` cycle that begins after that
+``core_clk`` edge.
 
 AHB-domain reset
 ~~~~~~~~~~~~~~~~
 
-While ``hresetn`` is low (after its synchronizer), ``ahb_hreadyout`` is high,
-``ahb_hresp`` is low and no transfer is taken. The core runs on. A transfer that
-an AHB reset cuts is performed in the core domain once or not at all, and no
-later transfer completes with its data. A transfer started in the first cycle
-after the AHB reset ends is performed normally, even after a reset of one
-cycle.
+From the fall of ``hresetn`` until the second ``hclk`` rising edge at which
+it is sampled high, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and no
+transfer is taken. Nothing is taken from the bus once ``hresetn`` has fallen.
+The core runs on. A transfer that an AHB reset cuts is performed in the core
+domain once, with its data, or not at all, and no later transfer completes
+with its data. A transfer started in the first cycle after the AHB reset ends
+is performed normally.

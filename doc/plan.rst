@@ -220,7 +220,7 @@ models*, section Decisions.
    * - M1
      - A store to a missing line waits from the cycle in which the miss is found in MEM, not from the cycle in which the refill request is sent.
    * - M2
-     - A load that misses stays a miss even when the store buffer could supply all its bytes, and its request waits for rule 2.
+     - A load whose bytes all lie in one store-buffer entry takes them from the youngest such entry (rule 1) also when its line is not cached, and sends no refill.
    * - M3
      - A new miss is taken only when the refill is idle (last beat written). A load that misses earlier stays in MEM, holds EX and repeats its tag and data read once the refill is finished.
    * - M4
@@ -285,7 +285,9 @@ engine. The credit count is a signed 9-bit value that a core reset sets to
 ``CREDIT_INIT`` (8). It falls by one for each instruction sent and rises by one
 for each credit returned on ``vec_credit``, and a write of ``CREDIT_INIT``
 moves it by the change of the register, so credits in flight stay counted. The
-output stage sends while the count is above 0.
+output stage sends while the count is above 0. A credit returned in a cycle and
+a write's change of that cycle count in that cycle's send decision, so the
+credit is used from the next cycle on.
 
 Contexts, register files and generators
 ---------------------------------------
@@ -488,9 +490,12 @@ at 0. In ``shift``, ``scan_en`` is free and both clocks run at 10 ns, so shift
 and capture paths are both timed.
 
 Every register has a synchronous reset or none, because ASAP7's scan flops
-have no asynchronous reset. ``core_rst_n`` and ``hresetn`` each pass a
-two-stage synchronizer, and the path from each reset pin to its synchronizer
-is bounded by one ``core_clk`` period (1.111 ns).
+have no asynchronous reset. The exception is the AHB reset synchronizer, whose
+two flops ``hresetn`` clears at once, so that the slave takes nothing from a
+bus whose master is in reset. It releases the slave's reset at the second
+``hclk`` edge after ``hresetn`` rises. ``core_rst_n`` passes a two-stage
+synchronizer. The path from each reset pin to its synchronizer is bounded by
+one ``core_clk`` period (1.111 ns).
 
 The reset window follows from the synchronizer. When ``core_rst_n`` falls, the
 first stage takes the low level at the next rising edge, the second stage at
@@ -511,7 +516,8 @@ leaves the core running.
 Scan
 ----
 
-Every flop is a scan flop (SDFH). The flops form 16 chains, chains 0 to 14
+Every flop except the two of the AHB reset synchronizer is a scan flop (SDFH).
+The scan flops form 16 chains, chains 0 to 14
 balanced to one flop across the ``core_clk`` flops and chain 15 holding the
 ``hclk`` flops, so no chain crosses a clock domain and none needs a lockup
 latch. The first stage of a synchronizer never ends a chain. The SDFH cells
@@ -788,7 +794,7 @@ setup of the flops and for wire growth after placement.
      - 400 ps
      - 678 ps
    * - ``vec_credit`` to the credit register
-     - input buffer, wire, count update after 500 ps outside
+     - input buffer, wire, send decision and count update after 500 ps outside
      - 450 ps
      - 128 ps
 

@@ -162,7 +162,7 @@ These choices were needed to write the models. Both models pass with them.
      - The request can wait for rule 2. A younger store reaching local memory first would be seen by the older load.
    * - M2
      - A load that misses is a miss even when the store buffer could supply all its bytes. Its request waits for rule 2.
-     - Keeps one path for misses.
+     - Keeps one path for misses. The RTL serves such a load from the youngest store-buffer entry that holds all its bytes and sends no refill (*Schwerin-SCP plan*, section Protocol decisions, M2), which changes no cache or buffer state.
    * - M3
      - A new miss is taken only when the refill is idle (last beat written). A load that misses earlier stays in MEM, holds EX and repeats its tag and data read once the refill is finished.
      - One refill engine, and the finished refill may have brought the line.

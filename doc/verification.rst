@@ -254,7 +254,7 @@ Registers:
    compared only while the record is valid, or while it has not been set since
    reset, when they read 0.
 2. After a write clears a record, only bit 31 of FAULT_CAUSE and BLOCK_FAULT is
-   compared, because the cause bits may keep their old value.
+   compared.
 3. While the vector queue is empty, only bit 31 (0) of QUEUE_HEAD_PC and
    QUEUE_HEAD_TAG is compared, except before the first vector instruction after
    a reset, when the whole word must be 0. With credits held, the head is the
