@@ -68,7 +68,6 @@ module scp_vector_out (
   logic        offer_load;
   logic        load_space;
   logic        send_ready;
-  logic        credit_held;
   logic        send;
 
   logic [7:0]  loads_waiting;
@@ -139,7 +138,6 @@ module scp_vector_out (
   assign offer_load  = out_waiting ? out_load : candidate_load;
   assign load_space  = !loads_waiting[7];
   assign send_ready  = offer_valid && (!offer_load || load_space);
-  assign send        = send_ready && credit_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,46 +167,49 @@ module scp_vector_out (
   // returned in this cycle and a CREDIT_INIT change of this cycle already
   // count in this cycle's send, which sets vec_valid for the next. The count
   // is signed, because a CREDIT_INIT lowered below the credits in flight
-  // takes it negative until the engine has returned them. vec_credit arrives
-  // late, so it only selects between results made without it.
+  // takes it negative until the engine has returned them.
   logic [8:0] credits_after_send;
   logic [8:0] credit_sum;
-  logic [8:0] credit_next;
-  logic       credit_without_return;
-  logic       credit_with_return;
 
-  assign credit_sum            = credits_after_send + credit_change;
-  assign credit_without_return = !credit_sum[8] && (credit_sum != '0);
-  assign credit_with_return    = !credit_sum[8];
-  assign credit_held           = vec_credit ? credit_with_return : credit_without_return;
+  assign credit_sum = credits_after_send + credit_change;
 
-  always_comb begin
-    case ({send, vec_credit})
-      2'b10:   credit_next = credit_sum - 9'd1;
-      2'b01:   credit_next = credit_sum + 9'd1;
-      default: credit_next = credit_sum;
-    endcase
-  end
+  // Every result is made with and without a credit returned in this cycle,
+  // and kept, so that vec_credit, which arrives late, only selects.
+  (* keep *) logic       send_with_return;
+  (* keep *) logic       send_without_return;
+  (* keep *) logic [8:0] credits_with_return;
+  (* keep *) logic [8:0] credits_without_return;
+  (* keep *) logic [7:0] loads_with_return;
+  (* keep *) logic [7:0] loads_without_return;
+
+  assign send_with_return       = send_ready && !credit_sum[8];
+  assign send_without_return    = send_ready && !credit_sum[8] && (credit_sum != '0);
+  assign credits_with_return    = send_with_return ? credit_sum : credit_sum + 9'd1;
+  assign credits_without_return = send_without_return ? credit_sum - 9'd1 : credit_sum;
+  assign loads_with_return      = (send_with_return && offer_load) ? loads_kept + 8'd1 : loads_kept;
+  assign loads_without_return   = (send_without_return && offer_load) ? loads_kept + 8'd1 : loads_kept;
+
+  assign send = vec_credit ? send_with_return : send_without_return;
 
   always_ff @(posedge clk) begin
     if (rst)
       credits_after_send <= 9'd8;
     else
-      credits_after_send <= credit_next;
+      credits_after_send <= vec_credit ? credits_with_return : credits_without_return;
   end
 
   // the count as CREDITS reads it, with the instruction that is leaving
   assign credits = credits_after_send + 9'(vec_valid);
 
   // sent vector loads awaiting release
+  assign loads_kept = loads_waiting - 8'(release_head);
+
   always_ff @(posedge clk) begin
     if (rst)
       loads_waiting <= '0;
     else
-      loads_waiting <= (send && offer_load) ? loads_kept + 8'd1 : loads_kept;
+      loads_waiting <= vec_credit ? loads_with_return : loads_without_return;
   end
-
-  assign loads_kept = loads_waiting - 8'(release_head);
 
   scp_address_queue u_address_queue (
     .clk          (clk),
