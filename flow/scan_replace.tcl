@@ -13,6 +13,7 @@ if {$scan_enable eq "NULL"} {
 
 set swapped 0
 set refused {}
+set unchained {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master -> drive flavor]} {
@@ -32,6 +33,9 @@ foreach inst [$block getInsts] {
     }
     [$scan findITerm SE] connect $scan_enable
     incr swapped
+  } elseif {[regexp {^DFFASRHQNx1_} $master] && [string match *_reset_sync.* [$inst getName]]} {
+    # a reset synchronizer clears at once and stays off the chains
+    lappend unchained [$inst getName]
   } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
     lappend refused "[$inst getName] ($master)"
   }
@@ -41,4 +45,4 @@ foreach inst [$block getInsts] {
 if {[llength $refused]} {
   error "[llength $refused] registers have no scan twin: [lrange $refused 0 9]"
 }
-puts "scan: $swapped flops replaced by their scan twins"
+puts "scan: $swapped flops replaced by their scan twins, [llength $unchained] reset synchronizer flops left off the chains"

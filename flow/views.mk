@@ -7,9 +7,15 @@ b0_gds := build/b0/scp_b0.gds
 b1_db := build/b1/scp_b1.odb
 b1_gds := build/b1/scp_b1.gds
 
+# B0 and B1 sign off with B0's hold uncertainty and transition limit
+a0_constraints :=
+b0_constraints := constraints/b0.sdc
+b1_constraints := constraints/b0.sdc
+
 # one openroad session through the flow's make, so that it reads the platform
 # files and library lists that the block was built with
-view_session = SCP_VIEW_DB=$(abspath $($(1)_db)) SCP_VIEW_DIR=$(abspath $(views)/$(1)) $(3) \
+view_session = SCP_VIEW_DB=$(abspath $($(1)_db)) SCP_VIEW_DIR=$(abspath $(views)/$(1)) \
+	SCP_REVISION_SDC="$($(1)_constraints)" $(3) \
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/views/$(2).tcl \
 	LOG_DIR=$(abspath $(views)/$(1)/logs) RUN_LOG_NAME_STEM=$(4)
 
@@ -24,16 +30,16 @@ $(views)/$(1)/scp.lef $(views)/$(1)/scp.v $(views)/$(1)/scp_power.v &: $($(1)_db
 $(views)/$(1)/scp_%.spef: $($(1)_db) flow/views/spef.tcl flow/views/load.tcl
 	$$(call view_session,$(1),spef,SCP_CORNER=$$*,spef_$$*)
 
-$(views)/$(1)/scp_%.sdc: $(views)/$(1)/scp_slow.spef $(views)/$(1)/scp_fast.spef constraints/%.sdc constraints/common.sdc flow/views/sdc.tcl flow/views/load.tcl
+$(views)/$(1)/scp_%.sdc: $(views)/$(1)/scp_slow.spef $(views)/$(1)/scp_fast.spef constraints/%.sdc constraints/common.sdc $($(1)_constraints) flow/views/sdc.tcl flow/views/load.tcl
 	$$(call view_session,$(1),sdc,SCP_MODE=$$*,sdc_$$*)
 
-$(views)/$(1)/scp_%.lib: $(views)/$(1)/scp_%.spef constraints/func.sdc constraints/common.sdc flow/views/model.tcl flow/views/load.tcl
+$(views)/$(1)/scp_%.lib: $(views)/$(1)/scp_%.spef constraints/func.sdc constraints/common.sdc $($(1)_constraints) flow/views/model.tcl flow/views/load.tcl
 	$$(call view_session,$(1),model,SCP_CORNER=$$* SCP_REVISION=$(1),model_$$*)
 
-$(views)/$(1)/timing/func_%.rpt: $(views)/$(1)/scp_%.spef constraints/func.sdc constraints/common.sdc flow/views/timing.tcl flow/views/load.tcl
+$(views)/$(1)/timing/func_%.rpt: $(views)/$(1)/scp_%.spef constraints/func.sdc constraints/common.sdc $($(1)_constraints) flow/views/timing.tcl flow/views/load.tcl
 	$$(call view_session,$(1),timing,SCP_MODE=func SCP_CORNER=$$*,timing_func_$$*)
 
-$(views)/$(1)/timing/shift_%.rpt: $(views)/$(1)/scp_%.spef constraints/shift.sdc constraints/common.sdc flow/views/timing.tcl flow/views/load.tcl
+$(views)/$(1)/timing/shift_%.rpt: $(views)/$(1)/scp_%.spef constraints/shift.sdc constraints/common.sdc $($(1)_constraints) flow/views/timing.tcl flow/views/load.tcl
 	$$(call view_session,$(1),timing,SCP_MODE=shift SCP_CORNER=$$*,timing_shift_$$*)
 
 $(views)/$(1)/timing/context_%.rpt: $(views)/$(1)/scp_%.lib $(views)/$(1)/scp.lef $(views)/$(1)/scp_func.sdc flow/views/context.tcl flow/views/load.tcl

@@ -48,6 +48,14 @@ module DFFHQN{drive}_ASAP7_75t_{flavor} (output reg QN, input D, input CLK);
   always @(posedge CLK) QN <= #10 ~D;
 endmodule
 """
+RESET_FLOP = """\
+module DFFASRHQN{drive}_ASAP7_75t_{flavor} (output reg QN, input D, input CLK, input RESETN, input SETN);
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN) QN <= #10 1'b1;
+    else if (!SETN) QN <= #10 1'b0;
+    else QN <= #10 ~D;
+endmodule
+"""
 CLOCK_GATE = """\
 module ICG{drive}_ASAP7_75t_{flavor} (output GCLK, input ENA, input SE, input CLK);
   reg enabled;
@@ -71,10 +79,11 @@ def cell_library(path, used):
         text.append(kit.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavor} ").replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavor}("))
     defined = {f"{base}_ASAP7_75t_{flavor}" for base in modules for flavor in FLAVORS}
     for cell in sorted(used - defined):
-        found = re.fullmatch(r"(SDFH|DFFHQN|ICG)(x\w+)_ASAP7_75t_(R|L|SL)", cell)
+        found = re.fullmatch(r"(SDFH|DFFHQN|DFFASRHQN|ICG)(x\w+)_ASAP7_75t_(R|L|SL)", cell)
         base = re.fullmatch(r"(\w+)_ASAP7_75t_(R|L|SL)", cell)
         if found:
-            template = {"SDFH": SEQUENTIAL, "DFFHQN": PLAIN_FLOP, "ICG": CLOCK_GATE}[found[1]]
+            template = {"SDFH": SEQUENTIAL, "DFFHQN": PLAIN_FLOP, "DFFASRHQN": RESET_FLOP,
+                        "ICG": CLOCK_GATE}[found[1]]
             text.append("`timescale 1ps/1ps\n" + template.format(drive=found[2], flavor=found[3]))
         elif base and base[1] in PHYSICAL:
             text.append(f"module {cell};\nendmodule")

@@ -53,13 +53,13 @@ reason = "NONSEQ and SEQ transfers are handled alike, so only HTRANS[1] (a trans
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1", "u_ahb.u_core_reset_sync.stage1"]
-reason = "asynchronous assertion, release through two-stage synchronizers in core_clk and, for the slave's view of the core reset, in hclk"
+reason = "synchronous assertion and release through two-stage synchronizers, in core_clk and, for the slave's view of the core reset, in hclk: the reset takes effect on the second edge after core_rst_n changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb_reset_sync.stage1"]
-reason = "asynchronous assertion, release through a two-stage synchronizer in hclk"
+to = ["u_ahb_reset_sync.stage1", "u_ahb_reset_sync.sync_reset_n"]
+reason = "asserted at once by the clear of both stages of a two-stage synchronizer in hclk, whose first stage takes a constant 1, and released through it on the second hclk edge after hresetn rises"
 
 [[crossing]]
 scheme = "synchroniser"

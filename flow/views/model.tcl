@@ -12,6 +12,9 @@ read_corner_spef $corner
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 source constraints/func.sdc
+foreach file $::env(SCP_REVISION_SDC) {
+  source $file
+}
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

@@ -9,6 +9,9 @@ read_corner_spef fast
 # budgets read before the tree, so that they count from the clock edge and
 # name no register
 source constraints/$mode.sdc
+foreach file $::env(SCP_REVISION_SDC) {
+  source $file
+}
 set_propagated_clock [all_clocks]
 set written $dir/logs/sdc_$mode.sdc
 write_sdc -no_timestamp $written

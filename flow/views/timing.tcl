@@ -7,6 +7,9 @@ read_corner_spef $corner
 
 set ::clock_tree_built 1
 source constraints/$mode.sdc
+foreach file $::env(SCP_REVISION_SDC) {
+  source $file
+}
 
 file mkdir $::env(SCP_VIEW_DIR)/timing
 set report $::env(SCP_VIEW_DIR)/timing/${mode}_$corner.rpt
