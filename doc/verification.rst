@@ -78,6 +78,12 @@ instruction sent, refill request, refill beat and core reset.
      - A flagged bundle's vector instruction leaves exactly five cycles after its handshake.
    * - steady run
      - The bundles of a run marked in a case file are taken on consecutive cycles, and their vector instructions leave on consecutive cycles.
+   * - paced run
+     - Each vector instruction of a marked run leaves in the first cycle in which it is five cycles past its handshake, the one before it has left and the credit count, with every credit returned in earlier cycles, is above 0.
+   * - queue head
+     - A QUEUE_HEAD_TAG or QUEUE_HEAD_PC read that races the vector output returns the fields of an instruction that was the head in some core cycle of the transfer, or 0 if some cycle may have had none. An instruction counts as waiting from five cycles after its handshake until it leaves.
+   * - cut writes
+     - A write cut by an AHB reset reads back at once with its old value or the written one.
    * - core reset
      - ``bundle_ready``, ``vec_valid``, ``vec_release`` and ``lmem_req_valid`` low from the third rising edge after the fall until the reset ends.
    * - progress
@@ -114,7 +120,7 @@ are listed in design.json.
    * - ``core_reset``
      - Three core resets of 64, 8 and 40 cycles in mid-traffic, with spurious responses, acknowledges and credits while in reset, then 12 resets of 12 cycles that meet a CONTROL write 0 to 5 ``hclk`` cycles after its address phase. ID reads run during every reset but the second.
    * - ``ahb_reset``
-     - Mixed random traffic without faults and with 40% intake gaps, and 48 ``hresetn`` pulses of 1, 2 or 5 cycles that fall 0 to 15 cycles into a CONTROL write or an ID read, each followed by transfers in the first cycle after the reset.
+     - Mixed random traffic without faults and with 40% intake gaps, and 48 ``hresetn`` pulses of 1, 2 or 5 cycles that fall 0 to 15 cycles into a CONTROL write or an ID read, each followed by transfers in the first cycle after the reset. Then 27 pulses of 1, 2 or 6 cycles that cut a CONTROL or ``CREDIT_INIT`` write in its first, second or third data-phase cycle, 0.3, 1.25 or 2.2 ns after the ``hclk`` edge, each read back in the first cycle after the reset. From the fall the master drives IDLE and write data of 0 or 0xA5A5_A5A5.
    * - ``directed``
      - A clean core reset and invalidate before each part, then the generated sections below and every case file not named ``fault_*``.
 
@@ -142,6 +148,12 @@ are listed in design.json.
    * - beat_collisions
      - store hits to both ways and both halves of one set while the beats of a refill to another set arrive, 0 to 7 bundles behind the miss, with beat gaps
      - R3, CE2
+   * - credit_reuse
+     - paced runs with credits returned at a fixed delay: ``CREDIT_INIT`` = 1 and each credit back in the next cycle (one instruction every other cycle), ``CREDIT_INIT`` = 8 with a round trip of 8 cycles (one every cycle), and a CREDITS read that must give 5 while one instruction leaves every cycle with three credits out
+     - interface, Vector output
+   * - queue_head_race
+     - vector loads with credits held to one, two back to back and then one every 2 to 4 cycles, so that a load reaches the empty vector queue while the one ahead of it leaves, with QUEUE_HEAD_TAG and QUEUE_HEAD_PC read throughout
+     - interface, Configuration registers
 
 Directed cases
 --------------

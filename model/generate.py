@@ -448,6 +448,16 @@ def ahb_reset():
             trace.ahb_reset(REG_ID, offset=offset, low=low)
             trace.ahb_read(REG_CREDIT_INIT, sync=False)
             trace.ahb_read(REG_ID, sync=False)
+
+    # writes cut in their first three data-phase cycles, early, midway and late in the cycle. the master
+    # drives IDLE and other write data from the fall, and each write must read back as before or as written
+    cuts = ((REG_CONTROL, CONTROL_ENABLE), (REG_CONTROL, CONTROL_ENABLE | CONTROL_DEBUG), (REG_CREDIT_INIT, 6))
+    for event in range(27):
+        address, data = cuts[event % 3]
+        trace.ahb_reset_write(address, data, offset=event // 9, low=(6, 1, 2)[event % 3],
+                              phase=(300, 1250, 2200)[event // 3 % 3])
+        for _ in range(20):
+            traffic.bundle()
     trace.gaps(0)
     closing(trace)
     return trace
@@ -471,6 +481,10 @@ def directed(cases):
     stale_lines(trace, rng)
     clean_epoch(trace)
     beat_collisions(trace, rng)
+    clean_epoch(trace)
+    credit_reuse(trace)
+    clean_epoch(trace)
+    queue_head_race(trace)
     for path in cases:
         clean_epoch(trace)
         run_case(trace, path)
@@ -667,6 +681,56 @@ def beat_collisions(trace, rng):
         for base in (10, 11, 14):
             for offset in (0, 4, 8, 16, 20, 28):
                 trace.bundle(context, assemble(f"lw x7, {offset}(x{base})"), (3 << 56) | 0x60 + case)
+
+
+def credit_reuse(trace):
+    """Credits that come back at a fixed delay are used in the next cycle, and CREDITS counts the
+    instruction that is leaving."""
+    trace.lmem(4)
+    for credit_init, delay, count, credits in ((1, 1, 12, None), (8, 7, 40, None), (8, 3, 80, 5)):
+        trace.ahb_write(REG_CREDIT_INIT, credit_init)
+        trace.credit_return(delay)
+        trace.paced_run(count)
+        for index in range(count):
+            trace.bundle(index % trace.block.num_contexts, assemble(f"addi x5, x0, {index}"),
+                         (3 << 56) | (credit_init << 12) | index)
+        if credits is not None:
+            # three credits are out, so the count stays at 5 while one instruction leaves every cycle
+            trace.wait(25)
+            trace.ahb_expect(REG_CREDITS, credits, 0xFFFFFFFF)
+        trace.sync()
+    trace.ahb_read(REG_CREDITS)
+    trace.credit_delay(0)
+
+
+def queue_head_race(trace):
+    """Vector loads that reach an empty vector queue while the one ahead of them leaves on a returned credit,
+    with QUEUE_HEAD_TAG and QUEUE_HEAD_PC read all the while. Two loads come back to back, then one every
+    spacing cycles, so each one waits about a credit round trip behind the one before."""
+    trace.lmem(4)
+    contexts = trace.block.num_contexts
+    for context in range(contexts):
+        set_register(trace, context, 9, 0xF0000 + 0x400 * context)
+    trace.ahb_write(REG_CREDIT_INIT, 1)
+    number = 0
+    for delay, spacing in ((2, 3), (2, 4), (1, 2), (1, 3)):
+        for lead in (spacing - 2, spacing - 1, spacing):
+            if lead < 1:
+                continue
+            trace.credit_return(delay)
+            gaps = [1, lead] + [spacing] * 48
+            for gap in gaps:
+                context = number % contexts
+                trace.bundle(context, assemble(f"sw x{number % 8 + 1}, {4 * (number % 64)}(x9)"),
+                             (1 << 55) | (1 << 56) | (number & 0xFFFF))
+                for filler in range(gap - 1):
+                    trace.bundle((context + filler + 1) % contexts, assemble(f"addi x20, x0, {filler}"))
+                number += 1
+            for index in range(sum(gaps) // 18 + 1):
+                trace.ahb_head_read((REG_QUEUE_HEAD_TAG, REG_QUEUE_HEAD_PC)[index % 2])
+            trace.sync()
+    trace.ahb_write(REG_CREDIT_INIT, 8)
+    trace.credit_delay(0)
 
 
 # files

@@ -10,6 +10,7 @@ HEADER, BUNDLE, IDLE, SYNC, AHB, LMEM, CREDIT, CORE_RESET, AHB_RESET, POKE, NOIS
 
 # flags of an AHB record
 AHB_WRITE, AHB_EXPECT_ERROR, AHB_STALL_COUNT, AHB_SUM_START, AHB_SUM_CHECK, AHB_CHAIN = 1, 2, 4, 8, 16, 32
+AHB_EITHER, AHB_HEAD = 64, 128
 
 # flags of a bundle record
 BUNDLE_LATENCY, BUNDLE_WINDOW_START, BUNDLE_WINDOW_END = 1 << 23, 1 << 22, 1 << 21
@@ -91,6 +92,13 @@ class Trace:
     def credit_delay(self, delay):
         self.records.append((CREDIT, 0, CREDIT_RETURN | (delay << 16)))
 
+    def credit_return(self, cycles):
+        """Every credit comes back exactly cycles after its instruction left."""
+        if cycles < 1:
+            raise TraceError(f"{self.name}: a credit returns at the earliest in the cycle after its send")
+        self.sync()
+        self.records.append((CREDIT, 0, CREDIT_RETURN | (1 << 8) | ((cycles - 1) << 16)))
+
     def credit_hold(self):
         self.sync()
         self.hold = True
@@ -122,6 +130,13 @@ class Trace:
         self.records.append((RATE, count, self.handshakes | (len(self.vectors) << 32)))
         self.run_left = count
 
+    def paced_run(self, count):
+        """Each of the next count vector instructions must leave in the first cycle in which it is five cycles
+        past its handshake, the one before it has left and the credit count is above 0."""
+        if count < 1:
+            raise TraceError(f"{self.name}: a paced run takes at least one vector instruction")
+        self.records.append((RATE, count, self.handshakes | (len(self.vectors) << 32) | (1 << 64)))
+
     def no_run(self, what):
         if self.run_left:
             raise TraceError(f"{self.name}: {what} inside a steady run, {self.run_left} bundles before its end")
@@ -140,6 +155,18 @@ class Trace:
     def ahb_expect(self, address, value, mask):
         """Read without a sync, for a state that the model does not keep, such as loads waiting for tokens."""
         self.records.append((AHB, 0, address | (2 << 12) | ((value & MASK32) << 64) | ((mask & MASK32) << 96)))
+
+    def ahb_head_read(self, address):
+        """Read QUEUE_HEAD_PC or QUEUE_HEAD_TAG without a sync. The bench accepts the fields of any vector
+        instruction that was the head in a cycle of the transfer, or 0 if there was a cycle without one."""
+        if address not in (REG_QUEUE_HEAD_PC, REG_QUEUE_HEAD_TAG):
+            raise TraceError(f"{self.name}: a racing head read is only for the queue-head registers")
+        self.records.append((AHB, 0, address | (2 << 12) | (AHB_HEAD << 16)))
+
+    def ahb_read_either(self, address, before, after):
+        """Read without a sync and accept either of two values, for a write that may not have been performed."""
+        self.records.append((AHB, 0, address | (2 << 12) | (AHB_EITHER << 16) | ((before & MASK32) << 32)
+                             | ((after & MASK32) << 64) | (MASK32 << 96)))
 
     def poke(self, word_address, value):
         self.sync()
@@ -277,14 +304,36 @@ class Trace:
         self.control_unknown = False
         self.sum_valid = True
 
-    def ahb_reset(self, cut_address, cut_data=None, offset=0, low=1):
+    def ahb_reset(self, cut_address, cut_data=None, offset=0, low=1, phase=300, must_cut=False):
+        """hresetn falls phase picoseconds after the hclk edge that begins data-phase cycle offset of the
+        transfer. With must_cut, the run fails if the transfer has completed by then."""
+        if not 0 < phase < 2500:
+            raise TraceError(f"{self.name}: the fall must lie inside an hclk cycle")
         write = cut_data is not None
-        payload = offset | (low << 8) | (int(write) << 16) | (cut_address << 32) | (((cut_data or 0) & MASK32) << 64)
+        payload = offset | (low << 8) | (int(write) << 16) | (int(must_cut) << 17) | (phase << 20) | (cut_address << 32) \
+            | (((cut_data or 0) & MASK32) << 64)
         self.records.append((AHB_RESET, 0, payload))
         if write:
-            if cut_address != REG_CONTROL:
-                raise TraceError(f"{self.name}: only a CONTROL write may be cut by an AHB reset")
-            self.control_unknown = self.control_unknown or (cut_data & 7) != (self.block.control & 7)
+            if cut_address == REG_CREDIT_INIT:
+                # a lower count than the bench keeps can only hold instructions back
+                if cut_data & 0xFF > self.block.credit_init:
+                    raise TraceError(f"{self.name}: a cut CREDIT_INIT write may only lower it")
+            elif cut_address != REG_CONTROL:
+                raise TraceError(f"{self.name}: only a CONTROL or CREDIT_INIT write may be cut by an AHB reset")
+            else:
+                self.control_unknown = self.control_unknown or (cut_data & 7) != (self.block.control & 7)
+
+    def ahb_reset_write(self, address, data, offset, low, phase):
+        """A write cut by an AHB reset, read back at once as before or as written, then set to its old value."""
+        before, _ = self.block.read_register(address, 0)
+        fresh = Block(self.block.num_contexts)
+        fresh.write_register(REG_CONTROL, self.block.control)
+        fresh.write_register(REG_CREDIT_INIT, self.block.credit_init)
+        fresh.write_register(address, data)
+        after, _ = fresh.read_register(address, 0)
+        self.ahb_reset(address, data, offset, low, phase, must_cut=True)
+        self.ahb_read_either(address, before, after)
+        self.ahb_write(address, before, sync=False)
 
     def finish(self):
         self.sync()

@@ -25,6 +25,8 @@ module scp_tb;
   localparam int AHB_STALL_COUNT = 4;
   localparam int AHB_SUM_START = 8;
   localparam int AHB_SUM_CHECK = 16;
+  localparam int AHB_EITHER = 64;
+  localparam int AHB_HEAD = 128;
   // bench-only flags
   localparam int AHB_CUT = 256;
   localparam int AHB_MAY_ERROR = 512;
@@ -51,6 +53,7 @@ module scp_tb;
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_CREDIT_INIT = 12'h00C;
   localparam logic [11:0] REG_CREDITS = 12'h010;
+  localparam logic [11:0] REG_QUEUE_HEAD_TAG = 12'h018;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_COUNTER_STALL = 12'h0B8;
   localparam logic [11:0] REG_COUNTER_STORES = 12'h0A8;
@@ -238,6 +241,7 @@ module scp_tb;
 
   int credits = 8;
   int credit_delay = 0;
+  bit credit_exact = 1'b0;
   bit credit_hold = 1'b0;
   int credits_held = 0;
   int credit_write_op = -1;
@@ -248,9 +252,18 @@ module scp_tb;
   longint last_credit_due = 0;
   bit credit_driven = 1'b0;
 
+  // heads seen by a racing queue-head read
+  int head_op = -1;
+  int head_first = -1;
+  int head_last = -1;
+  bit head_empty = 1'b0;
+  int head_reads = 0;
+  int head_full = 0;
+
   // trace positions
 
   int handshakes = 0;
+  int vec_taken = 0;
   int vec_ptr = 0;
   int store_ptr = 0;
   int ack_ptr = 0;
@@ -264,6 +277,8 @@ module scp_tb;
   longint last_progress = 0;
   longint stall_count = 0;
   longint stall_run = 0;
+  longint handshake_cycle [0:VEC_DEPTH-1];
+  logic [31:0] handshake_pc [0:VEC_DEPTH-1];
 
   // bundle driver
 
@@ -304,6 +319,10 @@ module scp_tb;
   int race_early_okay = 0;
   int race_late_okay = 0;
   int latency_checked = 0;
+  int ahb_resets = 0;
+  int cut_writes = 0;
+  int cut_performed = 0;
+  int cut_dropped = 0;
 
   // latency and throughput checks
 
@@ -325,6 +344,8 @@ module scp_tb;
   int rate_vec [$];
   int rate_length [$];
   longint last_handshake_cycle = -2;
+  int paced_vec [$];
+  int paced_length [$];
   longint last_vec_cycle = -2;
   bit verbose = 1'b0;
 
@@ -395,6 +416,10 @@ module scp_tb;
       else
         fail($sformatf("vector instruction %0d did not leave five cycles after its handshake", latency_vec[0]));
     end
+    if (!core_quiet && paced_vec.size() != 0 && vec_ptr >= paced_vec[0] && !sample_vec && vec_waiting(now) &&
+        credit_write_op < 0 && credits > 0)
+      fail($sformatf("vector instruction %0d of a paced run still waits %0d cycles after its handshake, with a credit count of %0d",
+                     vec_ptr - paced_vec[0], now - handshake_cycle[vec_expected[vec_ptr][47:32]], credits));
     if (sample_vec && !core_quiet) begin
       progress = 1'b1;
       if (credits + credit_write_gain() <= 0)
@@ -440,6 +465,10 @@ module scp_tb;
           fail($sformatf("%0d vector loads wait for release", loads_sent - release_ptr));
       end
       vec_ptr++;
+      if (paced_vec.size() != 0 && vec_ptr >= paced_vec[0] + paced_length[0]) begin
+        void'(paced_vec.pop_front());
+        void'(paced_length.pop_front());
+      end
       credits--;
       in_flight++;
       if (in_flight > engine_slots())
@@ -447,7 +476,12 @@ module scp_tb;
                        in_flight - 1, engine_slots()));
       if (credit_hold)
         credits_held++;
-      else begin
+      else if (credit_exact) begin
+        if (last_credit_due >= cycle + credit_delay)
+          fail("bench: a credit cannot return at its fixed delay");
+        last_credit_due = cycle + credit_delay;
+        credit_due.push_back(last_credit_due);
+      end else begin
         last_credit_due = (last_credit_due + 1 > cycle + random_below(credit_delay + 1)) ?
                           last_credit_due + 1 : cycle + random_below(credit_delay + 1);
         credit_due.push_back(last_credit_due);
@@ -490,7 +524,24 @@ module scp_tb;
       last_handshake_cycle = now;
       if (verbose)
         $display("%0d: bundle %0d taken, context %0d", now, handshakes, entry[1:0]);
+      handshake_cycle[handshakes % VEC_DEPTH] = now;
+      handshake_pc[handshakes % VEC_DEPTH] = entry[31:0];
+      if (vec_taken < vec_total && int'(vec_expected[vec_taken][63:32]) == handshakes)
+        vec_taken++;
       handshakes++;
+    end
+
+    // every head that a racing queue-head read may sample in this cycle
+    if (!core_quiet && head_op >= 0 && !op_done[head_op] && op_accepted[head_op] >= 0 &&
+        op_accepted[head_op] <= now) begin
+      if (vec_ptr < vec_taken) begin
+        if (head_first < 0)
+          head_first = vec_ptr;
+        head_last = vec_ptr;
+        if (!vec_waiting(now))
+          head_empty = 1'b1;
+      end else
+        head_empty = 1'b1;
     end
     if (sample_valid && !sample_ready && cycle > quiet_to)
       stall_count++;
@@ -671,6 +722,13 @@ module scp_tb;
     return credit_init + credit_write_gain();
   endfunction
 
+  // vector instruction vec_ptr has been taken and could have left by now
+  function automatic bit vec_waiting(input longint now);
+    if (vec_ptr >= vec_taken)
+      return 1'b0;
+    return now >= handshake_cycle[vec_expected[vec_ptr][47:32]] + 5;
+  endfunction
+
   task automatic release_credits(input int count);
     if (count == 0 || count > credits_held)
       count = credits_held;
@@ -793,6 +851,24 @@ module scp_tb;
         stall_count = 0;
       return;
     end
+    if ((flags & AHB_HEAD) != 0) begin
+      check_head(id, rdata);
+      return;
+    end
+    // a write cut by an AHB reset was performed with its data or not at all
+    if ((flags & AHB_EITHER) != 0) begin
+      if (rdata !== op_expected[id] && rdata !== op_wdata[id])
+        fail($sformatf("%s after a write cut by an AHB reset: read %h, neither %h as before nor %h as written",
+                       op_text(id), rdata, op_wdata[id], op_expected[id]));
+      cut_writes++;
+      if (op_expected[id] !== op_wdata[id]) begin
+        if (rdata === op_expected[id])
+          cut_performed++;
+        else
+          cut_dropped++;
+      end
+      return;
+    end
     expected = op_expected[id];
     if (op_addr[id] == REG_CONTROL && !op_mask[id][1] && reset_write_debug >= 0) begin
       expected[1] = reset_write_debug[0];
@@ -806,6 +882,43 @@ module scp_tb;
       rdata = rdata + sum;
     if ((rdata & op_mask[id]) !== (expected & op_mask[id]))
       fail($sformatf("%s: expected %h (mask %h), read %h", op_text(id), expected, op_mask[id], rdata));
+  endtask
+
+  function automatic logic [31:0] head_field(input logic [11:0] address, input int index);
+    if (address == REG_QUEUE_HEAD_TAG)
+      return {1'b1, 14'd0, vec_expected[index][8], vec_expected[index][31:16]};
+    return handshake_pc[vec_expected[index][47:32]];
+  endfunction
+
+  // tag bits 15:0 are compared only for a vector load
+  function automatic logic [31:0] head_mask(input logic [11:0] address, input int index);
+    if (address == REG_QUEUE_HEAD_TAG && !vec_expected[index][8])
+      return 32'hFFFF_0000;
+    return '1;
+  endfunction
+
+  task automatic check_head(input int id, input logic [31:0] rdata);
+    bit match;
+    string heads;
+    head_op = -1;
+    if (head_first < 0 && !head_empty)
+      fail($sformatf("%s racing the vector output could not be checked: no core cycle inside it", op_text(id)));
+    match = head_empty && rdata === '0;
+    heads = "";
+    if (head_empty)
+      heads = "0";
+    for (int index = head_first; index >= 0 && index <= head_last; index++) begin
+      if ((rdata & head_mask(op_addr[id], index)) === (head_field(op_addr[id], index) & head_mask(op_addr[id], index)))
+        match = 1'b1;
+      if (heads.len() != 0)
+        heads = {heads, " "};
+      heads = {heads, $sformatf("%h", head_field(op_addr[id], index))};
+    end
+    if (!match)
+      fail($sformatf("%s racing the vector output: read %h, expected one of %s", op_text(id), rdata, heads));
+    head_reads++;
+    if (!head_empty)
+      head_full++;
   endtask
 
   task automatic drive_address(input int id);
@@ -884,6 +997,12 @@ module scp_tb;
         if (address_op >= 0) begin
           op_accepted[address_op] = cycle;
           op_accepted_time[address_op] = $realtime;
+          if ((op_flags[address_op] & AHB_HEAD) != 0) begin
+            head_op = address_op;
+            head_first = -1;
+            head_last = -1;
+            head_empty = 1'b0;
+          end
           if (op_addr[address_op] == REG_CREDIT_INIT && (op_flags[address_op] & AHB_WRITE) != 0 &&
               (op_flags[address_op] & (AHB_PHANTOM | AHB_RACE)) == 0) begin
             credit_write_op = address_op;
@@ -991,6 +1110,7 @@ module scp_tb;
     in_flight = 0;
     handshakes = 0;
     vec_ptr = vec_base;
+    vec_taken = vec_base;
     store_ptr = store_base;
     ack_ptr = store_base;
     release_ptr = release_base;
@@ -1001,6 +1121,8 @@ module scp_tb;
     rate_handshake.delete();
     rate_vec.delete();
     rate_length.delete();
+    paced_vec.delete();
+    paced_length.delete();
     stall_count = 0;
   endtask
 
@@ -1166,18 +1288,31 @@ module scp_tb;
     end
   endtask
 
+  // A master in reset drives IDLE at once and its write data is undefined, so both change at the fall of
+  // hresetn. The fall is placed phase picoseconds into data-phase cycle offset of the transfer.
   task automatic do_ahb_reset(input logic [159:0] record);
     int offset, low, id;
+    realtime fall_time;
     offset = int'(record[7:0]);
     low = int'(record[15:8]);
     id = new_op(record[43:32], 3'd2, record[95:64], '0, '0, (record[16] ? AHB_WRITE : 0) | AHB_CUT);
     ahb_queue.push_back(id);
-    while (data_op != id && !op_done[id])
-      @(posedge hclk);
-    repeat (offset) @(posedge hclk);
-    #0.3 hresetn = 1'b0;
+    wait (op_accepted[id] >= 0);
+    fall_time = op_accepted_time[id] + 2.5 * offset + real'(record[31:20]) / 1000.0;
+    if (fall_time < $realtime)
+      fail("bench: AHB reset placed in the past");
+    #(fall_time - $realtime);
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = ahb_resets[0] ? 32'hA5A5_A5A5 : 32'h0000_0000;
+    ahb_resets++;
     if (data_op == id && !op_done[id])
       cut_in_wait++;
+    else if (record[17])
+      fail($sformatf("bench: the AHB reset missed the data phase of the %s", op_text(id)));
+    if (credit_write_op == id)
+      credit_write_op = -1;
     ahb_quiet = 1'b1;
     ahb_queue.delete();
     address_op = -1;
@@ -1187,8 +1322,6 @@ module scp_tb;
     idle_address = 1'b0;
     idle_data = 1'b0;
     phantom_data = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
     ahb_check_from = hcycle + 4;
     ahb_check_to = hcycle + low + 2;
     ahb_garbage_to = hcycle + low;
@@ -1201,7 +1334,10 @@ module scp_tb;
     int stall, stores;
     longint begin_cycle;
     case (int'(record[7:0]))
-      CREDIT_RETURN: credit_delay = int'(record[31:16]);
+      CREDIT_RETURN: begin
+        credit_delay = int'(record[31:16]);
+        credit_exact = record[8];
+      end
       CREDIT_HOLD: credit_hold = 1'b1;
       CREDIT_RELEASE: begin
         @(posedge core_clk);
@@ -1314,9 +1450,14 @@ module scp_tb;
         KIND_WAIT: repeat (int'(record[151:128])) @(posedge core_clk);
         KIND_RESET_RACE: do_reset_race(record);
         KIND_RATE: begin
-          rate_handshake.push_back(int'(record[31:0]));
-          rate_vec.push_back(int'(record[63:32]));
-          rate_length.push_back(int'(record[151:128]));
+          if (record[64]) begin
+            paced_vec.push_back(int'(record[63:32]));
+            paced_length.push_back(int'(record[151:128]));
+          end else begin
+            rate_handshake.push_back(int'(record[31:0]));
+            rate_vec.push_back(int'(record[63:32]));
+            rate_length.push_back(int'(record[151:128]));
+          end
         end
         default: fail($sformatf("unknown record kind %0d at record %0d", record[159:152], index));
       endcase
@@ -1325,6 +1466,11 @@ module scp_tb;
       fail("stimulus ended without its end record");
     if (rate_vec.size() != 0)
       fail($sformatf("steady run from vector instruction %0d not complete", rate_vec[0]));
+    if (paced_vec.size() != 0)
+      fail($sformatf("paced run from vector instruction %0d not complete", paced_vec[0]));
+    if (head_reads != 0 && head_full == 0)
+      fail($sformatf("none of %0d racing queue-head reads met a head waiting in every cycle of its transfer",
+                     head_reads));
     if (vec_ptr != vec_total || store_ptr != store_total || release_ptr != release_total)
       fail($sformatf("trace not complete: vector %0d of %0d, store %0d of %0d, release %0d of %0d", vec_ptr, vec_total,
                      store_ptr, store_total, release_ptr, release_total));
@@ -1335,6 +1481,12 @@ module scp_tb;
              refills, most_stores_waiting, most_loads_waiting, longest_release);
     $display("latency checks %0d, AHB errors in core reset %0d, OKAY after the fall %0d, transfers cut in wait states %0d, stall cycles %0d",
              latency_checked, reset_errors, reset_late_okay, cut_in_wait, stall_count);
+    if (head_reads != 0)
+      $display("queue-head reads racing the vector output: %0d, %0d with a head waiting throughout", head_reads,
+               head_full);
+    if (cut_writes != 0)
+      $display("writes cut by an AHB reset and read back: %0d, of those that change the register %0d performed and %0d not",
+               cut_writes, cut_performed, cut_dropped);
     if (race_errors + race_early_okay + race_late_okay != 0)
       $display("writes meeting a short core reset: %0d ERROR, %0d OKAY before it, %0d OKAY after it", race_errors,
                race_early_okay, race_late_okay);
