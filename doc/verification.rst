@@ -606,6 +606,10 @@ and each timing session loads one corner.
      - spare_check.py
      - Every spare cell of the placement step's manifest (reports/spares.tsv) with its master, place, orientation and fixed status; every input of an unused spare on a tie net of its own island (a tie net is the output net of one of the manifest's unused tie-lows, not any net named ``spare_*``), every output open, no other pin and no spare of another island on a tie net, no other net with the spare prefix, and no spare that the manifest lacks. ``--used FILE`` names the spares that a metal-only change joined to logic, which must still keep master and place.
      - all in place
+   * - credit_path
+     - credit_path.tcl
+     - The longest path from ``vec_credit`` to a register at the slow corner, from the end of the port's input delay to the register's data pin, over every register that the port reaches, under the revision's constraints with the propagated tree.
+     - 450 ps, the plan's budget
    * - eco_figures_fast
      - eco_figures.tcl
      - Endpoints with less than 5 ps of hold slack at the fast corner, which size the B0 hold repair. Each revision is timed with its own constraints: B0 and B1 add constraints/b0.sdc (``--sdc-extra``).
@@ -624,7 +628,7 @@ as the flow does.
 
 The netlist is simulated without SDF, so every cell switches in zero time.
 A flop would then race a flop that sits more buffers down the clock tree,
-so scan_shift.py gives the SDFH, DFFHQN and ICG cells models of its own with
+so scan_shift.py gives the SDFH, DFFHQN, DFFASRHQN and ICG cells models of its own with
 a clock-to-output delay of 10 ps. The combinational models are the kit's RVT
 models, renamed for LVT and SLVT. Icarus does not accept an unpacked array as a
 function port, so reset_check.py packs the two such ports of
@@ -670,6 +674,12 @@ when each of them fails. It takes the same ``--db``, ``--netlist`` and
    * - clock_tree_missing_spef
      - a SPEF path that does not exist
      - FAIL, file missing
+   * - credit_path_budget_low
+     - budget 100 ps
+     - FAIL
+   * - credit_path_no_budget
+     - a budget that is not a number
+     - FAIL
    * - slvt_truncated_db, hold_buffer_truncated_db, utilization_truncated_db, eco_figures_truncated_db
      - the first 200 kB of the database
      - OpenROAD aborts, no verdict, counted as FAIL

@@ -140,6 +140,9 @@ for script in clock_tree eco_figures; do
   done
 done
 
+check credit_path 1200 env OWN_DB="$db" OWN_SPEF="$spef" OWN_SDC_EXTRA="$sdc_extra" \
+  openroad -exit -no_splash -threads "$threads" scripts/credit_path.tcl
+
 for corner in slow fast; do
   check "slew_check_$corner" 1200 env OWN_DB="$db" OWN_CORNER="$corner" OWN_SPEF="$spef" OWN_SDC_EXTRA="$sdc_extra" \
     OWN_SLEW_LIMIT="$slew_limit" openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl

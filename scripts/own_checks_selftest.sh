@@ -101,6 +101,10 @@ expect_failure eco_figures_missing_sdc 600 env OWN_DB="$db" OWN_CORNER=fast OWN_
   openroad -exit -no_splash -threads "$threads" scripts/eco_figures.tcl
 expect_failure slew_check_limit_low 1200 env OWN_DB="$db" OWN_CORNER=slow OWN_SLEW_LIMIT=20 \
   openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl
+expect_failure credit_path_budget_low 1200 env OWN_DB="$db" OWN_CREDIT_BUDGET=100 \
+  openroad -exit -no_splash -threads "$threads" scripts/credit_path.tcl
+expect_failure credit_path_no_budget 1200 env OWN_DB="$db" OWN_CREDIT_BUDGET=none \
+  openroad -exit -no_splash -threads "$threads" scripts/credit_path.tcl
 expect_failure slew_check_no_limit 600 env OWN_DB="$db" OWN_CORNER=fast OWN_SLEW_LIMIT=none \
   openroad -exit -no_splash -threads "$threads" scripts/slew_check.tcl
 
