@@ -268,17 +268,20 @@ def chains(block, work):
     core = lengths[:CORE_CHAINS]
     if core and max(core) - min(core) > 1:
         fail(f"scan: core_clk chains hold {min(core)} to {max(core)} flops, not balanced")
-    flops = spare_flops = 0
+    flops = spare_flops = reset_flops = 0
     for inst in block.getInsts():
-        if inst.getMaster().getName().startswith(("DFF", "SDFH", "SDFL")):
+        master = inst.getMaster().getName()
+        if master.startswith(("DFF", "SDFH", "SDFL")):
             if inst.getName().startswith(SPARE):
                 spare_flops += 1
+            elif master.startswith("DFFASRHQN") and "_reset_sync." in inst.getName():
+                reset_flops += 1
             else:
                 flops += 1
     if sum(lengths) != flops:
         fail(f"scan: chains hold {sum(lengths)} of {flops} flops")
     print(f"check_floorplan: {len(lengths)} chains, {min(lengths)} to {max(lengths)} flops, "
-          f"{spare_flops} spare flops counted apart")
+          f"{spare_flops} spare flops and {reset_flops} reset synchronizer flops counted apart")
 
 
 def routing_layers(project):
