@@ -13,6 +13,20 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
+**Not signed off at this commit.** Since release 1.1 the RTL carries three
+mends of the interface (commits 76f2d4a and f2baad1): a credit returned on
+``vec_credit`` counts in the send decision of its own cycle, so that it is
+used from the next cycle on, and CREDITS reads the count with the
+instruction that is leaving; QUEUE_HEAD_PC and QUEUE_HEAD_TAG take every
+field from the instruction that bit 31 reports, also in the cycle after an
+instruction is written to an empty queue; and the AHB slave's reset follows
+the fall of ``hresetn`` at once, so that nothing is taken from a bus whose
+master is in reset. Each has a bench test that fails on the RTL before it
+(commit b6f9111). A0, B0 and B1 are being laid out again from this RTL
+(run signoff-05, not finished); until it ends, the figures below are
+release 1.1's, of the RTL before the mends, and no database of the mended
+RTL is signed off.
+
 The picture is drawn from B1's final database of run signoff-04 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
 cells green, the spares that B1 uses magenta, near the north edge).
@@ -51,8 +65,9 @@ handed off A0 and B0 without spares; its figures are in runs/signoff-03.rst
 and doc/release.rst. The clock tree's plan targets stay a listed miss
 (Open).
 
-The RTL is frozen at commit 0e69968 (run place-08), and the outline is fixed
-at a core of 184.68 x 115.56 um in flow/floorplan.py. B1's change is a patch
+The RTL was frozen at commit 0e69968 (run place-08) and changed by the
+three mends above, and the outline is fixed at a core of 184.68 x 115.56 um
+in flow/floorplan.py. B1's change is a patch
 (eco/b1.patch) that make applies to a copy under build/b1, so that make
 still rebuilds A0 and B0 from release 1.0's function. Later RTL changes need
 a reason from a report, a review or a failing test.
