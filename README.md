@@ -334,8 +334,55 @@ Closed:
   beside signoff-04's first stages) gave 5 passed, 0 failed in 8.1
   minutes, so release 1.0 still builds from its tag.
 
+- After release 1.1, the three interface mends (commits 76f2d4a, f2baad1)
+  and their bench tests (b6f9111), each seen to fail on the RTL before the
+  mends: paced runs with credits returned at a fixed delay (CREDIT_INIT 1
+  and 8), a CREDITS read while an instruction leaves every cycle, 99
+  queue-head reads that race the vector output, and 27 writes cut by an
+  AHB reset in their first, second or third data-phase cycle, with the
+  bench's master driving IDLE and 0 or 0xA5A5_A5A5 from the fall of
+  ``hresetn``. Design, bench, coverage (1,095 of 1,095 lines, 521 of 522
+  branches) and mutants pass for A0's RTL, and `make test-b1` for B1's with
+  the patch taken onto the new files (commit b6f9111).
+- The reset crossings' reasons state what the RTL does (core reset
+  asserted and released through its synchronizers, two edges late; the
+  AHB reset synchronizer cleared at once), and the crossing check passes on
+  the placed database with both synchronizer flops named (commit 3622ca7).
+- B0's and B1's views (SDC, timing models, timing reports) are made with
+  B0's constraints, 10 ps of hold uncertainty and the 110 ps transition
+  limit (commit 3622ca7); their figures come with signoff-05.
+- The own check credit_path holds the path from ``vec_credit`` to its 19
+  registers to the plan's 450 ps (commit e8f8de8; 325.3 ps on signoff-05's
+  clock-tree database, placement estimate; seen to fail at a budget of
+  100 ps).
+- The interface manual, integration notes, plan and protocol-model record
+  close the open points and contradictions listed against them (commit
+  0d8c0e7), and describe the mended design.
+
 Open:
 
+- The layout of the mended RTL (signoff-05) has not finished, so no
+  database of it is signed off, and the views, own checks and release runs
+  of A0, B0 and B1 have not been made from it.
+- A probe of the bench with CREDIT_INIT = 2 and credits returned two
+  cycles after their instruction left found an instruction that reached
+  the empty vector queue in a cycle in which the output register sent, and
+  left one cycle later than its count allowed (count 1 in cycle 60134, sent
+  in 60135). The manual requires only that nothing is sent at a count of 0,
+  so the paced runs of the bench leave that setting out; whether the
+  sustained rate holds at such small CREDIT_INIT values is not tested.
+- The queue-head reads are judged over the window of each transfer: a read
+  of 0 passes where some cycle of it may have had no waiting instruction,
+  so QUEUE_HEAD_PC is fully judged in 18 of the 99 reads (QUEUE_HEAD_TAG in
+  all, through bit 31 and the load bit). The bench's cut ``CREDIT_INIT``
+  writes only lower the value, and its 48 older AHB resets still write
+  CONTROL at once after the reset, which would hide a write performed with
+  the master's data of 0.
+- The path from ``hresetn`` through the AHB reset synchronizer's
+  asynchronous clear to the slave's registers and ``ahb_hreadyout`` is not
+  timed: a report from ``hresetn`` shows only the synchronizer's recovery
+  check, within the 1.111 ns bound. The slave takes nothing from the bus
+  only once that clear has reached it.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion:
   64.4 and 332.0 ps at the slow corner on signoff-04's A0 (49.0 and 205.0
   ps fast; B0 and B1 63.9 and 331.5 ps), and 59.6 and 337.8 ps on
