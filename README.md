@@ -22,10 +22,17 @@ field from the instruction that bit 31 reports, also in the cycle after an
 instruction is written to an empty queue; and the AHB slave's reset follows
 the fall of ``hresetn`` at once, so that nothing is taken from a bus whose
 master is in reset. Each has a bench test that fails on the RTL before it
-(commit b6f9111). A0, B0 and B1 are being laid out again from this RTL
-(run signoff-05, not finished); until it ends, the figures below are
-release 1.1's, of the RTL before the mends, and no database of the mended
-RTL is signed off.
+(commit b6f9111). A0 is laid out again from this RTL in run signoff-05
+(runs/signoff-05.rst; stages at commit f2baad1, sign-off at c58e32c): setup
++7.8 ps and hold +7.6 ps at their worst corners, a clean layout (0 router
+violations, 0 deck markers judged, LVS clean), IR drop 2.85%, and the path
+from ``vec_credit`` 358.7 ps against the plan's 450 ps. Its sign-off run
+gave **SIGNOFF FAIL scp (27 passed)**: 16 pins of one clock net are over
+the 150 ps transition limit (worst 283.9 ps), which now stands in
+signoff/pending, and the record group compared a new layout with release
+1.1's record. B0 and B1 of the mended RTL, their views and the release runs
+are not made. The tables below are release 1.1's, of the RTL before the
+mends.
 
 The picture is drawn from B1's final database of run signoff-04 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
@@ -361,9 +368,17 @@ Closed:
 
 Open:
 
-- The layout of the mended RTL (signoff-05) has not finished, so no
-  database of it is signed off, and the views, own checks and release runs
-  of A0, B0 and B1 have not been made from it.
+- No database of the mended RTL is signed off. A0's (signoff-05) fails
+  electrical on one clock net: clknet_2_0_0_core_clk, one BUFx12f driving
+  17 sinks over 45 x 32 um, 16 of them over 150 ps (283.9 ps fast, 268.1
+  ps slow); the clock-tree stage built it so, and the flow's repairs and
+  the post-route round leave clock nets as they are (signoff/pending, first
+  attempt). B0's ECO, B1's stage, the views of the three revisions, B0's
+  and B1's sign-off runs and the release runs have not been made from the
+  mended RTL; `make signoff-resume` makes them once the net is mended.
+- A0's placement came out at -70.6 ps (signoff-04: -27.3 ps), and global
+  routing needed 27 extra congestion iterations (17.8 min) before it reached
+  0 overflow; the cause was not looked into.
 - A probe of the bench with CREDIT_INIT = 2 and credits returned two
   cycles after their instruction left found an instruction that reached
   the empty vector queue in a cycle in which the output register sent, and
