@@ -32,7 +32,8 @@ the 150 ps transition limit (worst 283.9 ps), which now stands in
 signoff/pending, and the record group compared a new layout with release
 1.1's record. B0 and B1 of the mended RTL, their views and the release runs
 are not made. The tables below are release 1.1's, of the RTL before the
-mends.
+mends. CI of commit 7a502bb (`.ci/run` on a clean clone, NUM_CORES=12,
+nothing beside it): 6 passed, 0 failed in 18.0 minutes on this machine.
 
 The picture is drawn from B1's final database of run signoff-04 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
