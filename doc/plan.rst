@@ -688,6 +688,24 @@ reaches a macro pin, and no macro output drives a port, so the early macro
 clocks never sit on a port path. ``hclk`` has a small tree of its own along
 the north edge.
 
+The tree builder places a branch buffer by the branch's area, not by where its
+sinks lie, and can leave one far from the leaf buffers that it drives. Their
+input capacitance at the end of a long M5 wire then gives a slow edge that
+its own repair does not see: in signoff-05 one branch buffer of the clock-gate
+tree drove 16 leaf buffers some 55 um away, which read 156 ps on the placement
+estimate and up to 283.9 ps extracted, against the 150 ps transition limit.
+After the tree is built, every net of the tree whose sinks are all buffers,
+inverters or clock gates, and whose slowest sink is over 80 ps on the estimate, gets a
+relay buffer of its driver's cell at the centre of its far sinks, which then
+hang on the relay (procedure ``clock_eco_relay`` in flow/clock_eco.tcl). The
+slowest other tree net read 62 ps at placement. A relay adds a stage on that
+branch only, and the tree's balance, scan order and repairs that follow in
+the same stage see it; register leaf nets keep their stage count (below).
+The same rule on the global route's estimate, after the tree's repairs, was
+tried in signoff-06 and left out: it relayed five nets read at 93 to 229 ps,
+one of them an upper net of the register tree, whose branch then came 42 ps
+earlier, and setup on the estimate fell from -4.5 to -38.9 ps.
+
 Spare cells
 -----------
 

@@ -144,6 +144,112 @@ proc clock_eco_slew {block {threshold 62.0}} {
   puts "clock eco: [dict size $failing] leaf nets with clock pins over $threshold ps, $index split"
 }
 
+# slow tree nets
+# The tree builder can leave a branch buffer of the clock-gate tree far from
+# the leaf buffers that it drives: in signoff-05 clkbuf_2_0_0_core_clk sat
+# some 45 um east of its 16 leaf buffers, whose 36 fF at the end of the M5
+# wire read 156 ps on the placement estimate and up to 283.9 ps extracted,
+# over the 150 ps transition limit. A net of the tree whose sinks are all
+# buffers, inverters or clock gates, and whose slowest sink is over the
+# threshold on the estimate, gets a relay buffer of its driver's master at the
+# centre of its far sinks, which then hang on the relay, so that the long wire
+# ends on one input. Register leaf nets are left to clock_eco_slew, which
+# keeps their stage count.
+proc clock_eco_tree_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]
+        && ![string match {*INV*} [[[$iterm getInst] getMaster] getName]]
+        && ![clock_eco_is_gate [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_eco_pin_slew {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
+
+proc clock_eco_relay {block {threshold 80.0} {prefix clock_eco_relay}} {
+  set unit [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm A] eq "NULL" || [clock_eco_is_gate $inst] || ![clock_eco_tree_net $net]} {
+      continue
+    }
+    set pins {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [set slew [clock_eco_pin_slew $iterm]] > $threshold} {
+        lappend pins $iterm
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {[llength $pins]} {
+      lappend slow [list $net $pins $worst]
+    }
+  }
+
+  set index 0
+  foreach entry $slow {
+    lassign $entry net pins worst
+    set driver [[$net getFirstOutput] getInst]
+    lassign [clock_eco_center $driver] driver_x driver_y
+    set far_x [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [clock_eco_center [$iterm getInst]] 0 }]] / double([llength $pins])}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [clock_eco_center [$iterm getInst]] 1 }]] / double([llength $pins])}]
+    # two rounds of nearest centre, the slow pins as the first far centre
+    for {set round 0} {$round < 2} {incr round} {
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [clock_eco_center [$iterm getInst]] x y
+        if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+          lappend far [list $iterm $x $y]
+        }
+      }
+      if {![llength $far]} {
+        break
+      }
+      set far_x [expr {round([tcl::mathop::+ {*}[lmap e $far { lindex $e 1 }]] / double([llength $far]))}]
+      set far_y [expr {round([tcl::mathop::+ {*}[lmap e $far { lindex $e 2 }]] / double([llength $far]))}]
+    }
+    if {![llength $far]} {
+      puts [format "clock eco: %s at %.1f ps has no sink nearer its slow pins than its driver, stays as it is" [$net getName] $worst]
+      continue
+    }
+    set relay [odb::dbInst_create $block [$driver getMaster] ${prefix}_$index]
+    set relay_net [odb::dbNet_create $block ${prefix}_net_$index]
+    $relay_net setSigType CLOCK
+    [$relay findITerm A] connect $net
+    [$relay findITerm Y] connect $relay_net
+    foreach e $far {
+      set iterm [lindex $e 0]
+      $iterm disconnect
+      $iterm connect $relay_net
+    }
+    set box [$driver getBBox]
+    $relay setLocation [expr {$far_x - [$box getDX] / 2}] [expr {$far_y - [$box getDY] / 2}]
+    $relay setPlacementStatus PLACED
+    clock_eco_touch $net
+    clock_eco_touch $relay_net
+    puts [format "clock eco: %s at %.1f ps, %d of its sinks on %s_%d at (%.1f, %.1f) um, %.1f um from %s" \
+      [$net getName] $worst [llength $far] $prefix $index [expr {$far_x / double($unit)}] [expr {$far_y / double($unit)}] \
+      [expr {(abs($far_x - $driver_x) + abs($far_y - $driver_y)) / double($unit)}] [$driver getName]]
+    incr index
+  }
+  puts "clock eco: [llength $slow] tree nets with a sink over $threshold ps, $index relayed"
+  return $index
+}
+
 # a load cell of the tree builder, whose output drives nothing
 proc clock_eco_dummy {inst} {
   foreach iterm [$inst getITerms] {

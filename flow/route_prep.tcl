@@ -45,6 +45,27 @@ foreach key {added removed resized swapped moved} {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_prep.rpt
 estimate_parasitics -global_routing
+
+# a second round where setup fails on the new routes
+# The repairs time the nets of new buffers on a placement estimate until the
+# incremental route above routes them. In signoff-06 the transition buffers
+# on a 140 um net from the load/store unit's address register to the tag
+# compare came out on detours in congested tiles, and setup fell from +5.2 ps
+# at the end of the setup repair to -38.9 ps once they were routed. The
+# second round repairs setup and hold again on those routes.
+lassign [eco_slack slow max] worst
+if {$worst < 0} {
+  puts [format "prep: setup %.1f ps on the incremental route, second round" $worst]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  source $::env(SCP_FLOW)/hold_repair.tcl
+  global_route -start_incremental
+  set changes [eco_changes $block $snapshot]
+  eco_legalize $block $changes
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_prep2.rpt
+  estimate_parasitics -global_routing
+}
+set changes [eco_changes $block $snapshot]
 set after [eco_figures after]
 eco_summary $before $after $changes
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

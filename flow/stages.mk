@@ -35,7 +35,7 @@ $(eval $(call stage,place,floorplan, \
 	PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL GPL_ROUTABILITY_DRIVEN PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_TCL SCP_SCAN_REPORT))
 
 $(eval $(call stage,cts,place, \
-	flow/hooks/pre_cts.tcl flow/hooks/cts.tcl flow/clock_balance.tcl flow/padding.tcl \
+	flow/hooks/pre_cts.tcl flow/hooks/cts.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/padding.tcl \
 	flow/scan_order.tcl flow/hold_repair.tcl flow/hold_buffer_slew.tcl $(constraint_files), \
 	SCP_FLOW_SDC PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL))
 

@@ -86,6 +86,13 @@ source $::env(SCP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# slow nets of the tree get a relay buffer at their far sinks (80 ps on the
+# placement estimate, where the slowest other tree net read 62 ps)
+source $::env(SCP_FLOW)/clock_eco.tcl
+if {[clock_eco_relay $block 80.0 clock_relay]} {
+  estimate_parasitics -placement
+}
+
 source $::env(SCP_FLOW)/clock_balance.tcl
 detailed_placement
 
