@@ -994,7 +994,13 @@ own repair left it (5_1_grt_base.odb):
   buffers and hold comes after the repairs that speed paths up. Route-09's
   second round lost 34 ps on scan-enable paths behind a transition buffer
   that setup repair had never seen. Cells that no repair changed are locked
-  while the legalizer runs.
+  while the legalizer runs. The repairs time the nets of new buffers on a
+  placement estimate until the incremental route routes them, so where
+  setup fails on those routes a second round repairs setup and hold again
+  and routes once more: in signoff-06 transition buffers on a 140 um net
+  came out on detours, setup fell from +5.2 ps at the end of the setup
+  repair to -38.9 ps once they were routed, and the second round left
+  +2.1 ps.
 
 The hand edits of the clock tree leave the parasitic estimator in a state
 that stops the resizer's next repair with EST-0104, so the two run in
