@@ -692,19 +692,22 @@ The tree builder places a branch buffer by the branch's area, not by where its
 sinks lie, and can leave one far from the leaf buffers that it drives. Their
 input capacitance at the end of a long M5 wire then gives a slow edge that
 its own repair does not see: in signoff-05 one branch buffer of the clock-gate
-tree drove 16 leaf buffers some 55 um away, which read 156 ps on the placement
-estimate and up to 283.9 ps extracted, against the 150 ps transition limit.
-After the tree is built, every net of the tree whose sinks are all buffers,
-inverters or clock gates, and whose slowest sink is over 80 ps on the estimate, gets a
+tree drove 16 leaf buffers some 55 um away, which read up to 283.9 ps
+extracted, against the 150 ps transition limit, and 156 ps on the placement
+estimate of the same tree in signoff-06.
+After the tree is built, and again on the global route before the other
+clock edits, every net of the tree whose sinks are all buffers, inverters or
+clock gates, and whose slowest sink is over 80 ps on the estimate, gets a
 relay buffer of its driver's cell at the centre of its far sinks, which then
 hang on the relay (procedure ``clock_eco_relay`` in flow/clock_eco.tcl). The
 slowest other tree net read 62 ps at placement. A relay adds a stage on that
-branch only, and the tree's balance, scan order and repairs that follow in
-the same stage see it; register leaf nets keep their stage count (below).
-The same rule on the global route's estimate, after the tree's repairs, was
-tried in signoff-06 and left out: it relayed five nets read at 93 to 229 ps,
-one of them an upper net of the register tree, whose branch then came 42 ps
-earlier, and setup on the estimate fell from -4.5 to -38.9 ps.
+branch only; register leaf nets keep their stage count (below). The global
+router can route a clock net on a long detour around a congested tile: in
+signoff-06 macro_clkfeed_net_1, whose sinks lie within 61 x 23 um, took
+219 um of wire by way of the north edge, and read 229.4 ps on the global
+route's estimate and 196.3 ps extracted. The relays on the global route
+take such nets, which are routed again; the setup and hold repairs of the
+route-prep stage follow them.
 
 Spare cells
 -----------
@@ -979,7 +982,8 @@ The stage ``route-prep`` runs two sessions on the global route as the flow's
 own repair left it (5_1_grt_base.odb):
 
 * flow/route_prep_clock.tcl edits the clock tree on the global router's
-  estimate (procedures in flow/clock_eco.tcl). A register clock pin over
+  estimate (procedures in flow/clock_eco.tcl). A net of the tree with a
+  sink over 80 ps gets a relay buffer (section Clock tree). A register clock pin over
   62 ps of slew at the slow corner gets a second leaf buffer of the same cell
   on the same input net, placed among the far sinks, because the typical
   corner, where the 60 ps limit applies, runs at about 0.92 of the slow one.
@@ -998,9 +1002,9 @@ own repair left it (5_1_grt_base.odb):
   placement estimate until the incremental route routes them, so where
   setup fails on those routes a second round repairs setup and hold again
   and routes once more: in signoff-06 transition buffers on a 140 um net
-  came out on detours, setup fell from +5.2 ps at the end of the setup
-  repair to -38.9 ps once they were routed, and the second round left
-  +2.1 ps.
+  came out on detours, setup fell from +2.6 ps at the end of the setup
+  repair to -47.5 ps once they were routed, and the second round left
+  +5.2 ps (hold +12.0 ps at the fast corner).
 
 The hand edits of the clock tree leave the parasitic estimator in a state
 that stops the resizer's next repair with EST-0104, so the two run in

@@ -25,6 +25,7 @@ global_route -start_incremental
 # A leaf is split at 62 ps on the estimate: on one netlist the extracted
 # register clock-pin slew ran from 12.5 ps under to 2.3 ps over the estimate
 # (the plan's section on routing and closure).
+clock_eco_relay $block 80.0
 clock_eco_slew $block 62.0
 clock_eco_skew $block
 
