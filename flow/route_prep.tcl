@@ -50,9 +50,9 @@ estimate_parasitics -global_routing
 # The repairs time the nets of new buffers on a placement estimate until the
 # incremental route above routes them. In signoff-06 the transition buffers
 # on a 140 um net from the load/store unit's address register to the tag
-# compare came out on detours in congested tiles, and setup fell from +2.6 ps
-# at the end of the setup repair to -47.5 ps once they were routed. The
-# second round repairs setup and hold again on those routes (+5.2 ps).
+# compare came out on detours in congested tiles, and setup fell from +5.2 ps
+# at the end of the setup repair to -38.9 ps once they were routed. The
+# second round repairs setup and hold again on those routes.
 lassign [eco_slack slow max] worst
 if {$worst < 0} {
   puts [format "prep: setup %.1f ps on the incremental route, second round" $worst]
