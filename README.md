@@ -13,8 +13,9 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-**Not signed off at this commit.** Since release 1.1 the RTL carries three
-mends of the interface (commits 76f2d4a and f2baad1): a credit returned on
+**A0 and B0 of the mended RTL are signed off; B1 is not, so release 1.1
+stays the last release.** Since release 1.1 the RTL carries three mends of
+the interface (commits 76f2d4a and f2baad1): a credit returned on
 ``vec_credit`` counts in the send decision of its own cycle, so that it is
 used from the next cycle on, and CREDITS reads the count with the
 instruction that is leaving; QUEUE_HEAD_PC and QUEUE_HEAD_TAG take every
@@ -22,72 +23,127 @@ field from the instruction that bit 31 reports, also in the cycle after an
 instruction is written to an empty queue; and the AHB slave's reset follows
 the fall of ``hresetn`` at once, so that nothing is taken from a bus whose
 master is in reset. Each has a bench test that fails on the RTL before it
-(commit b6f9111). A0 is laid out again from this RTL in run signoff-05
-(runs/signoff-05.rst; stages at commit f2baad1, sign-off at c58e32c): setup
-+7.8 ps and hold +7.6 ps at their worst corners, a clean layout (0 router
-violations, 0 deck markers judged, LVS clean), IR drop 2.85%, and the path
-from ``vec_credit`` 358.7 ps against the plan's 450 ps. Its sign-off run
-gave **SIGNOFF FAIL scp (27 passed)**: 16 pins of one clock net are over
-the 150 ps transition limit (worst 283.9 ps), which now stands in
-signoff/pending, and the record group compared a new layout with release
-1.1's record. B0 and B1 of the mended RTL, their views and the release runs
-are not made. The tables below are release 1.1's, of the RTL before the
-mends. CI of commit 7a502bb (`.ci/run` on a clean clone, NUM_CORES=12,
-nothing beside it): 6 passed, 0 failed in 18.0 minutes on this machine.
+(commit b6f9111). The clock-tree and route-prep stages give a slow net of
+the clock tree a relay buffer at its far sinks (commits 2f433ff and
+1e8caa4), which mends the clock net that failed signoff-05's A0 (16 pins
+up to 283.9 ps), and route-prep repairs setup and hold a second time where
+its new buffers come out slow once routed.
 
-The picture is drawn from B1's final database of run signoff-04 (macros
+Run signoff-06 (runs/signoff-06.rst) laid A0 out again in this checkout's
+build/ at the release's thread counts, and `make signoff-resume` at commit
+8d6c842 took those stages by their stamps and made the B0 ECO, the B1
+stage, the sign-off, own-check and view runs of the three revisions:
+
+- **A0: SIGNOFF PASS scp (28 passed)**, and its release run **SIGNOFF PASS
+  scp (29 passed)**: setup +8.5 ps and hold +4.1 ps at their worst
+  corners, no pin over the 150 ps transition limit (worst 145.3 ps, clock
+  pins included), a clean layout, IR drop 2.85%, the path from
+  ``vec_credit`` 335.0 ps against the plan's 450 ps; release 1.1's spare
+  cells (44 islands, 1,496 cells, 157.8 um2, 1.77% of the standard-cell
+  area; *Schwerin-SCP plan*, section Spare cells).
+- **B0: SIGNOFF PASS scp_b0 (29 passed)**, and its release run, made by
+  hand once the recipe had stopped, SIGNOFF PASS scp_b0 (30 passed, lock and record compared): the ECO on A0's routed
+  database meets setup by +5.1 ps and hold by +5.0 ps at 10 ps of
+  uncertainty, with no pin over 110 ps (worst 109.9 ps), 0.25% of cells
+  added and 0.08% moved, and every spare unchanged.
+- **B1: SIGNOFF FAIL scp_b1 (28 passed; failed: electrical)**: the
+  metal-only change (a write to a read-only register is answered with the
+  two-cycle ERROR response and has no effect; *Schwerin-SCP interface*,
+  section Configuration registers) uses 15 spares and reroutes 34 nets with
+  no cell added, moved, resized or removed, and meets setup and hold as B0
+  does; one net that B1 does not change, _008147_ (the flop
+  u_ahb.u_core_reset_sync.sync_out and its 7 loads, near B1's spares),
+  reads 111.3 ps at the slow corner against the 110 ps limit. The row
+  stands in signoff/pending, and B1's own slew check fails on it.
+
+The release runs of `make signoff-resume` were not made, since B1's verdict
+is not SIGNOFF PASS. CI of commit 2023718 (`.ci/run` on a clean clone,
+NUM_CORES=2, beside the detailed router): 6 passed, 0 failed in 15.7
+minutes.
+
+The picture is drawn from B1's final database of run signoff-06 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
 cells green, the spares that B1 uses magenta, near the north edge).
 
-**Release 1.1 is made by run signoff-04** (runs/signoff-04.rst): one `make
-signoff` from an empty build/ on a clean clone of commit 0a35498, 3 h 1.6
-min from synthesis to the last release verdict, which gave by itself
-**SIGNOFF PASS scp (28 passed)** for A0, **SIGNOFF PASS scp_b0 (29
-passed)** for B0 and **SIGNOFF PASS scp_b1 (29 passed)** for B1, and the
-three release runs (`signoff run --release`, which also compare the lock
-and the record and allow no open item) **SIGNOFF PASS scp (29 passed)**,
-**SIGNOFF PASS scp_b0 (30 passed)** and **SIGNOFF PASS scp_b1 (30
-passed)**. Its release note is doc/release.rst; the tag v1.1 marks the
-commit that records the run.
-
-- **A0** carries spare cells in its base layers: 44 islands of 34 fixed,
-  tied LVT cells, 1,496 cells, 157.8 um2, 1.82% of the cell area, on a 20
-  um grid (*Schwerin-SCP plan*, section Spare cells). It meets setup by +7.6 ps
-  and hold by +9.8 ps at their worst corners, with no pin over the 150 ps
-  transition limit (worst 141.4 ps) and a clean layout.
-- **B0**, the ECO on A0's routed database, meets setup by +8.1 ps and hold
-  by +4.9 ps at 10 ps of uncertainty, with no pin over 110 ps (worst 109.9
-  ps), 0.28% of cells added and 0.08% moved, and every spare unchanged.
-- **B1** changes the function in metal alone on B0's final database: from
-  B1 on, a write to a read-only register is answered with the two-cycle
-  ERROR response and has no effect (*Schwerin-SCP interface*, section
-  Configuration registers). Fifteen spares of the island beside the AHB
-  slave, 2.1 to 6.2 um from the decode that they join, and 30 changed nets
-  (33 rerouted by sign-off's count) make it, with no cell added, moved,
-  resized or removed and the base layers kept; at the slow corner and at
-  hold its figures are B0's (setup +8.1 ps, hold +4.9 ps, worst
-  transition 109.9 ps).
-
-Release 1.0 (run signoff-03, commit f27a748, tag v1.0 on commit 4bf8784)
-handed off A0 and B0 without spares; its figures are in runs/signoff-03.rst
-and doc/release.rst. The clock tree's plan targets stay a listed miss
+**Release 1.1 is the last release**, made by run signoff-04
+(runs/signoff-04.rst): one `make signoff` from an empty build/ on a clean
+clone of commit 0a35498, which gave SIGNOFF PASS for A0 (28 passed), B0
+(29) and B1 (29) and the three release runs (29, 30, 30), on the RTL
+before the three mends; its figures are in that record and in
+doc/release.rst, and the tag v1.1 marks commit 329263f. Release 1.0 (run
+signoff-03, commit f27a748, tag v1.0 on commit 4bf8784) handed off A0 and
+B0 without spares. The clock tree's plan targets stay a listed miss
 (Open).
 
 The RTL was frozen at commit 0e69968 (run place-08) and changed by the
 three mends above, and the outline is fixed at a core of 184.68 x 115.56 um
-in flow/floorplan.py. B1's change is a patch
-(eco/b1.patch) that make applies to a copy under build/b1, so that make
-still rebuilds A0 and B0 from release 1.0's function. Later RTL changes need
-a reason from a report, a review or a failing test.
+in flow/floorplan.py. B1's change is a patch (eco/b1.patch) that make
+applies to a copy under build/b1, so that make still rebuilds A0 and B0
+without B1's function. Later RTL changes need a reason from a report, a
+review or a failing test. The ECO and metal-change scripts eco/b0.tcl,
+eco/b0_vt.tcl, eco/b1.tcl and eco/b1.patch all run on the new layout; none
+became unneeded.
 
 ## Targets and results
 
 Figures come from the runs named in the table (records in runs/) and the
-commit given with each. Signoff-04 is `make signoff` from an empty build/
-on a clean clone of commit 0a35498, with nothing edited or copied in; every
-stage from synthesis to B1's release run ran in it (runs/signoff-04.rst).
-Its figures of A0 and B0 equal those of spares-01, and B1's those of b1-02,
-to the last digit; only wall times differ.
+commit given with each. Signoff-06's A0 stages ran in this checkout's
+build/ at the release's thread counts and were taken by their stamps by
+`make signoff-resume` at commit 8d6c842, which made everything after them
+(runs/signoff-06.rst). Signoff-04, below, is release 1.1's `make signoff`
+from an empty build/ on a clean clone of commit 0a35498, with nothing
+edited or copied in, on the RTL before the three mends
+(runs/signoff-04.rst).
+
+| target (A0, signoff-06) | goal | result | run | commit |
+|---|---|---|---|---|
+| setup, extracted, func: slow / typical / fast | WNS 0 or better | +8.5 ps / +181.8 ps / +263.6 ps, TNS 0; shift +753.4 ps (slow) | signoff-06 | 8d6c842 |
+| hold: fast / typical / slow | 0 or better | func +4.1 / +14.6 / +18.7 ps, shift +4.1 / +14.6 / +18.7 ps | signoff-06 | 8d6c842 |
+| transition: slow / typical / fast | at most 150 ps | 145.3 ps / 134.4 ps / 138.4 ps, no pin over, clock pins included | signoff-06 | 8d6c842 |
+| register clock-pin slew, typical corner | at most 60 ps | worst 42.6 ps, none over | signoff-06 | 8d6c842 |
+| registers on port paths around the mean arrival | within 55.6 ps (sign-off) | 25.6 ps (func, core_clk, slow corner) | signoff-06 | 8d6c842 |
+| detailed routing | 0 violations | 0: the stock router's passes left 18,865, 2,135, 1,505, 28, 1, 1 and 0 (81.9 min at 14 threads, peak 25.9 GB); sign-off: 0 rule violations, 0 shorts, 0 of 63,955 signal nets open | signoff-06 | 8d6c842 |
+| DRC deck, LVS | clean | 0 markers judged (258 rules on the 46 of 228 windows that sign-off draws; 26,323 markers in 17 rules that stock blocks break too are not judged by it); LVS 0 shorts, 0 opens | signoff-06 | 8d6c842 |
+| static IR drop | at most 3% per rail | VDD 2.85%, VSS 2.59% at 67.2 mW | signoff-06 | 8d6c842 |
+| path from `vec_credit` (own check) | at most 450 ps (the plan's budget) | 335.0 ps, the longest of 19 paths at the slow corner | signoff-06 | 8d6c842 |
+| spare cells | about 2% of the cell area (1.5% to 3%), every point within about 20 um of an island | 44 islands of 34 cells, 1,496 cells, 157.8 um2, 1.77% of A0's standard-cell area; on the same 20 um grid as signoff-04, whose floorplan check put every point within 19.7 um of an island but the east strip's 25.4 um (Open) | signoff-06 | 8d6c842 |
+| spares unchanged at A0's final database (own check) | all | 1,496 of 1,496 in place, tied and open, 0 used; the scan chains hold 8,382 flops and none of the 88 spare flops | signoff-06 | 8d6c842 |
+| SLVT share (own check) | at most 28% | 7.51% of cells (4,746 of 63,208, spares apart) | signoff-06 | 8d6c842 |
+| hold buffers (own check) | under 4% of cell area at A0 | 895 (809 of them HB cells), 1.02% of cell area | signoff-06 | 8d6c842 |
+| clock skew and insertion, slow / fast corner (own check) | under 30 ps, under 300 ps | 55.4 / 41.7 ps and 329.3 / 197.1 ps: not met, a listed miss (scripts/own_misses.txt); sign-off times the propagated tree with OCV and passes | signoff-06 | 8d6c842 |
+| own checks | pass | 11 passed, 0 failed, 2 listed misses (the clock tree at two corners) | signoff-06 | 8d6c842 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp: 28 passed (lock 2 of 2); not applicable: frozen, antenna, rebuilt, levels, faults, record | signoff-06 | 8d6c842 |
+
+| target (B0, signoff-06, on signoff-06's A0 database) | goal | result | run | commit |
+|---|---|---|---|---|
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +5.1 ps / +191.3 ps / +272.7 ps, TNS 0; shift +757.2 ps (slow) | signoff-06 | 8d6c842 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +5.0 / +10.3 / +13.6 ps, shift +5.0 / +10.3 / +13.6 ps | signoff-06 | 8d6c842 |
+| transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.4 ps / 107.3 ps, no pin over, clock pins included (A0: 721 pins on 145 data nets over 110 ps, worst 145.3 ps, no clock pin) | signoff-06 | 8d6c842 |
+| register clock-pin slew, typical corner | at most 60 ps | 42.6 ps | signoff-06 | 8d6c842 |
+| cells added and moved against A0 (own check) | at most 3% and 2% | 0.25% added, 0.08% moved (the rounds: 146 and 11 added, 92 and 5 resized, 50 and 4 moved); spares: 1,496 of 1,496 unchanged | signoff-06 | 8d6c842 |
+| hold buffers, SLVT share (own checks) | under 8%, at most 28% | 896 (1.02% of cell area), 7.54% | signoff-06 | 8d6c842 |
+| frozen ports, pins, pin order, outline, clock tree and logic | kept | kept (sign-off's frozen group: 6 of 6 pass) | signoff-06 | 8d6c842 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 of 64,112 signal nets open; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-06 | 8d6c842 |
+| B0 ECO wall time | two rounds, about 45 minutes | 38.0 min at 9 threads, beside A0's sign-off run: round 1 16 min (router 13 min; setup -17.5 ps after it on the estimate), round 2 15 min (router 13 min; +5.1 ps), Vt session and final report | signoff-06 | 8d6c842 |
+| own checks | pass | 12 passed, 0 failed, 2 listed misses (the clock tree: 55.9 / 329.6 ps slow); hold endpoints under 5 ps timed with B0's constraints: 0 | signoff-06 | 8d6c842 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 29 passed (lock 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-06 | 8d6c842 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock 2 of 2, record 20 of 20), made by hand with the recipe's command after `make signoff-resume` had stopped on B1 | signoff-06 | 8d6c842 |
+
+| target (B1, signoff-06, on signoff-06's B0 database) | goal | result | run | commit |
+|---|---|---|---|---|
+| function | a write to a read-only register answers ERROR and has no effect; reads and other writes as B0 | B1's bench passes in CI (`make test-b1`, 15 of 15 runs at commit 2023718); rtl and equiv groups of B1's sign-off run pass (against B1's RTL and B1's synthesis) | signoff-06 | 8d6c842 |
+| base layers | no cell added, moved, resized or removed, fill included | 0, 0, 0, 0; frozen 6 of 6 (ports, pins, pin order, outline, clock tree, base layers) against B0's final database | signoff-06 | 8d6c842 |
+| spares used | recorded, near the logic that they join | 15 (NOR2x1 4, NAND2x1 2, AO22x1 2, AOI21x1 2, OAI21x1 2, AOI22x1 1, INVx2 2) of islands 34, 0 and 32 near the north edge, 3.4 to 7.2 um from the logic whose nets they take, 14.8 to 38.2 um from the join's driver (place19878, which carries bad_transfer) | signoff-06 | 8d6c842 |
+| nets rerouted | recorded | 34 nets changed (19 with wires), router 64, 3, 0 in 29 min at 4 threads, no DRT-1231 stop | signoff-06 | 8d6c842 |
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +5.1 ps / +191.3 ps / +272.7 ps, TNS 0 | signoff-06 | 8d6c842 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +5.0 / +10.3 / +13.6 ps, shift the same | signoff-06 | 8d6c842 |
+| transition: slow / typical / fast | at most 110 ps | **111.3 ps: 8 pins of one net over at the slow corner** (_008147_, unchanged against B0, beside B1's rerouted nets); 104.4 ps / 107.3 ps at typical and fast: not met, signoff/pending | signoff-06 | 8d6c842 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 of 64,127 signal nets open; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-06 | 8d6c842 |
+| B1 stage wall time | recorded | 38.7 min at 4 threads: B1's sources and synthesis 2.5 min, the stage 36.1 min (detailed route 29 min) | signoff-06 | 8d6c842 |
+| own checks | pass | 11 passed, 1 failed (slew_check slow: the same 8 pins), 2 listed misses (the clock tree, as B0's); spare check 1,496 of 1,496 with the 15 used | signoff-06 | 8d6c842 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** scp_b1: 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record | signoff-06 | 8d6c842 |
+
+Release 1.1's tables (run signoff-04, the RTL before the three mends):
 
 | target (A0, signoff-04) | goal | result | run | commit |
 |---|---|---|---|---|
@@ -358,28 +414,59 @@ Closed:
   the placed database with both synchronizer flops named (commit 3622ca7).
 - B0's and B1's views (SDC, timing models, timing reports) are made with
   B0's constraints, 10 ps of hold uncertainty and the 110 ps transition
-  limit (commit 3622ca7); their figures come with signoff-05.
+  limit (commit 3622ca7), first built in signoff-06.
 - The own check credit_path holds the path from ``vec_credit`` to its 19
   registers to the plan's 450 ps (commit e8f8de8; 325.3 ps on signoff-05's
   clock-tree database, placement estimate; seen to fail at a budget of
-  100 ps).
+  100 ps); 335.0 ps on signoff-06's A0 and B0 with their SPEF.
 - The interface manual, integration notes, plan and protocol-model record
   close the open points and contradictions listed against them (commit
   0d8c0e7), and describe the mended design.
+- The clock tree's slow nets (commits 2f433ff, 1e8caa4): signoff-05's A0
+  failed electrical on clknet_2_0_0_core_clk, a branch buffer of the
+  clock-gate tree about 55 um from its 16 leaf buffers, which no stage
+  acted on (the branch split of flow/clock_balance.tcl applies to the
+  register tree only, the repairs leave clock nets alone). A net of the
+  tree whose slowest sink is over 80 ps on the estimate now gets a relay
+  buffer at its far sinks, in the clock-tree stage (that net: 156.1 to 63.4
+  ps on the placement estimate) and again on the global route (five nets
+  at 92.9 to 229.4 ps in signoff-06, no tree net over 75.1 ps after), and
+  route-prep repairs setup and hold a second time where its buffers come
+  out slow once routed (-47.5 to +5.2 ps on the estimate). signoff-06's A0
+  has no clock pin over 150 ps, and B0 none over 110 ps.
+- **A0 and B0 of the mended RTL signed off, run signoff-06**
+  (runs/signoff-06.rst): A0 SIGNOFF PASS scp (28 passed) and its release
+  run SIGNOFF PASS (29 passed), B0 SIGNOFF PASS scp_b0 (29 passed) and its
+  release run SIGNOFF PASS scp_b0 (30 passed, lock and record compared), with every own check and view of A0 and B0; the
+  views of B0 and B1 made with B0's constraints. B1 fails (Open).
 
 Open:
 
-- No database of the mended RTL is signed off. A0's (signoff-05) fails
-  electrical on one clock net: clknet_2_0_0_core_clk, one BUFx12f driving
-  17 sinks over 45 x 32 um, 16 of them over 150 ps (283.9 ps fast, 268.1
-  ps slow); the clock-tree stage built it so, and the flow's repairs and
-  the post-route round leave clock nets as they are (signoff/pending, first
-  attempt). B0's ECO, B1's stage, the views of the three revisions, B0's
-  and B1's sign-off runs and the release runs have not been made from the
-  mended RTL; `make signoff-resume` makes them once the net is mended.
-- A0's placement came out at -70.6 ps (signoff-04: -27.3 ps), and global
-  routing needed 27 extra congestion iterations (17.8 min) before it reached
-  0 overflow; the cause was not looked into.
+- B1 of the mended RTL is not signed off: in signoff-06 one net that B1
+  does not change, _008147_ (the flop u_ahb.u_core_reset_sync.sync_out and
+  its 7 loads near the north edge, 22.7 um of wire as in B0), reads 111.3
+  ps at the slow corner against the 110 ps limit, beside B1's spares and
+  rerouted nets (signoff/pending, first attempt). The B1 stage has no
+  transition or timing repair of its own, and the extra coupling of B1's
+  wires, the likely cause, was not measured. Until B1 passes, no release
+  of the mended RTL is made: release 1.1 stays the last release.
+- A0's stages of signoff-06 were built in this checkout, with two routes of
+  earlier flow states stopped on the way, and taken by `make
+  signoff-resume`; one `make signoff` from an empty build/ on a clean clone,
+  as for releases 1.0 and 1.1, has not been run on the mended RTL.
+- The global router routes some clock nets on long detours around
+  congested tiles (signoff-06: macro_clkfeed_net_1, whose sinks lie within
+  61 x 23 um, took 219 um of wire by way of the north edge, 196.3 ps
+  extracted before the relays). The relays of the clock-tree and route-prep
+  stages take such nets after the fact; the congestion that causes the
+  detours is not mended.
+- A0's placement came out at -70.6 ps (signoff-04: -27.3 ps), global
+  routing needed 24 extra congestion iterations before it reached 0
+  overflow, and route-prep's repairs put buffers on a 140 um net from the
+  load/store unit's address register to the tag compare (signoff-06); the
+  cause was not looked into.
+- A0's hold at the fast corner is +4.1 ps (signoff-04: +9.8 ps): one
+  endpoint under the 5 ps that B0 adds, which B0's repair covers.
 - A probe of the bench with CREDIT_INIT = 2 and credits returned two
   cycles after their instruction left found an instruction that reached
   the empty vector queue in a cycle in which the output register sent, and
@@ -400,7 +487,8 @@ Open:
   check, within the 1.111 ns bound. The slave takes nothing from the bus
   only once that clear has reached it.
 - The clock tree misses the plan's 30 ps of skew and 300 ps of insertion:
-  64.4 and 332.0 ps at the slow corner on signoff-04's A0 (49.0 and 205.0
+  55.4 and 329.3 ps at the slow corner on signoff-06's A0 (41.7 and 197.1
+  ps fast; B0 55.9 and 329.6 ps), 64.4 and 332.0 ps at the slow corner on signoff-04's A0 (49.0 and 205.0
   ps fast; B0 and B1 63.9 and 331.5 ps), and 59.6 and 337.8 ps on
   signoff-03's A0 before the spares, a listed miss after its sixth attempt (cts-trial-02,
   cts-trial-03, route-09, route-11, route-12, signoff-02; signoff-03
