@@ -57,9 +57,10 @@ stage, the sign-off, own-check and view runs of the three revisions:
   stands in signoff/pending, and B1's own slew check fails on it.
 
 The release runs of `make signoff-resume` were not made, since B1's verdict
-is not SIGNOFF PASS. CI of commit 2023718 (`.ci/run` on a clean clone,
-NUM_CORES=2, beside the detailed router): 6 passed, 0 failed in 15.7
-minutes.
+is not SIGNOFF PASS. CI of commit 39f749c, which records signoff-06
+(`.ci/run` on a clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0
+failed in 12.7 minutes; of commit 2023718 (NUM_CORES=2, beside the detailed
+router): 6 passed, 0 failed in 15.7 minutes.
 
 The picture is drawn from B1's final database of run signoff-06 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
