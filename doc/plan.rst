@@ -1132,6 +1132,18 @@ applies to a copy under build/b1/, so that A0 and B0 are still built from
 the released files. B1's equivalence check compares its final netlist with
 the copy's synthesis. The stage ``make b1`` maps the decode onto spare cells
 beside the slave and rewires them in the incremental flow of B0's rounds.
+The reroute can move wires of nets that the change does not touch, and B0
+leaves many data pins just under 110 ps, so a neighbour's new coupling can
+lift such a net over the limit (in run signoff-06, net ``_008147_`` of the
+core-side reset synchronizer went from under 110 ps in B0 to 111.3 ps in
+B1). The stage therefore ends with transition rounds (eco/b1_slew.tcl): each
+reads the extraction of the flow's final report, which is sign-off's, and
+gives each data net over the limit a free spare buffer near the net's
+centre, BUFx4f before BUFx2, whose output takes the loads that lie no
+farther from it than from the driver; the changed nets are routed again in
+the same incremental flow. Two repair rounds are allowed; a third round
+only checks, and a miss there, a miss on a clock net, or no free spare
+buffer within 40 um stops the stage.
 B1 is held to B0's limits (10 ps hold uncertainty, 110 ps transition) by
 signoff/scp_b1.toml, whose [frozen] table keeps ports, pins, pin order,
 outline, clock tree and base layers from B0's database.
