@@ -1,6 +1,123 @@
 Schwerin-SCP release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 hands off the three revisions of release 1.1, A0, B0 and B1,
+built from the RTL with three mends of the interface, and laid out again.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Vector output (*Schwerin-SCP interface*, section *Vector output*): a
+  credit returned on ``vec_credit`` is used from the next cycle on, and
+  CREDITS reads the count with an instruction that is leaving in that
+  cycle.
+* Configuration registers: QUEUE_HEAD_PC and QUEUE_HEAD_TAG take every field
+  from the instruction that bit 31 reports, also in the cycle after an
+  instruction is written to an empty vector queue.
+* AHB-domain reset: the slave's reset asserts at the fall of ``hresetn``
+  and is released through the synchronizer, so that the slave takes nothing
+  from the bus once ``hresetn`` has fallen.
+* B0's and B1's hand-off SDC, timing models and timing reports are made
+  with B0's constraints, 10 ps of hold uncertainty and the 110 ps transition
+  limit (*Schwerin-SCP integration notes*, section *Hand-off views*).
+* Flow (*Schwerin-SCP plan*, sections *Clock tree* and *Routing and
+  closure*): a slow net of the clock tree gets a relay buffer at its far
+  sinks in the clock-tree stage and again on the global route, and
+  route-prep repairs setup and hold a second time where its new buffers
+  come out slow once routed.
+* B1's stage (*Schwerin-SCP plan*, section *Metal-only change, B1*) ends
+  with transition rounds that give a data net over the limit a spare
+  buffer, in metal alone, and route the changed nets again.
+
+B1's change (a write to a read-only register answers ERROR) is release
+1.1's, carried onto the new files by eco/b1.patch.
+
+Revisions
+~~~~~~~~~
+
+The revisions, databases and sign-off configurations are those of release
+1.1 (below); A0 is the RTL at commit f2baad1 through the flow at commit
+8d6c842, B0 the ECO on it, and B1 the metal-only change on B0 through the
+B1 stage at commit d9d7735.
+
+Release commit and runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is made from commit d9d7735, by two runs in one checkout's
+build/, at the release's thread counts (8; the router and the post-route
+round 14; B0 9; B1 4):
+
+* signoff-06 (runs/signoff-06.rst): A0's stages one by one from
+  2026-12-23 22:27 to 2026-12-24 02:46 UTC, with two routes of earlier flow
+  states stopped on the way; ``make signoff-resume`` at commit 8d6c842
+  took them by their stamps and made A0's sign-off and release runs, the
+  B0 ECO, B0's sign-off run, the own checks and views of A0 and B0, from
+  03:10 to 04:42 UTC; B0's release run was made by hand after it, with the
+  recipe's command. The inputs of A0's and B0's stages are the same at
+  d9d7735 as at 8d6c842.
+* signoff-07 (runs/signoff-07.rst): the B1 stage at commit d9d7735 on
+  signoff-06's B0 database (06:42 to 07:59 UTC on 2026-12-24), B1's
+  sign-off run, own checks and views, and B1's release run.
+
+No ``make signoff`` from an empty build/ on a clean clone was completed for
+this release: one was started on a clean clone of d9d7735 and its detailed
+router was killed for lack of memory beside the B1 stage (signoff-07). The
+tag v1.2 marks the commit that records the runs; it differs from d9d7735
+only in the README, the documents in doc/, the layout picture and runs/.
+
+Verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - sign-off run (``--record``)
+     - release run (``--release``)
+   * - A0
+     - SIGNOFF PASS scp, 28 passed (signoff-06, 22.4 min)
+     - SIGNOFF PASS scp, 29 passed, lock and record compared (signoff-06,
+       26.0 min)
+   * - B0
+     - SIGNOFF PASS scp_b0, 29 passed (signoff-06, 13.9 min)
+     - SIGNOFF PASS scp_b0, 30 passed, lock and record compared
+       (signoff-06, by hand, about 16 min)
+   * - B1
+     - SIGNOFF PASS scp_b1, 29 passed (signoff-07, 10.9 min)
+     - SIGNOFF PASS scp_b1, 30 passed, lock and record compared
+       (signoff-07, by hand, 11.0 min)
+
+What a user of the three databases gets:
+
+* A0 (signoff-06): setup WNS +8.5 ps (func, slow corner; TNS 0), hold +4.1
+  ps (func and shift) at the fast corner, worst transition 145.3 / 134.4 /
+  138.4 ps (slow / typical / fast, clock pins included) against 150,
+  clock-pin slew 42.6 ps, port skew 25.6 ps against 55.6, IR drop 2.85% /
+  2.59%, routing (0 rule violations, 0 shorts, 0 opens), DRC (0 markers
+  judged) and LVS (0 shorts, 0 opens) clean; 8,891.5 um2 of standard cells,
+  the 1,496 spares' 157.8 um2 among them, 62.48% of the core; hold buffers 1.02% of
+  cell area; 67.2 mW on the workload; the path from ``vec_credit`` 335.0
+  ps against the plan's 450.
+* B0 (signoff-06): setup WNS +5.1 ps, hold at 10 ps of uncertainty +5.0 ps
+  (func and shift) at the fast corner, worst transition 109.9 / 104.4 /
+  107.3 ps against 110, 0.25% of cells added and 0.08% moved, every spare
+  unchanged, the frozen table kept, routing, DRC and LVS clean.
+* B1 (signoff-07): B0's timing (setup +5.1 ps, hold +5.0 ps, worst
+  transition 109.9 / 104.4 / 107.3 ps), 16 spares used (the 15 of the
+  decode and one BUFx4f of the transition round, which took 6 of the 7
+  loads of net ``_008147_``), 0 cells added, moved, resized or removed,
+  ports, pins, outline, clock tree and base layers kept against B0,
+  routing, DRC and LVS clean; B1's bench passes at one bundle and one
+  vector instruction a cycle.
+
+Listed miss (own check, not a sign-off item): the clock tree misses the
+plan's 30 ps of skew and 300 ps of insertion, with 55.4 and 329.3 ps at the
+slow corner on A0 (41.7 and 197.1 ps fast; 55.9 and 329.6 ps on B0 and
+B1). Sign-off times the propagated tree with OCV and passes. The other open
+items are listed in the README.
+
 Release 1.1
 -----------
 

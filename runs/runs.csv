@@ -39,3 +39,4 @@ b1-03,2026-12-23,f32862c (stage script read while being edited),"B1 on spares-01
 signoff-04,2026-12-23,0a35498,"release 1.1: make signoff from an empty build in a clean clone: A0 and B0 with spare cells and B1 in metal alone, with sign-off runs, own checks, views and release runs",+7.6,0,+9.8,0 on every layer,"router 17,067 / 2,152 / 1,116 / 24 / 3 / 2 / 2 / 0 in eight passes (54.3 min at 14 threads, peak 25.5 GB); post-route round: 1 resize; B1 router 31 / 4 / 4 / 0 in 22 min; sign-off 0 router-rule violations, 0 deck markers judged, 0 shorts and opens for A0, B0 and B1",8691,"A0 SIGNOFF PASS 28 passed, release 29; B0 SIGNOFF PASS 29 (setup +8.1, hold +4.9 ps), release 30; B1 SIGNOFF PASS 29 (setup +8.1, hold +4.9 ps, 15 spares, 33 nets rerouted, 0 cells changed), release 30; make signoff 3 h 1.6 min; figures equal to spares-01 and b1-02; clock tree 64.4 / 332.0 ps slow (own check, listed miss)"
 signoff-05,2026-12-23,f2baad1 (stages) / c58e32c (sign-off),"the mended RTL laid out again: A0 from synthesis to its final database, its sign-off run and own checks; B0, B1, views and release runs not made",+7.8,0,+7.6,"0 on every layer (27 extra congestion iterations)","router 18,670 / 2,246 / 1,427 / 32 / 1 / 1 / 0 in seven passes (190 min at 14 threads on a slower machine, peak 25.8 GB); post-route round: -10.0 to +6.9 ps, 1 buffer, 3 resized; sign-off 0 router violations, 0 deck markers judged, LVS clean",8823,"A0 SIGNOFF FAIL 27 passed: electrical (16 pins of clock net clknet_2_0_0_core_clk, one BUFx12f with 17 sinks, worst 283.9 ps fast, pending) and record (new layout, run without --record); own checks 11 passed, 2 listed misses; credit_path 358.7 ps (budget 450); placed WNS -70.6 ps"
 signoff-06,2026-12-24,8d6c842,"the clock tree's slow nets relayed (clock-tree stage and route-prep) and route-prep's second repair round; A0 from its clock-tree stage in this checkout's build, then make signoff-resume: B0, B1, sign-off, own-check and view runs; A0's release run",+8.5,0,+4.1,"0 on every layer (24 extra congestion iterations)","router 18,865 / 2,135 / 1,505 / 28 / 1 / 1 / 0 in seven passes (81.9 min at 14 threads, peak 25.9 GB); post-route round: 12 cells added, 1 resized; sign-off 0 router violations, 0 deck markers judged, LVS clean for A0, B0 and B1",8892,"A0 SIGNOFF PASS 28 passed, release 29; B0 SIGNOFF PASS 29 (setup +5.1, hold +5.0 ps at 10 ps, 0.25% added, 0.08% moved), release SIGNOFF PASS 30 (by hand); B1 SIGNOFF FAIL 28 passed: electrical, one net at 111.3 ps over 110 at the slow corner (pending); credit_path 335.0 ps; clock tree 55.4 / 329.3 ps slow (own check, listed miss); two earlier routes of this run stopped (runs/signoff-06.rst)"
+signoff-07,2026-12-24,d9d7735,"B1 made again on signoff-06's B0 with the B1 stage's transition rounds; B1's sign-off, own-check, view and release runs; a make signoff on a clean clone stopped (router killed for lack of memory beside the B1 stage)",+5.1,0,+5.0,"not applicable (incremental reroute of the changed nets)","B1 router 64 / 3 / 0 (change) and 6 / 0 (transition round 1); sign-off 0 router violations, 0 deck markers judged, LVS clean",8910,"B1 SIGNOFF PASS 29 passed, release SIGNOFF PASS 30 (lock and record compared); transition round 1 gave spare_i00_bufx4f_0 6 of the 7 loads of _008147_ (111.3 ps before), round 2 found no pin over 110 ps (worst 109.9 ps); 16 spares used; own checks 12 passed, 2 listed misses; release 1.2 with signoff-06's A0 and B0"

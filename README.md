@@ -13,68 +13,74 @@ OpenROAD-flow-scripts, with ten SRAM macros and about 57,000 cells.
 
 ![layout](doc/images/layout.png)
 
-**A0 and B0 of the mended RTL are signed off; B1 is not, so release 1.1
-stays the last release.** Since release 1.1 the RTL carries three mends of
-the interface (commits 76f2d4a and f2baad1): a credit returned on
-``vec_credit`` counts in the send decision of its own cycle, so that it is
-used from the next cycle on, and CREDITS reads the count with the
-instruction that is leaving; QUEUE_HEAD_PC and QUEUE_HEAD_TAG take every
-field from the instruction that bit 31 reports, also in the cycle after an
-instruction is written to an empty queue; and the AHB slave's reset follows
-the fall of ``hresetn`` at once, so that nothing is taken from a bus whose
-master is in reset. Each has a bench test that fails on the RTL before it
-(commit b6f9111). The clock-tree and route-prep stages give a slow net of
-the clock tree a relay buffer at its far sinks (commits 2f433ff and
-1e8caa4), which mends the clock net that failed signoff-05's A0 (16 pins
-up to 283.9 ps), and route-prep repairs setup and hold a second time where
-its new buffers come out slow once routed.
+**Release 1.2 hands off A0, B0 and B1 of the mended RTL, each signed off
+with its release run (doc/release.rst, section Release 1.2; tag v1.2).**
+Since release 1.1 the RTL carries three mends of the interface (commits
+76f2d4a and f2baad1): a credit returned on ``vec_credit`` counts in the
+send decision of its own cycle, so that it is used from the next cycle on,
+and CREDITS reads the count with the instruction that is leaving;
+QUEUE_HEAD_PC and QUEUE_HEAD_TAG take every field from the instruction
+that bit 31 reports, also in the cycle after an instruction is written to
+an empty queue; and the AHB slave's reset follows the fall of ``hresetn``
+at once, so that nothing is taken from a bus whose master is in reset.
+Each has a bench test that fails on the RTL before it (commit b6f9111).
+The clock-tree and route-prep stages give a slow net of the clock tree a
+relay buffer at its far sinks (commits 2f433ff and 1e8caa4), and
+route-prep repairs setup and hold a second time where its new buffers come
+out slow once routed. The B1 stage ends with transition rounds that give a
+data net over the limit a spare buffer, in metal alone (commit d9d7735).
 
-Run signoff-06 (runs/signoff-06.rst) laid A0 out again in this checkout's
-build/ at the release's thread counts, and `make signoff-resume` at commit
-8d6c842 took those stages by their stamps and made the B0 ECO, the B1
-stage, the sign-off, own-check and view runs of the three revisions:
+The release is made from commit d9d7735 by two runs in one checkout's
+build/ (no `make signoff` from an empty build/ on a clean clone was
+completed for it; Open):
 
-- **A0: SIGNOFF PASS scp (28 passed)**, and its release run **SIGNOFF PASS
-  scp (29 passed)**: setup +8.5 ps and hold +4.1 ps at their worst
-  corners, no pin over the 150 ps transition limit (worst 145.3 ps, clock
-  pins included), a clean layout, IR drop 2.85%, the path from
-  ``vec_credit`` 335.0 ps against the plan's 450 ps; release 1.1's spare
-  cells (44 islands, 1,496 cells, 157.8 um2, 1.77% of the standard-cell
+- Run signoff-06 (runs/signoff-06.rst): A0's stages one by one, then
+  `make signoff-resume` at commit 8d6c842, which took them by their stamps
+  and made A0's sign-off and release runs, the B0 ECO and B0's sign-off
+  run, own checks and views; B0's release run by hand with the recipe's
+  command. The inputs of A0's and B0's stages are the same at d9d7735.
+- Run signoff-07 (runs/signoff-07.rst): the B1 stage at commit d9d7735 on
+  signoff-06's B0, B1's sign-off run, own checks, views and release run.
+
+Verdicts:
+
+- **A0: SIGNOFF PASS scp (28 passed)**, release run **SIGNOFF PASS scp (29
+  passed, lock and record compared)** (signoff-06): setup +8.5 ps and hold
+  +4.1 ps at their worst corners, no pin over the 150 ps transition limit
+  (worst 145.3 ps, clock pins included), a clean layout, IR drop 2.85%,
+  the path from ``vec_credit`` 335.0 ps against the plan's 450 ps; spare
+  cells in 44 islands (1,496 cells, 157.8 um2, 1.77% of the standard-cell
   area; *Schwerin-SCP plan*, section Spare cells).
-- **B0: SIGNOFF PASS scp_b0 (29 passed)**, and its release run, made by
-  hand once the recipe had stopped, SIGNOFF PASS scp_b0 (30 passed, lock and record compared): the ECO on A0's routed
-  database meets setup by +5.1 ps and hold by +5.0 ps at 10 ps of
-  uncertainty, with no pin over 110 ps (worst 109.9 ps), 0.25% of cells
+- **B0: SIGNOFF PASS scp_b0 (29 passed)**, release run **SIGNOFF PASS
+  scp_b0 (30 passed, lock and record compared)** (signoff-06): the ECO on
+  A0's routed database meets setup by +5.1 ps and hold by +5.0 ps at 10 ps
+  of uncertainty, with no pin over 110 ps (worst 109.9 ps), 0.25% of cells
   added and 0.08% moved, and every spare unchanged.
-- **B1: SIGNOFF FAIL scp_b1 (28 passed; failed: electrical)**: the
+- **B1: SIGNOFF PASS scp_b1 (29 passed)**, release run **SIGNOFF PASS
+  scp_b1 (30 passed, lock and record compared)** (signoff-07): the
   metal-only change (a write to a read-only register is answered with the
   two-cycle ERROR response and has no effect; *Schwerin-SCP interface*,
-  section Configuration registers) uses 15 spares and reroutes 34 nets with
-  no cell added, moved, resized or removed, and meets setup and hold as B0
-  does; one net that B1 does not change, _008147_ (the flop
-  u_ahb.u_core_reset_sync.sync_out and its 7 loads, near B1's spares),
-  reads 111.3 ps at the slow corner against the 110 ps limit. The row
-  stands in signoff/pending, and B1's own slew check fails on it.
+  section Configuration registers) uses 15 spares, and its transition
+  round one more (a BUFx4f that takes 6 of the 7 loads of net _008147_,
+  which B1's rerouted address nets had lifted to 111.3 ps in signoff-06);
+  no cell added, moved, resized or removed; B0's setup, hold and worst
+  transition (109.9 ps).
 
-The release runs of `make signoff-resume` were not made, since B1's verdict
-is not SIGNOFF PASS. CI of commit 39f749c, which records signoff-06
-(`.ci/run` on a clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0
-failed in 12.7 minutes; of commit 2023718 (NUM_CORES=2, beside the detailed
-router): 6 passed, 0 failed in 15.7 minutes.
+Own checks: 11, 12 and 12 passed, 0 failed, with the clock tree's two
+listed misses, for A0, B0 and B1. CI of commit 39f749c (`.ci/run` on a
+clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0 failed in 12.7
+minutes; CI of the release record is given under Closed.
 
-The picture is drawn from B1's final database of run signoff-06 (macros
+The picture is drawn from B1's final database of run signoff-07 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
 cells green, the spares that B1 uses magenta, near the north edge).
 
-**Release 1.1 is the last release**, made by run signoff-04
-(runs/signoff-04.rst): one `make signoff` from an empty build/ on a clean
-clone of commit 0a35498, which gave SIGNOFF PASS for A0 (28 passed), B0
-(29) and B1 (29) and the three release runs (29, 30, 30), on the RTL
-before the three mends; its figures are in that record and in
-doc/release.rst, and the tag v1.1 marks commit 329263f. Release 1.0 (run
-signoff-03, commit f27a748, tag v1.0 on commit 4bf8784) handed off A0 and
-B0 without spares. The clock tree's plan targets stay a listed miss
-(Open).
+Release 1.1 (run signoff-04, a `make signoff` from an empty build/ on a
+clean clone of commit 0a35498, tag v1.1 on commit 329263f) handed off A0,
+B0 and B1 of the RTL before the three mends; its figures are in that
+record and in doc/release.rst. Release 1.0 (run signoff-03, commit
+f27a748, tag v1.0 on commit 4bf8784) handed off A0 and B0 without spares.
+The clock tree's plan targets stay a listed miss (Open).
 
 The RTL was frozen at commit 0e69968 (run place-08) and changed by the
 three mends above, and the outline is fixed at a core of 184.68 x 115.56 um
@@ -91,9 +97,10 @@ Figures come from the runs named in the table (records in runs/) and the
 commit given with each. Signoff-06's A0 stages ran in this checkout's
 build/ at the release's thread counts and were taken by their stamps by
 `make signoff-resume` at commit 8d6c842, which made everything after them
-(runs/signoff-06.rst). Signoff-04, below, is release 1.1's `make signoff`
-from an empty build/ on a clean clone of commit 0a35498, with nothing
-edited or copied in, on the RTL before the three mends
+(runs/signoff-06.rst); signoff-07 made B1 again at commit d9d7735 on
+signoff-06's B0 (runs/signoff-07.rst). Signoff-04, below, is release 1.1's
+`make signoff` from an empty build/ on a clean clone of commit 0a35498,
+with nothing edited or copied in, on the RTL before the three mends
 (runs/signoff-04.rst).
 
 | target (A0, signoff-06) | goal | result | run | commit |
@@ -130,19 +137,20 @@ edited or copied in, on the RTL before the three mends
 | sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 29 passed (lock 2 of 2); not applicable: antenna, rebuilt, levels, faults, record | signoff-06 | 8d6c842 |
 | release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b0: 30 passed (lock 2 of 2, record 20 of 20), made by hand with the recipe's command after `make signoff-resume` had stopped on B1 | signoff-06 | 8d6c842 |
 
-| target (B1, signoff-06, on signoff-06's B0 database) | goal | result | run | commit |
+| target (B1, signoff-07, on signoff-06's B0 database) | goal | result | run | commit |
 |---|---|---|---|---|
-| function | a write to a read-only register answers ERROR and has no effect; reads and other writes as B0 | B1's bench passes in CI (`make test-b1`, 15 of 15 runs at commit 2023718); rtl and equiv groups of B1's sign-off run pass (against B1's RTL and B1's synthesis) | signoff-06 | 8d6c842 |
-| base layers | no cell added, moved, resized or removed, fill included | 0, 0, 0, 0; frozen 6 of 6 (ports, pins, pin order, outline, clock tree, base layers) against B0's final database | signoff-06 | 8d6c842 |
-| spares used | recorded, near the logic that they join | 15 (NOR2x1 4, NAND2x1 2, AO22x1 2, AOI21x1 2, OAI21x1 2, AOI22x1 1, INVx2 2) of islands 34, 0 and 32 near the north edge, 3.4 to 7.2 um from the logic whose nets they take, 14.8 to 38.2 um from the join's driver (place19878, which carries bad_transfer) | signoff-06 | 8d6c842 |
-| nets rerouted | recorded | 34 nets changed (19 with wires), router 64, 3, 0 in 29 min at 4 threads, no DRT-1231 stop | signoff-06 | 8d6c842 |
-| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +5.1 ps / +191.3 ps / +272.7 ps, TNS 0 | signoff-06 | 8d6c842 |
-| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +5.0 / +10.3 / +13.6 ps, shift the same | signoff-06 | 8d6c842 |
-| transition: slow / typical / fast | at most 110 ps | **111.3 ps: 8 pins of one net over at the slow corner** (_008147_, unchanged against B0, beside B1's rerouted nets); 104.4 ps / 107.3 ps at typical and fast: not met, signoff/pending | signoff-06 | 8d6c842 |
-| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 of 64,127 signal nets open; 0 deck markers judged; LVS 0 shorts, 0 opens | signoff-06 | 8d6c842 |
-| B1 stage wall time | recorded | 38.7 min at 4 threads: B1's sources and synthesis 2.5 min, the stage 36.1 min (detailed route 29 min) | signoff-06 | 8d6c842 |
-| own checks | pass | 11 passed, 1 failed (slew_check slow: the same 8 pins), 2 listed misses (the clock tree, as B0's); spare check 1,496 of 1,496 with the 15 used | signoff-06 | 8d6c842 |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** scp_b1: 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record | signoff-06 | 8d6c842 |
+| function | a write to a read-only register answers ERROR and has no effect; reads and other writes as B0 | B1's bench passes in B1's sign-off run (1 bundle and 1 vector instruction a cycle) and in CI (`make test-b1`); rtl and equiv groups of B1's sign-off run pass (against B1's RTL and B1's synthesis: 224 of 224 outputs, 8,384 registers) | signoff-07 | d9d7735 |
+| base layers | no cell added, moved, resized or removed, fill included | 0, 0, 0, 0 (own check eco_count against B0); frozen 6 of 6 (ports, pins, pin order, outline, clock tree, base layers) against B0's final database | signoff-07 | d9d7735 |
+| spares used | recorded, near the logic that they join | 16: the decode's 15 (NOR2x1 4, NAND2x1 2, AO22x1 2, AOI21x1 2, OAI21x1 2, AOI22x1 1, INVx2 2) of islands 34, 0 and 32 near the north edge, 14.8 to 38.2 um from the join's driver (place19878, which carries bad_transfer), as in signoff-06; and spare_i00_bufx4f_0 of the transition round, 0.6 um from the centre of net _008147_, with 6 of its 7 loads | signoff-07 | d9d7735 |
+| nets rerouted | recorded | the change: 34 nets changed (19 with wires), router 64, 3, 0; the transition round: 3 nets changed, router 6, 0; no DRT-1231 stop | signoff-07 | d9d7735 |
+| setup at 900 MHz, func: slow / typical / fast | WNS 0 or better | +5.1 ps / +191.3 ps / +272.7 ps, TNS 0; shift +755.3 ps | signoff-07 | d9d7735 |
+| hold at 10 ps of uncertainty: fast / typical / slow | 0 or better | func +5.0 / +10.3 / +13.6 ps, shift the same | signoff-07 | d9d7735 |
+| transition: slow / typical / fast | at most 110 ps | 109.9 ps / 104.4 ps / 107.3 ps, no pin over (signoff-06's B1: 111.3 ps, 8 pins of _008147_ over at the slow corner) | signoff-07 | d9d7735 |
+| routing, DRC, LVS | clean | 0 router-rule violations, 0 shorts, 0 of 64,128 signal nets open; 0 deck markers judged; LVS 0 shorts, 0 of 64,130 nets open | signoff-07 | d9d7735 |
+| B1 stage wall time | recorded | 77.1 min at 4 threads: the change 38 min (detailed route 36 min), transition round 1 27 min, round 2 (check only) about 2 min, two final reports and the GDS | signoff-07 | d9d7735 |
+| own checks | pass | 12 passed, 0 failed, 2 listed misses (the clock tree, as B0's); spare check 1,496 of 1,496 with the 16 used; slew_check 0 of 216,555 pins over 110 ps (worst 109.9 ps slow, 107.3 ps fast) | signoff-07 | d9d7735 |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** scp_b1: 29 passed (lock 2 of 2); not applicable: antenna, rebuilt, levels, faults, record; 10.9 min at 10 jobs | signoff-07 | d9d7735 |
+| release run (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** scp_b1: 30 passed (lock 2 of 2, record 20 of 20); 11.0 min at 10 jobs, by hand with the recipe's command | signoff-07 | d9d7735 |
 
 Release 1.1's tables (run signoff-04, the RTL before the three mends):
 
@@ -439,22 +447,43 @@ Closed:
   (runs/signoff-06.rst): A0 SIGNOFF PASS scp (28 passed) and its release
   run SIGNOFF PASS (29 passed), B0 SIGNOFF PASS scp_b0 (29 passed) and its
   release run SIGNOFF PASS scp_b0 (30 passed, lock and record compared), with every own check and view of A0 and B0; the
-  views of B0 and B1 made with B0's constraints. B1 fails (Open).
+  views of B0 and B1 made with B0's constraints. B1 failed there, on one
+  net at 111.3 ps over 110 that B1's rerouted nets had lifted.
+- B1's transition rounds (eco/b1_slew.tcl, commit d9d7735): after the
+  change, each round reads the final report's extraction (sign-off's figure
+  to the picosecond on signoff-06's B1), gives each data net over the limit
+  a free spare buffer near its centre that takes the loads nearer to it than
+  to the driver, and routes the changed nets again; two repair rounds at
+  most, a third only checks, and a miss left stops the stage. Its check was
+  seen to fail on signoff-06's B1 (8 pins at 111.3 ps), and the next round
+  found none (worst 109.9 ps).
+- **Release 1.2, runs signoff-06 and signoff-07** (runs/signoff-07.rst):
+  B1 of the mended RTL SIGNOFF PASS scp_b1 (29 passed) and its release run
+  SIGNOFF PASS (30 passed, lock and record compared), with its own checks
+  (12 passed) and views; with signoff-06's A0 and B0 every revision and
+  release run of the mended RTL passes. The release note is
+  doc/release.rst, section Release 1.2; the tag v1.2 marks the commit that
+  records the runs.
 
 Open:
 
-- B1 of the mended RTL is not signed off: in signoff-06 one net that B1
-  does not change, _008147_ (the flop u_ahb.u_core_reset_sync.sync_out and
-  its 7 loads near the north edge, 22.7 um of wire as in B0), reads 111.3
-  ps at the slow corner against the 110 ps limit, beside B1's spares and
-  rerouted nets (signoff/pending, first attempt). The B1 stage has no
-  transition or timing repair of its own, and the extra coupling of B1's
-  wires, the likely cause, was not measured. Until B1 passes, no release
-  of the mended RTL is made: release 1.1 stays the last release.
-- A0's stages of signoff-06 were built in this checkout, with two routes of
-  earlier flow states stopped on the way, and taken by `make
-  signoff-resume`; one `make signoff` from an empty build/ on a clean clone,
-  as for releases 1.0 and 1.1, has not been run on the mended RTL.
+- Release 1.2 was not made by one `make signoff` from an empty build/ on a
+  clean clone, as releases 1.0 and 1.1 were: A0's stages of signoff-06 were
+  built in this checkout, with two routes of earlier flow states stopped on
+  the way, and taken by `make signoff-resume`, and B1 was made again in
+  signoff-07 on that B0. A `make signoff` on a clean clone of d9d7735 was
+  started in signoff-07, and its detailed router was killed for lack of
+  memory when the B1 stage ran beside it (about 26.5 GB and 21 GB on a
+  47 GB machine); it was not run again.
+- `make b0` and `make b1` judge their inputs by date, not by stamp as the
+  flow's stages do: in a fresh checkout over an earlier build/ they run
+  again. In signoff-07 a `make b1` began B0 again for that reason and was
+  stopped before it wrote build/b0/; the B1 run then named B0's files with
+  `-o`.
+- One line of the B1 transition round's log, `b1: NET (N ps): spare ...`,
+  prints the net's transition after its loads have moved (73.3 ps for
+  _008147_ in signoff-07), not the figure over the limit that made the
+  round act (111.3 ps, printed above it).
 - The global router routes some clock nets on long detours around
   congested tiles (signoff-06: macro_clkfeed_net_1, whose sinks lie within
   61 x 23 um, took 219 um of wire by way of the north edge, 196.3 ps
@@ -511,11 +540,13 @@ Open:
   nets it makes) and on the B0 of signoff-02 and signoff-03 (no pin over
   110 ps); the split buffers' nets still have no wire when a round judges
   them.
-- The B1 stage holds no timing repair of its own: b1-02 and signoff-04
-  needed none, and a
-  later change that misses timing would need one with the spare buffers and
-  hold cells. The branch for a join that carries the inverse of the decode
-  has not run.
+- The B1 stage repairs transition (its rounds, above) but not setup or
+  hold: signoff-04, signoff-06 and signoff-07 needed none, and a later
+  change that misses timing would need a repair with the spare buffers and
+  hold cells. B0 still leaves data pins just under 110 ps (41 over 109 ps in
+  signoff-06's B1), which any later metal change can lift again; the
+  rounds then use spare buffers. The branch for a join that carries the
+  inverse of the decode has not run.
 - The east strip of the output stage holds no spare by the plan, and its
   farthest point lies 25.4 um from an island.
 
@@ -540,7 +571,7 @@ Icarus Verilog, KLayout and Python 3. `make model` also needs Debian's
 | `make cts`, `make grt`, `make route`, `make final` | the clock tree, global routing, the stock detailed router run to its end (its passes in build/flow/reports/asap7/scp/base/router_passes.txt), and the final database, netlist and GDS |
 | `make route-prep` | the closing edits on the global route, before the detailed route: clock-tree edits, then transition, setup and hold repair on the global router's estimate |
 | `make route-eco` | the post-route round: edits only where the extracted parasitics still miss a limit, rerouted by the stock router with every other wire a regular wire |
-| `make b0`, `make b1` | the B0 ECO on A0's final database, under build/b0, and the metal-only B1 on B0's final database, under build/b1 (`B1_BASE=FILE` starts it from another database) |
+| `make b0`, `make b1` | the B0 ECO on A0's final database, under build/b0, and the metal-only B1 on B0's final database with its transition rounds, under build/b1 (`B1_BASE=FILE` starts it from another database); both judge their inputs by date |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | from an empty build/: A0's stages one at a time through its post-route round and final stage, then A0's sign-off and release runs beside the B0 and B1 ECOs, the own checks and views of each revision, B0's and B1's sign-off runs, and the release runs of B0 and B1 once every verdict is SIGNOFF PASS, with each part's wall time in build/signoff/times.txt. It runs at the release's thread counts (NUM_CORES 8, the router 14, B0 9, B1 4) whatever NUM_CORES is given |
 | `make signoff-resume` | the same from where a stopped one ended: the flow's stages restart by their stamps, and everything after A0's final stage is made again; it runs at the NUM_CORES given (default 8) |
