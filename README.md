@@ -69,7 +69,8 @@ Verdicts:
 Own checks: 11, 12 and 12 passed, 0 failed, with the clock tree's two
 listed misses, for A0, B0 and B1. CI of commit 39f749c (`.ci/run` on a
 clean clone, NUM_CORES=12, nothing beside it): 6 passed, 0 failed in 12.7
-minutes; CI of the release record is given under Closed.
+minutes; CI of the release record, commit 1eb4f4a (tag v1.2): 6 passed,
+0 failed in 10.5 minutes.
 
 The picture is drawn from B1's final database of run signoff-07 (macros
 red, flops dark blue, other cells and fill light blue, buffers orange, spare
@@ -464,6 +465,9 @@ Closed:
   release run of the mended RTL passes. The release note is
   doc/release.rst, section Release 1.2; the tag v1.2 marks the commit that
   records the runs.
+- CI of commit 1eb4f4a, the release record tagged v1.2 (`.ci/run` on a
+  clean clone, NUM_CORES=12, beside the first stages of a flow run): 6
+  passed, 0 failed in 10.5 minutes, with B1's function run among them.
 
 Open:
 
